@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------------
+# vihuela_tile.limits.toml    Sign-off limits of the tile
+# ------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 46000
+
+# ------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "scan_clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------------
+# Layers and power
+# ------------------------------------------------------------------------
+
+# The tile's share of 2.4% at full load, which is 3% at 1.25 times full load
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+# ------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------
+
+# compressed word at the tile pin to frame data at the fabric
+[[goal]]
+figure = "bench_stim_latency_cycles"
+max    = 5
