@@ -1,0 +1,159 @@
+.. ------------------------------------------------------------------------
+.. design_review.rst    Design review findings and their fixes
+.. ------------------------------------------------------------------------
+
+=========================
+Vihuela-DFT design review
+=========================
+
+1 Findings
+==========
+
+Before any design work the plan was reviewed against the requirements by
+engineers who had no part in it, working concrete cases through it step by
+step and reporting only the faults they could show (R1 to R8). A second
+reading of the plan gave six more cases (S1 to S6), and the findings with
+their fixes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``s_axis_tvalid`` drops for one cycle during a compare, as AXI4-Stream
+       allows. The strobes and the ring generator step without the missing
+       word, so the rest of the session miscompares on a good part.
+     - High
+     - Every word carries a valid bit through the compare pipeline. Strobes,
+       SRAM reads, generator steps and delay-line entries are made only for
+       valid words, and a gap is a bubble.
+     - Top testbench stream gaps, tile testbench decompressed stream
+   * - R2
+     - A core reset from a random state clears the tile enables at its first
+       edge, the root gates close, and the synchronous reset never reaches the
+       tiles. ``fabric_we`` and the fail-log valid bits stay random.
+     - High
+     - The synchronized reset of each domain is in every clock-gate enable, and
+       each reset's minimum length covers its synchronizer, pipeline and
+       handshakes.
+     - Four-state simulation, top testbench resets from a random start and in
+       mid-traffic
+   * - R3
+     - A tile's masks, seed and read latency are written over the ring before
+       its session while it is not selected. Its registers get no clock, the
+       writes are lost and every slice miscompares, and its results cannot be
+       read after the session.
+     - High
+     - The root gate is also enabled while a register access is in flight and
+       while the pipeline or fail log holds data.
+     - Tile testbench registers outside a session, top testbench back-to-back
+       ring writes
+   * - R4
+     - The ring has no back-pressure, so a second write to a node whose
+       crossing is still busy is lost or overwrites the first. An access taken
+       during a core reset alone takes effect after the release.
+     - Medium
+     - Each node holds one access and answers ``BUSY`` while it is busy, and the
+       master retries. An access that meets a reset of its target is
+       ``DROPPED``.
+     - Top testbench back-to-back ring writes, resets in each cycle of a ring
+       transfer
+   * - R5
+     - ``core_rst_n`` falls just before an edge while a beat is offered.
+       ``s_axis_tready`` is still 1 at that edge, and the beat is taken and then
+       lost in the reset.
+     - Medium
+     - Replaced by the fix of S2. A beat taken at edge *A* or *A* + 1 is
+       discarded by the reset, and no beat is taken from *A* + 2 on.
+     - Top testbench resets between edges
+   * - R6
+     - Two tiles fail the same slice of one frame with the same frame type. The
+       records differ only in their error vectors, and the drain order does not
+       tell the groups apart.
+     - Medium
+     - A record is five beats with ``tlast`` on the fifth and carries the 3-bit
+       group number.
+     - Top testbench fails in two groups on one frame
+   * - R7
+     - The top's port buffers, flops, BIST checkers and SRAM hold buffers
+       already exceed the 15,000 instances of the requirements, and the block
+       lands near 210,000.
+     - Medium
+     - The estimates are corrected to about 25,000 for the top and 210,000 for
+       the block. ``FAIL_LOG_DEPTH`` is still set for the tile's 23,000, and
+       neither level is padded or cut.
+     - Cell counts of the first synthesis and placement in runs/
+   * - R8
+     - The SRAM clock is balanced to the tile's clock pin. The tile's own
+       insertion delay becomes lead, and hold fails by 25 to 180 ps on all
+       2,048 read bus bits, with 4,000 to 12,000 buffers to repair it.
+     - High
+     - The top's tree is balanced to the tiles' register arrival, the SRAM
+       clock pins are connected after it is built, and the SRAM clock may lead
+       by at most 150 ps at SS.
+     - Flat timing across the hierarchy at SS and FF
+   * - S1
+     - The frame read back for each word was undefined, so a compare could
+       check a frame that the session had not written.
+     - High
+     - Each word writes its frame in one cycle and reads the same frame in the
+       next (interface description, sections 2.1 and 2.2). Every frame written
+       is read back in its session with the new data, and no frame is read and
+       written in one cycle.
+     - Top testbench full load, every write and read pair at the fabric pins
+   * - S2
+     - Asynchronously asserted resets drove synchronous flops and gate
+       enables, so a ring reset just before an edge could load a request that
+       was partly reset.
+     - High
+     - Both resets are synchronized on assertion and release, and only the
+       registered reset feeds flops, gate enables and port gating. Each port
+       closes one edge before the logic behind it resets (interface
+       description, section 12).
+     - Top testbench resets between edges
+   * - S3
+     - The hold budget of the SRAM read bus used the macro's typical delay at
+       the FF corner, where the macro is faster.
+     - High
+     - The FF budget scales the macro's minimum clock-to-output by the PDK's
+       FF-to-typical delay ratio, the timing constraints derive the permitted
+       lead from it, and hold delay is added on the bus where needed.
+     - Flat timing across the hierarchy at FF, not yet run, so the case is
+       open
+   * - S4
+     - Scan shifting toggled the frame strobes and the stream handshakes,
+       writing frames into the fabric and offering transfers to the SoC.
+     - Medium
+     - ``fabric_we``, ``fabric_re``, ``m_axis_tvalid``, ``s_axis_tready`` and
+       ``ring_out_valid`` are held at 0 at the ports while ``scan_mode`` is 1,
+       and their flops stay in the chains.
+     - Top testbench scan mode
+   * - S5
+     - A ring write just after a core reset could be reported ``DONE`` while
+       its tile, whose reset is pipelined, was still in reset, and the write
+       was lost.
+     - High
+     - A tile's ring node counts the tile as in reset exactly while the tile's
+       pipelined ``rst`` is asserted, and answers ``DROPPED`` then.
+     - Top testbench resets with a ring write in each cycle around the release
+   * - S6
+     - A core reset shorter than one ring period could end before the ring
+       side saw it, so an access in flight could be performed again after the
+       release.
+     - Medium
+     - The ring side synchronizes its target's reset, withdraws a request in
+       flight and reports ``DROPPED``. The minimum core reset is 6 ring
+       periods (60 ns), which covers that round trip.
+     - Top testbench resets of minimum length during a ring write, checking
+       that it is never performed twice
+
+The review also recomputed the load length, the SRAM access rate against the
+macro's 157 ps minimum period, the five-stage stimulus path, the tile's sums,
+outlines and pin pitches, the chain lengths, the clock-gating share and the IR
+split, and found them sound. The result of each covering run is recorded in
+runs/.
