@@ -319,8 +319,9 @@ the session's result does not change.
 ``FRAME_BASE`` + *k* (modulo 65,536), with ``stim_first`` on word 0, and
 group *g*'s SRAM is read at address *k* for it. The delay from the beat's
 acceptance to the word's ``fabric_we`` is fixed and the same for every group
-and session. Tiles and SRAMs of groups that are not enabled get no word, no
-read and no clock, and their frame strobes stay 0.
+and session. Tiles and SRAMs of groups that are not enabled get no word and no
+read, and their frame strobes stay 0. Their clocks stay gated off but for
+register accesses.
 
 6.4 Stream rules
 ----------------
