@@ -1,0 +1,170 @@
+.. ------------------------------------------------------------------------
+.. constraints.rst    Timing constraints of the tile
+.. ------------------------------------------------------------------------
+
+===================================
+Vihuela-DFT tile timing constraints
+===================================
+
+1 Design
+========
+
+The tile ``vihuela_tile`` is timed by two constraint files,
+constraints/vihuela_tile.func.sdc in functional mode and
+constraints/vihuela_tile.shift.sdc in scan shift. Both are in ps and fF, as the
+ASAP7 libraries are. The flow reads the functional file at every stage, and the
+sign-off configuration reads both, each in its own mode.
+
+Every port budget counts from the mean clock arrival at the tile's registers
+(``at_mean_arrival``), which is where the top balances its own tree. Before the
+clock tree is built the budgets count from the ideal clock edge. The top's
+figures that the budgets rest on are those of its limits and of the
+specification: 400 ps at the fabric ports, 500 ps at its other functional
+ports, 4 ns in shift, and the SRAM's read bus straight into the tile.
+
+2 Clocks and modes
+==================
+
+The tile has one clock port, ``clk``. The clocks and the held inputs of the
+two modes are listed in the following table.
+
+=====================  ====================  ====================
+Item                   ``func``              ``shift``
+=====================  ====================  ====================
+Clock on ``clk``       ``core_clk``          ``scan_clk``
+Period                 1,000 ps              10,000 ps
+Uncertainty            30 ps setup, 8 ps     30 ps setup, 8 ps
+                       hold                  hold
+``scan_en``            0, case analysis      Timed as an input
+``rst``                Timed as an input     0, case analysis
+=====================  ====================  ====================
+
+Every cell and net delay is derated by 5% early and late
+(``set_timing_derate`` 0.95 and 1.05). Every input, the clock included, is
+driven by ``BUFx2_ASAP7_75t_R``. The frame outputs see 4 fF, the top's load
+at its fabric pins, and every other output 10 fF. Outputs are held to a slew of
+100 ps, because the top's wires begin at the pins.
+
+The two case analyses are the only exceptions. ``scan_en`` is held at 0 in
+functional mode because the top holds it there. ``rst`` is held at 0 in shift
+because the top holds the tile's reset inactive while ``scan_mode`` is 1
+(interface description, section 13). The flow leaves neither held, so that
+shift paths are repaired too.
+
+3 Port budgets
+==============
+
+The budgets are listed in the following table, as input and output delays
+against the mean clock arrival. A minimum is the earliest change outside, a
+maximum the latest.
+
+==================================  ========  ========  ========  ========
+Ports                               In min    In max    Out min   Out max
+==================================  ========  ========  ========  ========
+``rst``, ``select``, ``stim_*``,    30        150       --        --
+``reg_*`` inputs, ``drain_ready``
+``reg_rdata``, ``drain_*``          --        --        -10       100
+outputs, ``busy``
+``expect_slice``                    46        260       --        --
+``frame_*``                         10        450       10        450
+``scan_*`` in ``func``              10        550       10        550
+``scan_*`` in ``shift``             10        4,050     10        4,050
+==================================  ========  ========  ========  ========
+
+In ``shift`` the other ports keep their functional budgets, which the 10 ns
+period covers many times.
+
+3.1 Registers of the top
+------------------------
+
+The stimulus, the register port and the drain connect to registers of the top
+that sit next to the tile's north edge. A ``DFFHQNx1_ASAP7_75t_R`` at SS has a
+clock-to-output of 95 ps at a mid-table load, 100 ps with the late derate, and
+a repeater and the wire to the pin take 50 ps, which gives the input maximum of
+150 ps. At FF the same flop switches after 34 ps at its lightest load, 32 ps
+with the early derate, so the input minimum is 30 ps.
+
+An output reaches the top's register through the same 50 ps of wire and
+repeater. The register's setup time is 23 ps at SS with the derate, and 27 ps
+are left for the top's skew to that register, which gives the output maximum
+of 100 ps. The register's hold time at FF is about 10 ps, so an output must
+not change within 10 ps of the edge, which is an output minimum of -10 ps.
+
+3.2 Expected slice
+------------------
+
+``expect_slice`` comes from the group's SRAM without a register at the top
+(specification, section 10). The macro's clock-to-output is 218 ps in its
+typical-only view. Such a view takes a 10% derate, so the path counts 196 ps
+early and 240 ps late. The read bus runs from the SRAM's pin edge down into the
+west half of the tile's north edge, and 20 ps are allowed for that wire, so the
+input maximum is 260 ps.
+
+The hold budget keeps the figure of the design review (finding R8): the SRAM
+clock may lead the tile's expected register by at most 150 ps. The earliest change at the pins is
+then 196 - 150 = 46 ps after the tile's mean clock arrival, which is the input
+minimum. With the 8 ps hold uncertainty, 38 ps remain for the register's hold
+time.
+
+3.3 Frame interface
+-------------------
+
+The frame ports reach the top's fabric pins through the top's port buffers.
+The top gives them 400 ps outside (interface description, section 5). A
+``BUFx4_ASAP7_75t_R`` at SS drives the pin and its wire in about 45 ps, 47 ps
+with the derate, and 50 ps are counted for buffer and wire, so both maxima are
+450 ps. At FF the buffer delays by at least 17 ps, of which 10 ps are counted
+as the minima.
+
+3.4 Scan ports
+--------------
+
+The scan ports also pass the top's port buffers, so they take the top's budget
+plus 50 ps: 500 ps in functional mode gives 550 ps, and 4 ns in shift gives
+4,050 ps. Their minima are 10 ps, as for the frame ports.
+
+4 Expected slice at FF
+======================
+
+The SRAM's view is typical only, so at FF its real clock-to-output is faster
+than the 196 ps that the early derate gives (design review, finding S3). The FF hold budget therefore
+scales the macro's minimum clock-to-output, 218 ps, by the kit's FF-to-TT cell
+delay ratio. The ratio is measured from the kit's RVT Liberty tables by
+flow/tile/delay_ratio.py, as FF over TT, with the results in the following
+table.
+
+========================  =====  ============  ======
+Cell                      Edge   Table centre  Lowest
+========================  =====  ============  ======
+``BUFx2_ASAP7_75t_R``     rise   0.722         0.670
+``BUFx2_ASAP7_75t_R``     fall   0.747         0.716
+``DFFHQNx1_ASAP7_75t_R``  rise   0.713         0.673
+``DFFHQNx1_ASAP7_75t_R``  fall   0.714         0.687
+========================  =====  ============  ======
+
+A memory read behaves like a flop's clock-to-output, so the flop's lowest ratio
+over its whole table, 0.673, is taken. The macro's clock-to-output at FF is then
+218 x 0.673 = 147 ps.
+
+The tile keeps one hold budget at every corner, the input minimum of 46 ps of
+section 3.2. At FF that budget is met only while the SRAM clock leads the
+tile's expected register by at most 147 - 46 = 101 ps. The leads permitted to
+the top are listed in the following table.
+
+======  ==============================  ==============
+Corner  SRAM clock-to-output, earliest  Lead permitted
+======  ==============================  ==============
+SS, TT  196 ps                          150 ps
+FF      147 ps                          101 ps
+======  ==============================  ==============
+
+Where the top's tree leads by more than 101 ps at FF, hold delay goes on the
+read bus at the top, so that the tile's pins still see the 46 ps.
+
+5 Views for the top
+===================
+
+The abstract LEF and the Liberty views of the placed tile are written by
+``make views-tile``, one corner (SS, TT, FF) in each session, from a copy of
+the functional constraints without ``set_driving_cell``, so that no arc of a
+view counts the clock port's driver.
