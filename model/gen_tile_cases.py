@@ -553,14 +553,15 @@ CASES = [case_workload, case_walking, case_masks, case_overflow, case_signature,
          case_registers, case_bubbles, case_latency, case_reset]
 
 
-def write_all(directory, seed=1):
+def write_all(directory, seed=1, verbose=False):
     os.makedirs(directory, exist_ok=True)
     for build in CASES:
         case = build(seed)
         path = case.write_file(directory)
-        print(f"{path}: {len(case.lines)} lines")
+        if verbose:
+            print(f"{path}: {len(case.lines)} lines")
 
 
 if __name__ == "__main__":
     write_all(sys.argv[1] if len(sys.argv) > 1 else "tests/cases/tile",
-              int(sys.argv[2]) if len(sys.argv) > 2 else 1)
+              int(sys.argv[2]) if len(sys.argv) > 2 else 1, verbose=True)

@@ -183,6 +183,7 @@ class TileModel:
             self.masks[ftype] = (self.masks[ftype] & ~(REG_MASK << lane)) | (data << lane)
 
     def status(self):
+        # OVERFLOWED is taken as OVERFLOW_COUNT not 0, so CLEAR clears it
         value = 1 if self.sticky else 0
         value |= (1 << 1) if (self.busy or self.log) else 0
         value |= (len(self.log) & 0x3F) << 2
@@ -326,7 +327,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
     if args.command == "tile-cases":
         import gen_tile_cases
-        gen_tile_cases.write_all(args.out, args.seed)
+        gen_tile_cases.write_all(args.out, args.seed, verbose=True)
     elif args.command == "slices":
         for index, value in enumerate(decompress(args.seed, args.words)):
             print(f"{index:3d} {value:064x}")

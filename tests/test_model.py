@@ -177,6 +177,20 @@ def test_march_c_minus():
     assert sequence[-1] == ("r", 255, 0)
 
 
+# committed case files
+def test_tile_cases_are_current():
+    import tempfile
+    import gen_tile_cases
+    committed = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases", "tile")
+    with tempfile.TemporaryDirectory() as fresh:
+        gen_tile_cases.write_all(fresh)
+        names = sorted(os.listdir(fresh))
+        assert names == sorted(name for name in os.listdir(committed) if name.endswith(".hex"))
+        for name in names:
+            with open(os.path.join(fresh, name)) as new, open(os.path.join(committed, name)) as old:
+                assert new.read() == old.read(), name
+
+
 if __name__ == "__main__":
     failed = 0
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]

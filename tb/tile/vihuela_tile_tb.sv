@@ -446,6 +446,8 @@ module vihuela_tile_tb;
       bench_fault($sformatf("register 0x%02h written while the tile is busy", addr));
     if (addr == CONTROL) r_control = data[3:0];
     else if (addr == COMMAND && data[0]) begin
+      // Only a record with a beat already taken is in progress. One whose
+      // first beat is offered but not taken is removed with the rest.
       if (sb_beat > 0) begin
         while (sb_log.size() > 1) void'(sb_log.pop_back());
       end else begin
