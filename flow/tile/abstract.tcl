@@ -1,0 +1,7 @@
+# ------------------------------------------------------------------------
+# abstract.tcl    Abstract LEF of the placed tile
+# ------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/open_stage.tcl
+
+write_abstract_lef -bloat_occupied_layers $::env(VIEW)
