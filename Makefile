@@ -95,7 +95,8 @@ $(TILE)/$(1).sig: $(TILE)/$(2).odb FORCE
 	$$(call signature,$(3),$(TILE)/$(2).odb flow/tile/$(1).tcl $(FLOW_DIR)/common/open_stage.tcl $(FLOW_DIR)/common/libraries.tcl $(SYNTH_SDC) $(TILE)/pins.tcl)
 
 $(TILE)/$(1).odb: $(TILE)/$(1).sig
-	@export LIB_FILES="$$(LIBS_SS)" SDC_FILE=$(SYNTH_SDC) TILE_DIR=$(TILE) PINS_TCL=$(TILE)/pins.tcl; \
+	@export LIB_FILES="$$(LIBS_SS)" SDC_FILE=$(SYNTH_SDC) TILE_DIR=$(TILE) PINS_TCL=$(TILE)/pins.tcl \
+	    FREE_INPUTS="$$(FREE_INPUTS)"; \
 	$$(call pnr_stage,flow/tile/$(1).tcl,$(TILE)/$(2).odb,$$@,$(1))
 endef
 
@@ -103,7 +104,7 @@ $(eval $(call stage_rule,scan_swap,floorplan,$(SCAN_PLAIN_FLOP) $(SCAN_FLOP) $(S
 $(eval $(call stage_rule,pdn,scan_swap,))
 $(eval $(call stage_rule,global_place,pdn,$(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)))
 $(eval $(call stage_rule,scan_stitch,global_place,$(SCAN_CHAINS) $(SCAN_MAX_LENGTH)))
-$(eval $(call stage_rule,place,scan_stitch,$(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE_CELLS)))
+$(eval $(call stage_rule,place,scan_stitch,$(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE_CELLS) $(FREE_INPUTS)))
 
 scan-tile:   $(TILE)/scan_swap.odb
 pdn-tile:    $(TILE)/pdn.odb

@@ -62,6 +62,7 @@ SCAN_MAX_LENGTH = 400
 # Placement
 # ------------------------------------------------------------------------
 
+FREE_INPUTS   = scan_en
 SIGNAL_LAYERS = M2-M6
 CLOCK_LAYERS  = M4-M6
 PLACE_DENSITY = 0.60
