@@ -1,0 +1,90 @@
+# ------------------------------------------------------------------------
+# place.tcl    Port buffers and placement of the top level
+# ------------------------------------------------------------------------
+
+source flow/top/libraries.tcl
+read_db $::env(TOP_BUILD)/floorplan.odb
+read_sdc constraints/vihuela.func.sdc
+source $platform/setRC.tcl
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# ------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------
+
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
+# Ports under case analysis and the clock inputs get no buffer from
+# buffer_ports, but each port that switches needs one. Repair would take
+# these buffers out again, since the ports are constant or untimed in this
+# mode, so they are kept.
+set block [ord::get_db_block]
+foreach name {scan_mode scan_en core_clk ring_clk scan_clk} {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set buffer [insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name port_buffer_$name -net_name ${name}_buffered]
+    set_dont_touch $buffer
+}
+
+# ------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density 0.6
+
+# ------------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+foreach group {core_clk ring_clk} {
+    report_checks -path_delay max -path_group $group -format full_clock_expanded -fields {fanout cap slew}
+}
+report_checks -path_delay max -path_group {path delay} -fields {fanout cap slew}
+report_check_types -max_slew -max_capacitance -violators
+report_design_area
+
+# every port must reach its cells through one buffer
+set unbuffered {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[llength $masters] != 1 || ![string match BUF* [lindex $masters 0]]} {
+        lappend unbuffered [$port getName]
+    }
+}
+puts "ports without a buffer: [llength $unbuffered] [lrange $unbuffered 0 9]"
+puts "instances: [llength [$block getInsts]]"
+
+# ------------------------------------------------------------------------
+# Save
+# ------------------------------------------------------------------------
+
+write_db $::env(TOP_BUILD)/placed.odb
+write_def $::env(TOP_BUILD)/placed.def
+write_verilog $::env(TOP_BUILD)/placed.v
