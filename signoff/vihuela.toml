@@ -1,0 +1,78 @@
+# ------------------------------------------------------------------------
+# vihuela.toml    Sign-off configuration of the top level
+# ------------------------------------------------------------------------
+
+include = ["signoff/vihuela.limits.toml", "signoff/vihuela.power.toml"]
+design  = "$design"
+
+# The tile's views from its own flow. An early run before they exist takes
+# the stand-in with -D tile_views=build/vihuela/standin.
+[vars]
+design     = "designs/vihuela.json"
+tile_views = "build/vihuela_tile/views"
+tile_gds   = "build/vihuela_tile/vihuela_tile.gds"
+
+[files]
+synth = "build/vihuela/synth.v"
+def   = "build/vihuela/final.def"
+gds   = "build/vihuela/final.gds"
+
+# ------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "vihuela_tile"
+lef  = "$tile_views/vihuela_tile.lef"
+gds  = "$tile_gds"
+lib  = { slow = "$tile_views/vihuela_tile_SS.lib", typical = "$tile_views/vihuela_tile_TT.lib", fast = "$tile_views/vihuela_tile_FF.lib" }
+
+# ------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vihuela.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vihuela.shift.sdc"]
+
+# ------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.request", "*.acknowledge"]
+reason = "ring node handshake: the request into core_clk and the acknowledge back into ring_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.tile_rst", "u_core_reset.u_sync.u_second"]
+reason = "each ring node sees its target's reset (a tile's rst, or the core reset for node 8) through a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*.hold_write", "*.hold_addr", "*.hold_wdata", "*.read_hold"]
+reason = "access fields and read data are held stable while the request or the acknowledge is up, and are taken only after its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "outside resets, asserted and released through the two-flop synchronizers of reset_sync"
+
+# ------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own scan chains are swapped and stitched in the layout; the tiles' chains arrive stitched in their views"
