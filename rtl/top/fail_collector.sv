@@ -32,7 +32,8 @@ module fail_collector (
     // Each group keeps two credits beside its tile, so drain_ready comes
     // from a local flop. A beat goes straight from the tile's drain
     // register into a two-entry queue at the centre, and the credit comes
-    // back one cycle after the queue pops it.
+    // back one cycle after the queue pops it. The head of a queue is always
+    // its first entry.
     logic [7:0]       take;
     logic [7:0]       pop;
     logic [7:0]       head_valid;
@@ -42,13 +43,15 @@ module fail_collector (
     for (genvar g = 0; g < 8; g++) begin : queue
         logic [1:0]  credits;
         logic        credit_return;
-        logic [1:0]  count;
-        logic        write_pointer;
-        logic        read_pointer;
+        logic        first_valid;
+        logic        second_valid;
+        logic        second_select;
         logic [63:0] first_data;
         logic        first_last;
         logic [63:0] second_data;
         logic        second_last;
+        logic        first_load;
+        logic        second_load;
         logic        credit_clk;
         logic        control_clk;
         logic        first_clk;
@@ -67,10 +70,18 @@ module fail_collector (
         always_ff @(posedge credit_clk) begin
             if (rst) begin
                 credits <= 2'd2;
-            end else begin
-                credits <= credits - {1'b0, take[g]} + {1'b0, credit_return};
+            end else if (take[g] & ~credit_return) begin
+                credits <= credits - 2'd1;
+            end else if (credit_return & ~take[g]) begin
+                credits <= credits + 2'd1;
             end
         end
+
+        // The credits never let a beat arrive while both entries are full.
+        // second_select is a copy of second_valid that carries the wide
+        // load of the first entry's multiplexer.
+        assign first_load  = second_valid ? pop[g] : (take[g] & (~first_valid | pop[g]));
+        assign second_load = take[g] & first_valid & (second_valid | ~pop[g]);
 
         clock_gate u_control_gate (
             .clk         (clk),
@@ -81,33 +92,33 @@ module fail_collector (
 
         always_ff @(posedge control_clk) begin
             if (rst) begin
-                count         <= '0;
-                write_pointer <= 1'b0;
-                read_pointer  <= 1'b0;
+                first_valid   <= 1'b0;
+                second_valid  <= 1'b0;
+                second_select <= 1'b0;
                 credit_return <= 1'b0;
             end else begin
-                count         <= count + {1'b0, take[g]} - {1'b0, pop[g]};
-                write_pointer <= write_pointer ^ take[g];
-                read_pointer  <= read_pointer ^ pop[g];
+                first_valid   <= second_valid | take[g] | (first_valid & ~pop[g]);
+                second_valid  <= second_load | (second_valid & ~pop[g]);
+                second_select <= second_load | (second_valid & ~pop[g]);
                 credit_return <= pop[g];
             end
         end
 
         clock_gate u_first_gate (
             .clk         (clk),
-            .enable      ((take[g] & ~write_pointer) | rst),
+            .enable      (first_load | rst),
             .test_enable (scan_en),
             .gated_clk   (first_clk)
         );
 
         always_ff @(posedge first_clk) begin
-            first_data <= drain_data[g];
-            first_last <= drain_last[g];
+            first_data <= second_select ? second_data : drain_data[g];
+            first_last <= second_select ? second_last : drain_last[g];
         end
 
         clock_gate u_second_gate (
             .clk         (clk),
-            .enable      ((take[g] & write_pointer) | rst),
+            .enable      (second_load | rst),
             .test_enable (scan_en),
             .gated_clk   (second_clk)
         );
@@ -117,48 +128,68 @@ module fail_collector (
             second_last <= drain_last[g];
         end
 
-        assign head_valid[g] = count != 2'd0;
-        assign head_data[g]  = read_pointer ? second_data : first_data;
-        assign head_last[g]  = read_pointer ? second_last : first_last;
+        assign head_valid[g] = first_valid;
+        assign head_data[g]  = first_data;
+        assign head_last[g]  = first_last;
     end
 
     // ------------------------------------------------------------------
     // Arbiter
     // ------------------------------------------------------------------
 
+    // The round-robin choice is registered as a candidate a cycle ahead,
+    // and the group to take from is held one-hot in flops, so that the wide
+    // head multiplexer is driven straight from registers. The multiplexer
+    // has its own copy, which keeps the heavy select load off the pop path.
     logic        in_record;
-    logic [2:0]  current;
-    logic [2:0]  pick;
     logic [2:0]  source;
+    logic [7:0]  source_hot;
+    logic [7:0]  select_hot;
+    logic [7:0]  after_last;
+    logic [7:0]  later_valid;
+    logic [2:0]  later_pick;
+    logic [2:0]  any_pick;
+    logic [2:0]  pick;
+    logic [2:0]  candidate;
     logic        send;
+    logic        record_end;
     logic        up_ready;
     logic [63:0] beat_data;
     logic        beat_last;
     logic        arbiter_clk;
 
-    // Round-robin from the group after the last one served
+    // Round-robin: after_last marks the groups above the one whose record
+    // started last. The first of them with a record wins, else the first
+    // of all.
+    assign later_valid = head_valid & after_last;
+
     always_comb begin
-        pick = current;
-        for (int step = 8; step >= 1; step--) begin
-            if (head_valid[3'(32'(current) + step)]) begin
-                pick = 3'(32'(current) + step);
+        later_pick = 3'd0;
+        any_pick   = 3'd0;
+        for (int group = 7; group >= 0; group--) begin
+            if (later_valid[group]) begin
+                later_pick = 3'(group);
+            end
+            if (head_valid[group]) begin
+                any_pick = 3'(group);
             end
         end
     end
 
-    assign source = in_record ? current : pick;
-    assign send   = up_ready & (in_record ? head_valid[current] : (|head_valid));
+    assign pick = later_valid != 8'd0 ? later_pick : any_pick;
 
-    always_comb begin
-        for (int group = 0; group < 8; group++) begin
-            pop[group] = send & (source == 3'(group));
-        end
-    end
+    assign send       = up_ready & ((head_valid & source_hot) != 8'd0);
+    assign record_end = send & ((head_last & source_hot) != 8'd0);
+    assign pop        = {8{send}} & source_hot;
 
     // The group number goes into beat 0, whose field the tile leaves at 0
     always_comb begin
-        beat_data = head_data[source];
-        beat_last = head_last[source];
+        beat_data = '0;
+        beat_last = 1'b0;
+        for (int group = 0; group < 8; group++) begin
+            beat_data = beat_data | (head_data[group] & {64{select_hot[group]}});
+            beat_last = beat_last | (head_last[group] & select_hot[group]);
+        end
         if (~in_record) begin
             beat_data[29:27] = source;
         end
@@ -166,18 +197,36 @@ module fail_collector (
 
     clock_gate u_arbiter_gate (
         .clk         (clk),
-        .enable      (send | rst),
+        .enable      ((head_valid != 8'd0) | in_record | rst),
         .test_enable (scan_en),
         .gated_clk   (arbiter_clk)
     );
 
     always_ff @(posedge arbiter_clk) begin
         if (rst) begin
-            in_record <= 1'b0;
-            current   <= 3'd7;
+            in_record  <= 1'b0;
+            source     <= 3'd0;
+            source_hot <= 8'd1;
+            select_hot <= 8'd1;
+            after_last <= 8'hFF;
+            candidate  <= 3'd0;
         end else begin
-            in_record <= ~beat_last;
-            current   <= source;
+            candidate <= pick;
+            if (send & ~in_record) begin
+                after_last <= ~((source_hot << 1) - 8'd1);
+            end
+            if (record_end) begin
+                in_record  <= 1'b0;
+                source     <= candidate;
+                source_hot <= 8'd1 << candidate;
+                select_hot <= 8'd1 << candidate;
+            end else if (send) begin
+                in_record <= 1'b1;
+            end else if (~in_record) begin
+                source     <= candidate;
+                source_hot <= 8'd1 << candidate;
+                select_hot <= 8'd1 << candidate;
+            end
         end
     end
 
