@@ -18,6 +18,7 @@ module bist_checker (
     logic [7:0] word_mismatch;
     logic [7:0] mismatch;
     logic       mismatch_valid;
+    logic       started;
     logic       check_clk;
 
     always_comb begin
@@ -28,20 +29,22 @@ module bist_checker (
 
     clock_gate u_check_gate (
         .clk         (clk),
-        .enable      (start | check | mismatch_valid | rst),
+        .enable      (start | started | check | mismatch_valid | rst),
         .test_enable (scan_en),
         .gated_clk   (check_clk)
     );
 
     always_ff @(posedge check_clk) begin
         if (rst) begin
+            started        <= 1'b0;
             mismatch       <= '0;
             mismatch_valid <= 1'b0;
             failed         <= 1'b0;
         end else begin
+            started        <= start;
             mismatch       <= word_mismatch;
             mismatch_valid <= check;
-            if (start) begin
+            if (started) begin
                 failed <= 1'b0;
             end else if (mismatch_valid & (|mismatch)) begin
                 failed <= 1'b1;

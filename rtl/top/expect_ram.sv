@@ -48,23 +48,22 @@ module expect_ram (
 
     always_ff @(posedge port_clk) begin
         if (rst) begin
-            access         <= 1'b0;
-            write          <= 1'b0;
-            addr           <= '0;
-            pattern_select <= 1'b0;
-            pattern        <= 1'b0;
+            access <= 1'b0;
         end else begin
-            access         <= request;
-            write          <= bist_request ? bist_write : write_request;
-            pattern_select <= bist_request;
-            pattern        <= bist_pattern;
-            if (bist_request) begin
-                addr <= bist_addr;
-            end else if (write_request) begin
-                addr <= write_addr;
-            end else begin
-                addr <= read_addr;
-            end
+            access <= request;
+        end
+    end
+
+    always_ff @(posedge port_clk) begin
+        write          <= bist_request ? bist_write : write_request;
+        pattern_select <= bist_request;
+        pattern        <= bist_pattern;
+        if (bist_request) begin
+            addr <= bist_addr;
+        end else if (write_request) begin
+            addr <= write_addr;
+        end else begin
+            addr <= read_addr;
         end
     end
 

@@ -55,17 +55,20 @@ module march_bist (
     logic [1:0] check_delay;
     logic [1:0] expect_delay;
     logic [4:0] tail;
+    logic       started;
     logic       state_clk;
 
     clock_gate u_state_gate (
         .clk         (clk),
-        .enable      (start | running | (|check_delay) | (|tail) | finished | rst),
+        .enable      (start | started | running | (|check_delay) | (|tail) | finished | rst),
         .test_enable (scan_en),
         .gated_clk   (state_clk)
     );
 
+    // The start pulse crosses the die, so it is registered here first
     always_ff @(posedge state_clk) begin
         if (rst) begin
+            started      <= 1'b0;
             running      <= 1'b0;
             element      <= '0;
             count        <= '0;
@@ -75,12 +78,13 @@ module march_bist (
             tail         <= '0;
             finished     <= 1'b0;
         end else begin
+            started      <= start;
             check_delay  <= {check_delay[0], running & ~write};
             expect_delay <= {expect_delay[0], read_value};
             tail         <= {tail[3:0], running & last};
             finished     <= tail[4];
 
-            if (start) begin
+            if (started) begin
                 running <= 1'b1;
                 element <= '0;
                 count   <= '0;

@@ -64,31 +64,40 @@ module session_sequencer (
     // Register request
     // ------------------------------------------------------------------
 
-    logic        request;
-    logic        request_write;
+    // The address is decoded as the request is sampled, so that the edge
+    // that performs it sees single strobes.
+    logic        command_write;
+    logic        tile_enable_write;
+    logic        frame_base_write;
+    logic        read_strobe;
     logic [5:0]  request_addr;
     logic [15:0] request_wdata;
     logic        request_clk;
 
     clock_gate u_request_gate (
         .clk         (clk),
-        .enable      (reg_req | request | rst),
+        .enable      (reg_req | command_write | tile_enable_write | frame_base_write | read_strobe | rst),
         .test_enable (scan_en),
         .gated_clk   (request_clk)
     );
 
     always_ff @(posedge request_clk) begin
         if (rst) begin
-            request       <= 1'b0;
-            request_write <= 1'b0;
-            request_addr  <= '0;
-            request_wdata <= '0;
+            command_write     <= 1'b0;
+            tile_enable_write <= 1'b0;
+            frame_base_write  <= 1'b0;
+            read_strobe       <= 1'b0;
         end else begin
-            request       <= reg_req;
-            request_write <= reg_write;
-            request_addr  <= reg_addr;
-            request_wdata <= reg_wdata;
+            command_write     <= reg_req & reg_write & (reg_addr == COMMAND_ADDR);
+            tile_enable_write <= reg_req & reg_write & (reg_addr == TILE_ENABLE_ADDR);
+            frame_base_write  <= reg_req & reg_write & (reg_addr == FRAME_BASE_ADDR);
+            read_strobe       <= reg_req & ~reg_write;
         end
+    end
+
+    always_ff @(posedge request_clk) begin
+        request_addr  <= reg_addr;
+        request_wdata <= reg_wdata;
     end
 
     // ------------------------------------------------------------------
@@ -108,12 +117,12 @@ module session_sequencer (
     logic [7:0]  bist_fail_map;
     logic [15:0] record_count;
 
-    logic        command_write;
     logic        want_load;
     logic        want_compare;
     logic        want_bist;
     logic        want_clear;
-    logic [1:0]  want_count;
+    logic        want_one;
+    logic        want_none;
     logic        can_start;
     logic        start_load;
     logic        start_compare;
@@ -121,22 +130,21 @@ module session_sequencer (
     logic        refused;
     logic        clear;
 
-    assign command_write = request & request_write & (request_addr == COMMAND_ADDR);
-
     assign want_load    = request_wdata[0];
     assign want_compare = request_wdata[1];
     assign want_bist    = request_wdata[2];
     assign want_clear   = request_wdata[3];
-    assign want_count   = {1'b0, want_load} + {1'b0, want_compare} + {1'b0, want_bist};
+    assign want_none    = ~want_load & ~want_compare & ~want_bist;
+    assign want_one     = (want_load ^ want_compare ^ want_bist) & ~(want_load & want_compare & want_bist);
 
-    assign can_start     = (phase == IDLE) & ~bist_busy & (want_count == 2'd1);
+    assign can_start     = (phase == IDLE) & ~bist_busy & want_one;
     assign start_load    = command_write & can_start & want_load;
     assign start_compare = command_write & can_start & want_compare & loaded;
     assign start_bist    = command_write & can_start & want_bist;
 
     // A refused command makes the whole write do nothing but flag the
     // error, a CLEAR in it included.
-    assign refused = command_write & (want_count != 2'd0) & ~(start_load | start_compare | start_bist);
+    assign refused = command_write & ~want_none & ~(start_load | start_compare | start_bist);
     assign clear   = command_write & want_clear & ~refused;
 
     // ------------------------------------------------------------------
@@ -156,15 +164,44 @@ module session_sequencer (
     // Control registers
     // ------------------------------------------------------------------
 
-    logic bist_end;
-    logic status_clk;
-    logic setup_clk;
+    logic       bist_end;
+    logic [1:0] phase_next;
+    logic       status_clk;
+    logic       setup_clk;
+
+    always_comb begin
+        phase_next = phase;
+        case (phase)
+            IDLE: begin
+                if (start_load) begin
+                    phase_next = LOAD;
+                end else if (start_compare) begin
+                    phase_next = COMPARE;
+                end
+            end
+            LOAD: begin
+                if (load_done) begin
+                    phase_next = IDLE;
+                end
+            end
+            COMPARE: begin
+                if (words_done) begin
+                    phase_next = DRAIN;
+                end
+            end
+            default: begin
+                if (drain_end) begin
+                    phase_next = IDLE;
+                end
+            end
+        endcase
+    end
 
     assign bist_end = bist_busy & (&bist_finished);
 
     clock_gate u_status_gate (
         .clk         (clk),
-        .enable      (request | load_done | words_done | protocol_error | record_sent |
+        .enable      (command_write | load_done | words_done | protocol_error | record_sent |
                       (phase != IDLE) | bist_busy | bist_start | rst),
         .test_enable (scan_en),
         .gated_clk   (status_clk)
@@ -173,6 +210,8 @@ module session_sequencer (
     always_ff @(posedge status_clk) begin
         if (rst) begin
             phase           <= IDLE;
+            load_open       <= 1'b0;
+            compare_open    <= 1'b0;
             bist_busy       <= 1'b0;
             bist_start      <= 1'b0;
             bist_done       <= 1'b0;
@@ -187,30 +226,9 @@ module session_sequencer (
         end else begin
             bist_start <= start_bist;
 
-            case (phase)
-                IDLE: begin
-                    if (start_load) begin
-                        phase <= LOAD;
-                    end else if (start_compare) begin
-                        phase <= COMPARE;
-                    end
-                end
-                LOAD: begin
-                    if (load_done) begin
-                        phase <= IDLE;
-                    end
-                end
-                COMPARE: begin
-                    if (words_done) begin
-                        phase <= DRAIN;
-                    end
-                end
-                default: begin
-                    if (drain_end) begin
-                        phase <= IDLE;
-                    end
-                end
-            endcase
+            phase        <= phase_next;
+            load_open    <= phase_next == LOAD;
+            compare_open <= phase_next == COMPARE;
 
             if (phase == COMPARE) begin
                 drain_wait <= 4'd15;
@@ -277,7 +295,7 @@ module session_sequencer (
     // Setup registers, sampled when a compare starts
     clock_gate u_setup_gate (
         .clk         (clk),
-        .enable      ((request & request_write) | rst),
+        .enable      (tile_enable_write | frame_base_write | rst),
         .test_enable (scan_en),
         .gated_clk   (setup_clk)
     );
@@ -287,10 +305,10 @@ module session_sequencer (
             tile_enable <= 8'hFF;
             frame_base  <= '0;
         end else begin
-            if (request_addr == TILE_ENABLE_ADDR) begin
+            if (tile_enable_write) begin
                 tile_enable <= request_wdata[7:0];
             end
-            if (request_addr == FRAME_BASE_ADDR) begin
+            if (frame_base_write) begin
                 frame_base <= request_wdata;
             end
         end
@@ -308,7 +326,7 @@ module session_sequencer (
 
     clock_gate u_read_gate (
         .clk         (clk),
-        .enable      ((request & ~request_write) | rst),
+        .enable      (read_strobe | rst),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
     );
@@ -369,9 +387,6 @@ module session_sequencer (
             busy_seen    <= tile_busy;
         end
     end
-
-    assign load_open    = phase == LOAD;
-    assign compare_open = phase == COMPARE;
 
     // ------------------------------------------------------------------
     // Stimulus

@@ -59,8 +59,13 @@ module stream_input (
     assign s_axis_tready = ready & ~rst & ~tiles_in_reset & ~scan_mode;
     assign accept        = s_axis_tvalid & s_axis_tready;
 
-    assign open    = load_open | compare_open;
-    assign at_last = load_open ? beat_count == LOAD_LAST : beat_count == COMPARE_LAST;
+    logic load_last;
+    logic compare_last;
+
+    assign open         = load_open | compare_open;
+    assign load_last    = beat_count == LOAD_LAST;
+    assign compare_last = beat_count == COMPARE_LAST;
+    assign at_last      = load_open ? load_last : compare_last;
 
     assign closed_next = closed | (accept & at_last);
 
@@ -106,21 +111,11 @@ module stream_input (
     );
 
     always_ff @(posedge beat_clk) begin
-        if (rst) begin
-            beat_load  <= 1'b0;
-            beat_index <= '0;
-            beat_user  <= 1'b0;
-            beat_last  <= 1'b0;
-        end else begin
-            beat_load  <= load_open;
-            beat_index <= beat_count;
-            beat_user  <= s_axis_tuser;
-            beat_last  <= s_axis_tlast;
-        end
-    end
-
-    always_ff @(posedge beat_clk) begin
-        beat_data <= s_axis_tdata;
+        beat_load  <= load_open;
+        beat_index <= beat_count;
+        beat_user  <= s_axis_tuser;
+        beat_last  <= s_axis_tlast;
+        beat_data  <= s_axis_tdata;
     end
 
     // ------------------------------------------------------------------
@@ -141,15 +136,8 @@ module stream_input (
     );
 
     always_ff @(posedge word_clk) begin
-        if (rst) begin
-            word_index <= '0;
-        end else begin
-            word_index <= word_count;
-        end
-    end
-
-    always_ff @(posedge word_clk) begin
-        word_data <= words_left == 2'd2 ? beat_data[63:0] : beat_data[127:64];
+        word_index <= word_count;
+        word_data  <= words_left == 2'd2 ? beat_data[63:0] : beat_data[127:64];
     end
 
     // ------------------------------------------------------------------
@@ -194,9 +182,13 @@ module stream_input (
             protocol_error <= beat_valid & protocol_mismatch;
             if (open) begin
                 closed     <= closed_next;
-                beat_count <= beat_count + {11'd0, accept};
-                word_count <= word_count + {7'd0, word_issue};
                 words_left <= compare_open ? words_left_next : 2'd0;
+                if (accept) begin
+                    beat_count <= beat_count + 12'd1;
+                end
+                if (word_issue) begin
+                    word_count <= word_count + 8'd1;
+                end
             end else begin
                 closed     <= 1'b0;
                 beat_count <= '0;
