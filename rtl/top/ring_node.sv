@@ -108,6 +108,8 @@ module ring_node #(
     assign poll      = op == OP_POLL;
     assign pending   = (access == WAIT_DATA) | (access == ARMED) | (access == IN_FLIGHT);
 
+    // A request to a node that still holds an access is DROPPED rather
+    // than BUSY while the target is in reset.
     always_comb begin
         if (~poll) begin
             if (target_seen) begin

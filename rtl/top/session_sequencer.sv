@@ -242,12 +242,15 @@ module session_sequencer (
                 bist_busy <= 1'b0;
             end
 
+            // A new load leaves LOADED as it is until its last beat
             if (start_bist) begin
                 loaded <= 1'b0;
             end else if (load_done) begin
                 loaded <= 1'b1;
             end
 
+            // BIST results only collect until a CLEAR, so BIST_FAIL_MAP
+            // shows the last BIST alone when a CLEAR comes before it.
             if (bist_end) begin
                 bist_done <= 1'b1;
             end else if (clear) begin
