@@ -123,8 +123,9 @@ $(TILE)/timing_%.rpt: $(TILE)/place.odb flow/tile/report_timing.tcl
 
 timing-tile: $(TILE)/timing_SS.rpt $(TILE)/timing_FF.rpt
 
-TOP_DEF    ?= $(BUILD)/vihuela/place.def
-CHECK_LEFS ?= $(LEF_FILES) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(wildcard $(TILE)/views/$(DESIGN).lef)
+TOP_DEF    ?= $(BUILD)/vihuela/placed.def
+CHECK_LEFS ?= $(LEF_FILES) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+              $(or $(TOP_TILE_LEF),$(wildcard $(TILE)/views/$(DESIGN).lef))
 
 $(TILE)/check.txt: $(TILE)/place.odb flow/check_floorplan.py flow/tile/config.mk FORCE
 	@python3 flow/check_floorplan.py --def $(TILE)/place.def --lef $(CHECK_LEFS) \

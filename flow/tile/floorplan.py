@@ -10,7 +10,7 @@ import re
 import sys
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
-MACRO = re.compile(r"^MACRO\s+(\S+)(.*?)^END\s+\1", re.M | re.S)
+MACRO = re.compile(r"^(?:MACRO|SITE)\s+(\S+)(.*?)^END\s+\1", re.M | re.S)
 SIZE = re.compile(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
 
@@ -133,7 +133,9 @@ def main():
             growth += count * (twin_width * twin_height - width * height)
             flops += count
 
-    site_width, row_height = sizes.get(args.site, (0.054, 0.270))
+    if args.site not in sizes:
+        sys.exit(f"floorplan: no LEF size for site {args.site}")
+    site_width, row_height = sizes[args.site]
     die_width, die_height = outline(area + growth, args.utilization, args.aspect,
                                     args.margin, site_width, row_height)
     core = (args.margin, args.margin, die_width - args.margin, die_height - args.margin)

@@ -132,6 +132,10 @@ foreach entry $plan {
     }
 
     set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_$index"]
+        $scan_in connect $previous
+    }
     foreach member $members {
         set inst [lindex $member 0]
         [$inst findITerm SI] connect $previous
