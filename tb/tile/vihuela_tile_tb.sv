@@ -65,7 +65,7 @@ module vihuela_tile_tb;
   // Device under test
   // ----------------------------------------------------------------------
 
-  logic         clk;
+  logic         clk = 1'b0;
   logic         rst;
   logic         scan_en;
   logic [23:0]  scan_in;
@@ -145,15 +145,14 @@ module vihuela_tile_tb;
   // ----------------------------------------------------------------------
 
   real period_ns;
-  int  cyc;
+  int  cyc     = 0;
+  bit  started = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    clk = 1'b0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  initial cyc = 0;
   always @(posedge clk) cyc <= cyc + 1;
 
   // ----------------------------------------------------------------------
@@ -810,8 +809,8 @@ module vihuela_tile_tb;
 
   // The sequencer below waits for this event, so it always runs after the
   // cycle's own work and in the same time step.
-  // a four-state clock starts with a falling edge from X at time 0
-  always @(negedge clk) if (cyc > 0) begin
+  // nothing runs before the bench state is set up, whatever the start
+  always @(negedge clk) if (started && cyc > 0) begin
     cycle_work();
     if (cyc > max_cycles) $fatal(1, "BENCH FAIL watchdog: %s still running at cycle %0d", test_name, cyc);
     -> cycle_done;
@@ -1072,6 +1071,7 @@ module vihuela_tile_tb;
     for (int k = 0; k < MAX_LINES; k++) lines[k] = '0;
     $readmemh($sformatf("tests/cases/tile/%s.hex", test_name), lines);
     if (lines[0][383:376] == 8'h00) $fatal(1, "BENCH FAIL no case file for test %s", test_name);
+    started = 1'b1;
 
     repeat (4) tick();
     run_case();
