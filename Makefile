@@ -22,7 +22,7 @@ export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY THREADS
 export SCAN_PLAIN_FLOP SCAN_FLOP SCAN_ENABLE SCAN_CHAINS SCAN_MAX_LENGTH
 
 .PHONY: all synth-tile floorplan-tile scan-tile pdn-tile gpl-tile stitch-tile place-tile \
-        timing-tile check-tile equiv-tile ci-tile views-tile picture-tile clean FORCE
+        timing-tile check-tile equiv-tile ci-tile early-tile views-tile picture-tile clean FORCE
 .DELETE_ON_ERROR:
 
 all: ci-tile
@@ -144,6 +144,10 @@ $(TILE)/equiv/result.txt: $(TILE)/place.odb $(TILE)/synth.v tools/equiv.py
 equiv-tile: $(TILE)/equiv/result.txt
 
 ci-tile: $(TILE)/timing_SS.rpt $(TILE)/timing_FF.rpt $(TILE)/check.txt $(TILE)/equiv/result.txt
+
+# constraints and taps of the placed tile, by the project's sign-off
+early-tile: $(TILE)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(TILE)/place.def --out $(BUILD)/signoff_tile_early
 
 # ------------------------------------------------------------------------
 # Views for the top and a picture
