@@ -746,7 +746,7 @@ module vihuela_tile_tb;
     bit ready = decide_ready(n);
     drain_ready = ready;
     prev_ready  = ready;
-    if (!(ready && drain_valid === 1'b1) || sb_log.size() == 0) return;
+    if (rst || !(ready && drain_valid === 1'b1) || sb_log.size() == 0) return;
     if (drain_budget > 0) drain_budget--;
     sb_beat++;
     if (sb_beat == 5) begin
@@ -787,12 +787,10 @@ module vihuela_tile_tb;
       reset_left--;
     end else rst = 1'b0;
 
-    if (!rst) compare_event(n);
+    if (rst) sb_clear_counters();
+    else compare_event(n);
     drain_event(n);
-    if (rst) begin
-      sb_clear_counters();
-      take_snapshot(n + 1);
-    end else take_snapshot(n + 1);
+    take_snapshot(n + 1);
 
     drive_stimulus(n);
     drive_expected(n);
@@ -808,8 +806,8 @@ module vihuela_tile_tb;
   event cycle_done;
 
   // The sequencer below waits for this event, so it always runs after the
-  // cycle's own work and in the same time step.
-  // nothing runs before the bench state is set up, whatever the start
+  // cycle's own work and in the same time step. Nothing runs before the
+  // bench state is set up, whatever the start state.
   always @(negedge clk) if (started && cyc > 0) begin
     cycle_work();
     if (cyc > max_cycles) $fatal(1, "BENCH FAIL watchdog: %s still running at cycle %0d", test_name, cyc);
