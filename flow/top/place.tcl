@@ -37,6 +37,33 @@ foreach name {scan_mode scan_en core_clk ring_clk scan_clk} {
 
 global_placement -timing_driven -routability_driven -density 0.6
 
+# Each SRAM's clock gate goes right beside the macro's clock pin. The placer
+# draws it to its enable logic in the centre instead, which leaves the far
+# SRAMs on hundreds of um of gated clock; the enable is data and can be
+# buffered. The smallest gate gives the macro's 25 fF pin a slew of some
+# 400 ps at SS, so the gate is also made stronger.
+set micron [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x256"} {
+        continue
+    }
+    set pin [[$inst findITerm clk] getBBox]
+    set macro [$inst getBBox]
+    foreach term [[[$inst findITerm clk] getNet] getITerms] {
+        if {![$term isOutputSignal]} {
+            continue
+        }
+        set gate [$term getInst]
+        $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+        if {[$pin xMax] >= [$macro xMax]} {
+            set x [expr {[$macro xMax] + 2 * $micron}]
+        } else {
+            set x [expr {[$macro xMin] - 2 * $micron - [[$gate getMaster] getWidth]}]
+        }
+        $gate setLocation $x [expr {[$pin yMin] - $micron}]
+    }
+}
+
 # ------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------
@@ -62,7 +89,7 @@ report_worst_slack -min
 foreach group {core_clk ring_clk} {
     report_checks -path_delay max -path_group $group -format full_clock_expanded -fields {fanout cap slew}
 }
-report_checks -path_delay max -path_group {path delay} -fields {fanout cap slew}
+report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format summary
 report_check_types -max_slew -max_capacitance -violators
 report_design_area
 

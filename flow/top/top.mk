@@ -45,7 +45,7 @@ TOP_SHIFT_SDC = constraints/$(TOP_DESIGN).shift.sdc
 TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TOP_VT_TAGS="$(TOP_VTS)" TOP_BUILD=$(TOP_BUILD) \
           TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
 
-.PHONY: standin-top synth-top floorplan-top place-top picture-top bumps-top
+.PHONY: standin-top synth-top floorplan-top place-top picture-top bumps-top cts-top
 
 # ------------------------------------------------------------------------
 # Stand-in tile
@@ -102,6 +102,16 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb flow/top/picture.tcl flow/top/s
 	python3 flow/top/shrink_image.py $(TOP_BUILD)/placed.ppm $@ --factor 3
 
 place-top: $(TOP_BUILD)/placed.odb
+
+# ------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb flow/top/cts.tcl $(TOP_SDC)
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP_BUILD)/cts.log flow/top/cts.tcl > /dev/null
+	@grep -E '^(worst slack|tns)' $(TOP_BUILD)/cts.log
+
+cts-top: $(TOP_BUILD)/cts.odb
 
 picture-top: $(TOP_BUILD)/placed.png
 
