@@ -110,7 +110,7 @@ scan-tile:   $(TILE)/scan_swap.odb
 pdn-tile:    $(TILE)/pdn.odb
 gpl-tile:    $(TILE)/global_place.odb
 stitch-tile: $(TILE)/scan_stitch.odb
-place-tile:  $(TILE)/place.odb $(TILE)/timing_ss.rpt
+place-tile:  $(TILE)/place.odb $(TILE)/timing_SS.rpt
 
 # ------------------------------------------------------------------------
 # Reports and checks of the placed tile
