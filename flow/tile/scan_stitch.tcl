@@ -121,7 +121,9 @@ proc prune_dead {net} {
 }
 
 set report [open $::env(TILE_DIR)/scan_chains.txt w]
-puts $report "# chain scan_in scan_out clock length"
+# SDFH has only QN, so each flop inverts what it shifts on: a chain of odd
+# length gives its scan input back inverted.
+puts $report "# chain scan_in scan_out clock length polarity"
 set index 0
 foreach entry $plan {
     lassign $entry root members
@@ -149,7 +151,8 @@ foreach entry $plan {
     $scan_out connect $previous
     prune_dead $old
 
-    puts $report "$index scan_in\[$index\] scan_out\[$index\] $root [llength $members]"
+    set polarity [expr {[llength $members] % 2 ? "inverted" : "upright"}]
+    puts $report "$index scan_in\[$index\] scan_out\[$index\] $root [llength $members] $polarity"
     incr index
 }
 close $report
