@@ -46,7 +46,7 @@ def shrink(image, factor):
     return numpy.clip(0.5 * mean + 0.5 * peak, 0, 255).astype(numpy.uint8)
 
 
-def write_png(path, image, levels):
+def write_png(path, image, levels, comment):
     # a small palette keeps the file small
     step = 256 // levels
     quantized = (image // step) * step + step // 2
@@ -64,7 +64,8 @@ def write_png(path, image, levels):
         return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", zlib.crc32(kind + body) & 0xFFFFFFFF)
 
     header = struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0)
-    png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"PLTE", palette) \
+    text = chunk(b"tEXt", b"Comment\x00" + comment.encode("latin-1")) if comment else b""
+    png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"PLTE", palette) + text \
         + chunk(b"IDAT", zlib.compress(rows.tobytes(), 9)) + chunk(b"IEND", b"")
     pathlib.Path(path).write_bytes(png)
 
@@ -75,8 +76,9 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--factor", type=int, default=3)
     parser.add_argument("--levels", type=int, default=8)
+    parser.add_argument("--comment", default="")
     args = parser.parse_args()
-    write_png(args.target, shrink(read_ppm(args.source), args.factor), args.levels)
+    write_png(args.target, shrink(read_ppm(args.source), args.factor), args.levels, args.comment)
 
 
 if __name__ == "__main__":
