@@ -54,9 +54,10 @@ shift paths are repaired too.
 3 Port budgets
 ==============
 
-The budgets are listed in the following table, as input and output delays
-against the mean clock arrival. A minimum is the earliest change outside, a
-maximum the latest.
+The budgets are listed in the following table, as input and output delays in
+ps against the mean clock arrival. For an input they are the earliest and the
+latest change at the pin. For an output they are what the outside needs for
+hold and for setup.
 
 ==================================  ========  ========  ========  ========
 Ports                               In min    In max    Out min   Out max
