@@ -5,3 +5,8 @@ vihuela_tile_bringup_slew_limit,b1d9146,tile,place,115.2,0.0,4.6,,,,
 vihuela_tile_bringup_pins_repair_design,ef2c3fb,tile,place,86.8,0.0,4.6,0.0998,,4140.3,20101
 vihuela_tile_bringup_pins_repair_timing,ef2c3fb,tile,place,72.2,0.0,4.6,0.0998,,4119.7,19778
 vihuela_tile_placed,92933a8,tile,place,75.3,0.0,1.6,0.0999,,3856.1,18025
+vihuela_top_place_standin,4852671,top,place,110.5,0.0,5.2,0.098,,4703.8,51627
+vihuela_top_cts_gate_centre,4852671,top,cts,-510.2,-121182.7,-318.1,,,,
+vihuela_top_cts_gate_at_macro,55b546b,top,cts,29.1,0.0,19.0,,,,
+vihuela_top_place_tile_views,33ac980,top,place,81.0,0.0,5.2,0.099,,4734.4,52053
+vihuela_top_cts_tile_views,33ac980,top,cts,11.0,0.0,18.9,,,,
