@@ -455,6 +455,25 @@ def case_registers(seed):
     case.ready(READY_HIGH)
     case.settle()
 
+    # CLEAR with a single entry, in progress and not yet started
+    for beats in (2, 0):
+        case.ready(READY_LOW)
+        case.session(based_frames(0x1180 + 0x10 * beats, 4), flips={1: (case.random_flip(), 0)})
+        case.settle(drain=False)
+        if beats:
+            case.drain(beats)
+        case.clear()
+        case.wait(6)
+        case.check()
+        case.ready(READY_HIGH)
+        case.settle()
+
+    # a session straight after CLEAR, with no read between them
+    case.clear()
+    flips = {k: (case.random_flip(), 0) for k in (0, 9, 31)}
+    case.session(based_frames(0x11C0, 32), flips=flips)
+    case.settle()
+
     # CLEAR while unselected, counters only
     flips = {2: (1 << 77, 0)}
     case.session(based_frames(0x1200, 8), flips=flips)
