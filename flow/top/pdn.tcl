@@ -59,3 +59,15 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch 0.08
 
 pdngen
+
+# ------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis,
+# so they take the extraction rules' figures.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+check_power_grid -net VDD
+check_power_grid -net VSS
