@@ -21,10 +21,8 @@ TOP_SRAM_LIB  = $(TOP_PLATFORM)/lib/NLDM/fakeram7_256x256.lib
 # and planned outline.
 TILE_VIEWS    = build/vihuela_tile/views
 TOP_TILE_LEF  = $(firstword $(wildcard $(TILE_VIEWS)/vihuela_tile.lef) $(TOP_STANDIN)/vihuela_tile.lef)
-TOP_TILE_LIB  = $(firstword $(wildcard $(TILE_VIEWS)/vihuela_tile_@CORNER@.lib) \
-                            $(wildcard $(TILE_VIEWS)/vihuela_tile_SS.lib) \
-                            $(TOP_STANDIN)/vihuela_tile_@CORNER@.lib)
-TOP_TILE_LIB_SS = $(subst @CORNER@,SS,$(subst _SS.lib,_@CORNER@.lib,$(TOP_TILE_LIB)))
+TOP_TILE_LIB  = $(if $(wildcard $(TILE_VIEWS)/vihuela_tile_SS.lib),$(TILE_VIEWS),$(TOP_STANDIN))/vihuela_tile_@CORNER@.lib
+TOP_TILE_LIB_SS = $(subst @CORNER@,SS,$(TOP_TILE_LIB))
 
 top_libs = $(foreach vt,$(TOP_VTS), \
     $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
