@@ -10,3 +10,4 @@ vihuela_top_cts_gate_centre,4852671,top,cts,-510.2,-121182.7,-318.1,,,,
 vihuela_top_cts_gate_at_macro,55b546b,top,cts,29.1,0.0,19.0,,,,
 vihuela_top_place_tile_views,33ac980,top,place,81.0,0.0,5.2,0.099,,4734.4,52053
 vihuela_top_cts_tile_views,33ac980,top,cts,11.0,0.0,18.9,,,,
+vihuela_top_groute_estimate,f9daa35,top,groute,-107.4,-360.8,,0,,,

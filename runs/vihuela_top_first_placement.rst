@@ -134,10 +134,31 @@ the run under build/ gave SIGNOFF PARTIAL, with lock, placement (taps), sdc
 passing. Without those two settings it fails at once, because
 ``designs/vihuela.json`` does not exist yet.
 
-6 Not checked
+6 Global route estimate
+=======================
+
+A global route of the placed database (M2 to M7, the platform's adjustment of
+0.25, no repair after it) left 57 gcell edges over the adjusted capacity, all
+with free tracks, so the placement routes. Its wires cost the setup slack
+188 ps, as the following table shows.
+
+===================================  ===============  ===============
+Figure                               Placement        Global route
+===================================  ===============  ===============
+Worst setup slack                    +81.0 ps         -107.4 ps
+Total negative slack                 0 ps             -360.8 ps
+===================================  ===============  ===============
+
+The six failing paths all cross half the die in one cycle: the stimulus word
+from ``u_broadcast.centre_word`` to ``u_broadcast.branch[7].word`` and
+``branch[6].word`` (worst -107.4 ps, 4 logic cells), the first frame address
+bit to ``branch[0].frame`` (-20.6 ps), and tile 7's ``drain_valid`` to
+``u_collector.queue[7].credits[1]`` (-42.4 ps, 9 logic cells).
+
+7 Not checked
 =============
 
-Nothing was routed, so congestion, wire length and DRC are unknown. Hold was
+Nothing was routed in detail, so wire length and DRC are unknown. Hold was
 read with ideal clocks only, and not at FF. The top's own flops are not yet
 swapped to scan flops or stitched, and the scan ports of the top's 18 chains
 drive nothing. The tile's views are those of its placed database, before its
