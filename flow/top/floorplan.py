@@ -2,12 +2,7 @@
 # ------------------------------------------------------------------------
 # floorplan.py    Die, macros and pins of the top level
 # ------------------------------------------------------------------------
-"""Compute the top's floorplan from its netlist and the macros' LEF.
-
-The tiles and SRAMs are found in the netlist by their cells, and each is
-given its column group by tracing its pins to the ports. The script writes
-the floorplan as Tcl for the router and a short table of the figures.
-"""
+"""Compute the top's floorplan from its netlist and the macros' LEF."""
 
 import argparse
 import json

@@ -4,10 +4,8 @@
 # ------------------------------------------------------------------------
 """Write a stand-in abstract of vihuela_tile for the top's flow.
 
-The ports come from the tile port table of the interface description, and
-the outline is the planned one. The timing is a rough guess of the tile's
-views, so every figure that rests on it is an estimate. The files go under
-build/ and are never committed.
+The timing is a rough guess of the tile's views, so every figure that rests
+on it is an estimate.
 """
 
 import argparse
