@@ -163,3 +163,9 @@ read with ideal clocks only, and not at FF. The top's own flops are not yet
 swapped to scan flops or stitched, and the scan ports of the top's 18 chains
 drive nothing. The tile's views are those of its placed database, before its
 clock tree, so its insertion delay reads 0 ps.
+
+The tile's SS view asks for a minimum pulse width of 2,398 ps high and
+2,283 ps low at ``clk``, which no 1 GHz clock meets. After the trial clock
+tree every tile's clock pin fails that check by about 1.9 ns, while the top's
+own flops pass it. The views have to be mended before the top's pulse-width
+check can pass.
