@@ -127,12 +127,18 @@ PDN-0257 warnings                    8         0
 5 Sign-off
 ==========
 
-``signoff run signoff/vihuela.toml --early build/vihuela/placed.def`` with
-``-D tile_views=build/vihuela/standin`` and a design description written for
-the run under build/ gave SIGNOFF PARTIAL, with lock, placement (taps), sdc
-(24 items in both modes), constrained (19 items) and exceptions (3 items) all
-passing. Without those two settings it fails at once, because
-``designs/vihuela.json`` does not exist yet.
+``signoff run signoff/vihuela.toml --early build/vihuela/placed.def --out
+build/signoff_top_early`` gave SIGNOFF PARTIAL on the placement with the
+tile's views, with lock, placement (taps), sdc (24 items in both modes),
+constrained (19 items) and exceptions (3 items) all passing. It read the
+design description that verification had written but not yet committed.
+Before that file existed the same run failed at once, and with the stand-in
+tile (``-D tile_views=build/vihuela/standin``) and a description written for
+the run it passed the same five checks. Runs of single checks on a copy of
+the configuration that points ``files.def`` at the placed DEF passed
+crossings (8 items), grid (7), macros (11) and placement (4). Structure
+failed only on the 18 ``scan_in`` and 18 ``scan_out`` bits of the top's own
+chains, which are not stitched yet.
 
 6 Global route estimate
 =======================
