@@ -307,7 +307,7 @@ module vihuela_tile_tb;
   logic [255:0] prev_wdata;
   logic [15:0]  prev_waddr;
   logic [15:0]  prev_raddr;
-  int           last_activity;
+  int           last_compare;
 
   // reset
   int           reset_left;
@@ -395,7 +395,7 @@ module vihuela_tile_tb;
     prev_raddr    = '0;
     head_loaded   = 1'b0;
     gap_left      = 0;
-    last_activity = cyc;
+    last_compare  = cyc;
   endfunction
 
   function automatic void take_snapshot(int at);
@@ -431,7 +431,7 @@ module vihuela_tile_tb;
           end
         end
         flight[slot].valid = 1'b0;
-        last_activity = n + 1;
+        last_compare = n + 1;
       end
     end
   endfunction
@@ -454,7 +454,6 @@ module vihuela_tile_tb;
       end
       sb_clear_counters();
       clear_grace_until = n + 3;
-      last_activity = n;
     end
     else if (addr >= SEED0 && addr < SEED0 + 4) r_seed[16*(addr-SEED0) +: 16] = data;
     else if (addr >= MASK_BASE && addr < MASK_BASE + 16)
@@ -536,13 +535,16 @@ module vihuela_tile_tb;
     end
   endfunction
 
+  // An entry leaves the log at the edge that takes its last beat or at the
+  // edge of a CLEAR, and busy must follow in the same edge. A compare's
+  // results may take up to BUSY_SLACK cycles after its sample edge.
   function automatic void check_busy(int n);
     bit must_high = (sb_log.size() != 0);
     bit must_low;
     for (int slot = 0; slot < SLOTS; slot++)
       if (flight[slot].valid && n >= flight[slot].t + 1 && n <= flight[slot].t + 6 + flight[slot].latency)
         must_high = 1'b1;
-    must_low = !must_high && flights_held() == 0 && n >= last_activity + BUSY_SLACK;
+    must_low = !must_high && flights_held() == 0 && n >= last_compare + BUSY_SLACK;
     if (must_high && busy !== 1'b1) fail("busy low while a word or an entry is held");
     if (must_low && busy !== 1'b0) fail("busy high with no word and no entry");
   endfunction
@@ -753,7 +755,6 @@ module vihuela_tile_tb;
       drained.push_back(sb_log.pop_front());
       sb_beat       = 0;
       last_removal  = n + 1;
-      last_activity = n + 1;
       if (last_full_fail >= n + 1 - BUSY_SLACK)
         bench_fault("an entry leaves just as a fail finds the log full");
     end
