@@ -39,6 +39,7 @@ TAG_LIVE = 0x0E       # 21:16 address, read during traffic
 TAG_WAIT = 0x0F       # 15:0 cycles
 TAG_WAIT_WORDS = 0x10  # 15:0 words sent
 TAG_END = 0x11
+TAG_CLEAR_LAST = 0x12  # CLEAR at the edge that takes the last beat of the oldest record
 
 READY_LOW, READY_HIGH, READY_RANDOM = 0, 1, 2
 
@@ -193,6 +194,12 @@ class Case:
 
     def clear(self):
         self.write(vm.COMMAND, 1)
+
+    def clear_at_last_beat(self):
+        assert self.ready_mode == READY_HIGH and len(self.model.log) >= 2, self.name
+        self.emit(TAG_CLEAR_LAST)
+        self.popped.append(self.model.pop_record())
+        self.model.clear(in_progress=False)
 
     def reset(self, after_words, delay, length, ignored=True):
         self.emit(TAG_RESET, after_words | (delay << 16) | (length << 32) | (int(ignored) << 40))
@@ -426,8 +433,14 @@ def case_registers(seed):
         case.write(addr, 0xFFFE)
         case.read(addr)
 
-    # fails to fill some state
+    # ten records drained, so that the log's slots have wrapped past half way
     case.select(1)
+    case.ready(READY_HIGH)
+    flips = {k: (case.random_flip(), 0) for k in range(0, 40, 4)}
+    case.session(based_frames(0x0F00, 40), flips=flips)
+    case.settle()
+
+    # fails to fill some state
     case.config(case.control(0, 4), rng.getrandbits(64), [0] * 8)
     case.ready(READY_LOW)
     flips = {k: (case.random_flip(), 0) for k in (1, 4, 5, 20, 21, 40)}
@@ -467,6 +480,19 @@ def case_registers(seed):
         case.check()
         case.ready(READY_HIGH)
         case.settle()
+
+    # CLEAR at the edge that ends one record and would start the next
+    case.ready(READY_LOW)
+    flips = {k: (case.random_flip(), 0) for k in (0, 1, 5, 6)}
+    case.session(based_frames(0x11A0, 8), flips=flips)
+    case.settle(drain=False)
+    case.ready(READY_HIGH)
+    case.clear_at_last_beat()
+    case.wait(6)
+    case.check()
+    flips = {k: (case.random_flip(), 0) for k in (2, 3)}
+    case.session(based_frames(0x11B0, 8), flips=flips)
+    case.settle()
 
     # a session straight after CLEAR, with no read between them
     case.clear()

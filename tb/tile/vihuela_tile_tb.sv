@@ -37,6 +37,7 @@ module vihuela_tile_tb;
   localparam logic [7:0] TAG_WAIT       = 8'h0F;
   localparam logic [7:0] TAG_WAIT_WORDS = 8'h10;
   localparam logic [7:0] TAG_END        = 8'h11;
+  localparam logic [7:0] TAG_CLEAR_LAST = 8'h12;
 
   // register map
   localparam logic [5:0] CONTROL        = 6'h00;
@@ -298,8 +299,8 @@ module vihuela_tile_tb;
   logic [63:0]  prev_data;
   bit           prev_last;
   int           starve;
-  int           clear_hold_until;
-  int           clear_grace_until;
+  int           clear_edge;
+  int           last_start;
   int           last_removal;
   int           last_full_fail;
 
@@ -453,7 +454,8 @@ module vihuela_tile_tb;
         sb_log.delete();
       end
       sb_clear_counters();
-      clear_grace_until = n + 3;
+      clear_edge = n;
+      if (last_start == n) bench_fault("a first beat is taken at the edge of a CLEAR");
     end
     else if (addr >= SEED0 && addr < SEED0 + 4) r_seed[16*(addr-SEED0) +: 16] = data;
     else if (addr >= MASK_BASE && addr < MASK_BASE + 16)
@@ -573,14 +575,14 @@ module vihuela_tile_tb;
 
   function automatic void check_drain(int n);
     logic [63:0] beat;
-    bit grace = (n <= clear_grace_until);
-    if (prev_valid && !prev_ready && !grace) begin
+    // only a CLEAR may withdraw a beat that was offered and not taken
+    if (prev_valid && !prev_ready && n != clear_edge) begin
       if (drain_valid !== 1'b1 || drain_data !== prev_data || drain_last !== prev_last)
         fail("drain beat changed before it was taken");
     end
     if (drain_valid === 1'b1) begin
       if (sb_log.size() == 0) begin
-        if (!grace) fail($sformatf("drain_valid with an empty fail log, beat %h", drain_data));
+        fail($sformatf("drain_valid with an empty fail log, beat %h", drain_data));
       end else begin
         beat = sb_log[0][64*sb_beat +: 64];
         if (drain_data !== beat || drain_last !== (sb_beat == 4))
@@ -726,7 +728,6 @@ module vihuela_tile_tb;
       effect_cycle = n + 2;
       effect_addr  = request.addr;
       effect_data  = request.data;
-      if (request.addr == COMMAND && request.data[0]) clear_hold_until = n + 6;
     end else begin
       read_valid   = 1'b1;
       read_cycle   = n + 2;
@@ -735,7 +736,6 @@ module vihuela_tile_tb;
   endfunction
 
   function automatic bit decide_ready(int n);
-    if (n <= clear_hold_until) return 1'b0;
     if (drain_budget > 0) return 1'b1;
     case (ready_mode)
       READY_HIGH:   return 1'b1;
@@ -750,6 +750,7 @@ module vihuela_tile_tb;
     prev_ready  = ready;
     if (rst || !(ready && drain_valid === 1'b1) || sb_log.size() == 0) return;
     if (drain_budget > 0) drain_budget--;
+    if (sb_beat == 0) last_start = n + 1;
     sb_beat++;
     if (sb_beat == 5) begin
       drained.push_back(sb_log.pop_front());
@@ -956,6 +957,20 @@ module vihuela_tile_tb;
     do tick(); while (reset_left > 0 || rst);
   endtask
 
+  // With ready held high, a CLEAR requested in the cycle after beat 2 is
+  // taken acts at the edge that takes beat 4, as the next record would start.
+  task automatic do_clear_at_last_beat();
+    int start = cyc;
+    if (ready_mode != READY_HIGH) bench_fault("CLEAR at a last beat needs ready held high");
+    wait_until_requests_done("register port before CLEAR");
+    while (!(sb_beat == 3 && cyc - last_request >= 2)) begin
+      tick();
+      if (cyc - start > WAIT_LIMIT) $fatal(1, "BENCH FAIL watchdog: no record to CLEAR at");
+    end
+    queue_request(REQ_WRITE, COMMAND, 16'h0001, '0);
+    wait_until_requests_done("CLEAR at a last beat");
+  endtask
+
   task automatic run_case();
     logic [LINE_BITS-1:0] line;
     int index = 0;
@@ -1007,6 +1022,7 @@ module vihuela_tile_tb;
           saturate_k      = 0;
         end
         TAG_LIVE: queue_request(REQ_LIVE, line[21:16], '0, '0);
+        TAG_CLEAR_LAST: do_clear_at_last_beat();
         TAG_WAIT: repeat (int'(line[15:0])) tick();
         TAG_WAIT_WORDS: begin
           start = words_sent + int'(line[15:0]);
@@ -1049,8 +1065,8 @@ module vihuela_tile_tb;
     ready_percent      = 0;
     drain_budget       = 0;
     last_request       = -100;
-    clear_hold_until   = -100;
-    clear_grace_until  = -100;
+    clear_edge         = -100;
+    last_start         = -100;
     last_removal       = -100;
     last_full_fail     = -100;
     figure_t0          = -1;
