@@ -1,0 +1,265 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------
+# gen_top_cases.py    Writes the top testbench's session vectors
+# ------------------------------------------------------------------------
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import vihuela_model as vm
+
+HEADER = "// written by model/gen_top_cases.py"
+
+# ------------------------------------------------------------------------
+# File layout, one 256-bit line each, at these line addresses
+# ------------------------------------------------------------------------
+
+AT_SLICES = 0x000     # 256 g + k: frame data of word k in group g
+AT_BEATS = 0x800      # 127:0 compare beat m
+AT_HEAD = 0x880       # 7:0 TILE_ENABLE, 23:8 FRAME_BASE, 35:24 injections,
+                      # 47:36 SRAM edits, 59:48 records
+AT_CONFIG = 0x888     # 2 t: 15:0 CONTROL, 79:16 seed; 2 t + 1: MASK registers
+                      # 0x10 to 0x1F, register 0x10 + i in bits 16 i + 15:16 i
+AT_EXPECT = 0x898     # t: 15:0 STATUS, 31:16 OVERFLOW_COUNT, 95:32 signature,
+                      # 127:96 sticky, 143:128 COMPARE_COUNT, 159:144 fails
+AT_INJECT = 0x8A0     # 2 i: 2:0 group, 15:8 word; 2 i + 1: bits flipped on the readback
+AT_EDIT = 0x9E0       # 2 i: 2:0 group, 15:8 slice; 2 i + 1: bits flipped in the SRAM
+AT_RECORD = 0xA00     # 2 r: beat 0; 2 r + 1: E; by group, each in compare order
+LINES = 0xD00
+
+MAX_INJECT = (AT_EDIT - AT_INJECT) // 2
+MAX_EDIT = (AT_RECORD - AT_EDIT) // 2
+MAX_RECORD = (LINES - AT_RECORD) // 2
+
+
+def control(source=vm.SOURCE_RING, read_latency=1):
+    return (source & 0x3) | ((read_latency - 1) << 2)
+
+
+def flip(*bits):
+    value = 0
+    for bit in bits:
+        value |= 1 << bit
+    return value
+
+
+def byte_flip(*bytes_):
+    return flip(*[8 * byte + 3 for byte in bytes_])
+
+
+# ------------------------------------------------------------------------
+# One session
+# ------------------------------------------------------------------------
+
+class Session:
+    def __init__(self, name, seed, enable, frame_base):
+        self.name = name
+        self.rng = random.Random(f"{name}:{seed}")
+        self.enable = enable
+        self.frame_base = frame_base
+        self.controls = [control()] * vm.GROUPS
+        self.seeds = [self.rng.getrandbits(64) | 1 for _ in range(vm.GROUPS)]
+        self.masks = [[0] * 8 for _ in range(vm.GROUPS)]
+        self.inject = {}
+        self.edit = {}
+        self.words = [self.rng.getrandbits(64) for _ in range(vm.SLICES)]
+
+    def frame(self, word):
+        return (self.frame_base + word) & 0xFFFF
+
+    def build(self):
+        tiles = []
+        slices = []
+        for group in range(vm.GROUPS):
+            tile = vm.TileModel()
+            tile.write(vm.CONTROL, self.controls[group])
+            for lane in range(4):
+                tile.write(vm.SEED0 + lane, (self.seeds[group] >> (16 * lane)) & 0xFFFF)
+            for ftype in range(8):
+                tile.write(vm.MASK_BASE + 2 * ftype, self.masks[group][ftype] & 0xFFFF)
+                tile.write(vm.MASK_BASE + 2 * ftype + 1, self.masks[group][ftype] >> 16)
+            tile.write(vm.COMMAND, 1)
+            slices.append([tile.present(k == 0, self.words[k], k) for k in range(vm.SLICES)])
+            tiles.append(tile)
+
+        expected = [[slices[g][s] ^ self.edit.get((g, s), 0) for s in range(vm.SLICES)]
+                    for g in range(vm.GROUPS)]
+
+        # the bench drains every record, so the model pops each at once
+        records = []
+        fails = [0] * vm.GROUPS
+        for group in range(vm.GROUPS):
+            if not (self.enable >> group) & 1:
+                continue
+            tile = tiles[group]
+            for k in range(vm.SLICES):
+                readback = slices[group][k] ^ self.inject.get((group, k), 0)
+                if tile.compare(self.frame(k), k, readback, expected[group][k]):
+                    fails[group] += 1
+                    beats = tile.pop_record()
+                    beats[0] |= group << 27
+                    records.append(beats)
+
+        assert len(self.inject) <= MAX_INJECT and len(self.edit) <= MAX_EDIT
+        assert len(records) <= MAX_RECORD
+        self.slices = slices
+        self.tiles = tiles
+        self.records = records
+        self.fails = fails
+        self.loaded = expected
+        return self
+
+    def lines(self):
+        lines = {}
+        for group in range(vm.GROUPS):
+            for k in range(vm.SLICES):
+                lines[AT_SLICES + 256 * group + k] = self.slices[group][k]
+        for m, beat in enumerate(vm.compare_beats(self.words)):
+            lines[AT_BEATS + m] = beat
+        lines[AT_HEAD] = (self.enable | (self.frame_base << 8) | (len(self.inject) << 24)
+                          | (len(self.edit) << 36) | (len(self.records) << 48))
+        for group, tile in enumerate(self.tiles):
+            lines[AT_CONFIG + 2 * group] = self.controls[group] | (self.seeds[group] << 16)
+            mask_line = 0
+            for register in range(16):
+                mask_line |= tile.read(vm.MASK_BASE + register) << (16 * register)
+            lines[AT_CONFIG + 2 * group + 1] = mask_line
+            lines[AT_EXPECT + group] = (tile.status() | (tile.overflow_count << 16)
+                                        | (tile.signature << 32) | (tile.sticky << 96)
+                                        | (tile.compare_count << 128)
+                                        | (self.fails[group] << 144))
+        for i, ((group, k), bits) in enumerate(sorted(self.inject.items())):
+            lines[AT_INJECT + 2 * i] = group | (k << 8)
+            lines[AT_INJECT + 2 * i + 1] = bits
+        for i, ((group, s), bits) in enumerate(sorted(self.edit.items())):
+            lines[AT_EDIT + 2 * i] = group | (s << 8)
+            lines[AT_EDIT + 2 * i + 1] = bits
+        for r, beats in enumerate(self.records):
+            lines[AT_RECORD + 2 * r] = beats[0]
+            lines[AT_RECORD + 2 * r + 1] = sum(beats[1 + lane] << (64 * lane) for lane in range(4))
+        return lines
+
+    def write(self, folder):
+        path = os.path.join(folder, f"{self.name}.hex")
+        with open(path, "w") as out:
+            out.write(f"{HEADER}: session '{self.name}', do not edit\n")
+            out.write(f"// TILE_ENABLE {self.enable:02x}, FRAME_BASE {self.frame_base:04x}, "
+                      f"{len(self.records)} records, fails by group {self.fails}\n")
+            last = None
+            for address, value in sorted(self.lines().items()):
+                if address != last:
+                    out.write(f"@{address:03x}\n")
+                out.write(f"{value:064x}\n")
+                last = address + 1
+        return path
+
+
+# ------------------------------------------------------------------------
+# The sessions
+# ------------------------------------------------------------------------
+
+def full_session(seed):
+    """Every group, generator slices, fabric fails that masks partly hide."""
+    s = Session("full", seed, 0xFF, 0x3FA0)
+    latencies = [1, 2, 3, 4, 2, 1, 4, 3]
+    s.controls = [control(vm.SOURCE_RING, latency) for latency in latencies]
+    # words 0 to 95 are of type 1, the rest of type 2
+    s.masks[0][1] = 0x0000000F
+    s.masks[3][2] = 0x80000001
+    s.masks[6][1] = 0xFFFFFFFF
+    s.inject[(1, 3)] = byte_flip(10)
+    s.inject[(0, 10)] = byte_flip(0, 20)
+    s.inject[(0, 11)] = byte_flip(2)
+    s.inject[(2, 50)] = flip(0, 63, 64, 255)
+    s.inject[(3, 120)] = byte_flip(0, 31)
+    s.inject[(3, 121)] = byte_flip(1)
+    s.inject[(4, 255)] = s.rng.getrandbits(256)
+    s.inject[(5, 0)] = flip(128)
+    s.inject[(6, 40)] = byte_flip(5)
+    s.inject[(6, 200)] = byte_flip(5)
+    s.inject[(7, 128)] = flip(7)
+    s.inject[(7, 129)] = flip(200)
+    s.edit[(2, 77)] = flip(31, 32)
+    s.edit[(5, 254)] = byte_flip(17)
+    s.edit[(6, 20)] = byte_flip(9)
+    return s.build()
+
+
+def one_session(seed):
+    """Only group 5 takes part; fails set up for other groups never happen."""
+    s = Session("one", seed, 0x20, 0xC123)
+    s.controls[5] = control(vm.SOURCE_RING, 3)
+    s.masks[5][6] = 0x00010000
+    s.inject[(5, 0)] = flip(1)
+    s.inject[(5, 17)] = byte_flip(16)
+    s.inject[(5, 18)] = byte_flip(16, 3)
+    s.inject[(5, 255)] = flip(255)
+    s.inject[(2, 30)] = flip(9)
+    s.edit[(5, 100)] = flip(100)
+    s.edit[(1, 5)] = flip(5)
+    return s.build()
+
+
+def pair_session(seed):
+    """Fails in two groups on one frame and slice, walking slices, address wrap."""
+    s = Session("pair", seed, 0xFF, 0xFF80)
+    latencies = [4, 3, 2, 1, 1, 2, 3, 4]
+    sources = [vm.SOURCE_RING, vm.SOURCE_WALKING_ONE, vm.SOURCE_WALKING_ZERO, vm.SOURCE_RING,
+               vm.SOURCE_RING, 3, vm.SOURCE_RING, vm.SOURCE_RING]
+    s.controls = [control(source, latency) for source, latency in zip(sources, latencies)]
+    # words 0 to 127 are of type 7, the rest of type 0 after the wrap
+    s.masks[4][7] = 0x00FF00FF
+    s.masks[0][0] = 0x0F0F0F0F
+    both = s.rng.getrandbits(256)
+    s.inject[(3, 77)] = both
+    s.inject[(4, 77)] = both
+    s.inject[(0, 200)] = byte_flip(4, 8)
+    s.inject[(7, 200)] = byte_flip(4, 8)
+    s.inject[(1, 130)] = flip(130)
+    s.inject[(2, 130)] = flip(130)
+    s.inject[(5, 127)] = flip(0)
+    s.inject[(6, 128)] = flip(0)
+    s.edit[(2, 140)] = flip(141)
+    s.edit[(1, 0)] = flip(0)
+    return s.build()
+
+
+def flood_session(seed):
+    """More fails than the logs hold, in runs, for back-pressure."""
+    s = Session("flood", seed, 0xFF, 0x8000)
+    s.controls = [control(vm.SOURCE_RING, 1 + s.rng.randrange(4)) for _ in range(vm.GROUPS)]
+    runs = {2: [range(100, 140)], 6: [range(60, 90), range(200, 220)], 1: [range(150, 170)],
+            0: [range(5, 250, 50)], 3: [range(0, 2)], 4: [range(254, 256)], 5: [range(128, 130)],
+            7: [range(30, 31), range(31, 32)]}
+    for group, spans in runs.items():
+        for span in spans:
+            for k in span:
+                s.inject[(group, k)] = s.rng.getrandbits(256) | 1
+    return s.build()
+
+
+SESSIONS = [full_session, one_session, pair_session, flood_session]
+
+
+def write_all(folder, seed):
+    os.makedirs(folder, exist_ok=True)
+    paths = [session(seed).write(folder) for session in SESSIONS]
+    return paths
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the top testbench's session vectors")
+    parser.add_argument("--out", default="tests/cases/top")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args(argv)
+    for path in write_all(args.out, args.seed):
+        print(path)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
