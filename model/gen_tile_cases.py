@@ -435,13 +435,13 @@ def case_registers(seed):
 
     # ten records drained, so that the log's slots have wrapped past half way
     case.select(1)
+    case.config(case.control(0, 4), rng.getrandbits(64), [0] * 8)
     case.ready(READY_HIGH)
     flips = {k: (case.random_flip(), 0) for k in range(0, 40, 4)}
     case.session(based_frames(0x0F00, 40), flips=flips)
     case.settle()
 
     # fails to fill some state
-    case.config(case.control(0, 4), rng.getrandbits(64), [0] * 8)
     case.ready(READY_LOW)
     flips = {k: (case.random_flip(), 0) for k in (1, 4, 5, 20, 21, 40)}
     case.session(based_frames(0x1000, 48), flips=flips)
