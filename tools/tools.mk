@@ -3,7 +3,9 @@
 # ------------------------------------------------------------------------
 # The rest of the flow names tools only through these variables.
 
-THREADS ?= 4
+# Routing and repair results can depend on the thread count, so it is
+# fixed here and not taken from the environment.
+THREADS = 4
 
 # ------------------------------------------------------------------------
 # Synthesis
