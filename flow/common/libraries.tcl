@@ -9,6 +9,17 @@ if {![info exists read_views] || $read_views} {
     }
 }
 
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# One corner from LIB_FILES, or every corner of CORNERS from its own
+# LIBS_<corner> list, so that repairs see setup and hold at once.
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach lib $::env(LIBS_$corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
