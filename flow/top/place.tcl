@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------------
-# place.tcl    Port buffers and placement of the top level
+# place.tcl    Port buffers, repair and legal placement of the top
 # ------------------------------------------------------------------------
 
 source flow/top/libraries.tcl
-read_db $::env(TOP_BUILD)/floorplan.odb
+read_db $::env(TOP_BUILD)/scan_stitch.odb
 read_sdc constraints/vihuela.func.sdc
 source $platform/setRC.tcl
 
@@ -32,10 +32,12 @@ foreach name {scan_mode scan_en core_clk ring_clk scan_clk} {
 }
 
 # ------------------------------------------------------------------------
-# Global placement
+# Placement
 # ------------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density 0.6
+# The first global placement is kept, so that the port buffers and the
+# chains' new wires move only what they pull.
+global_placement -timing_driven -routability_driven -density 0.6 -incremental
 
 # Each SRAM's clock gate goes right beside the macro's clock pin. The placer
 # draws it to its enable logic in the centre instead, which leaves the far
@@ -106,6 +108,38 @@ foreach port [$block getBTerms] {
     }
 }
 puts "ports without a buffer: [llength $unbuffered] [lrange $unbuffered 0 9]"
+
+# scan_en must reach every scan enable pin through its buffer tree
+proc walk_tree {net depth} {
+    global tree
+    set fanout 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr fanout
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            dict incr tree buffers
+            walk_tree [[$inst findITerm Y] getNet] [expr {$depth + 1}]
+        } else {
+            dict lappend tree sinks $iterm
+        }
+    }
+    dict set tree fanout [expr {max($fanout, [dict get $tree fanout])}]
+    dict set tree depth  [expr {max($depth, [dict get $tree depth])}]
+}
+set tree {buffers 0 sinks {} fanout 0 depth 0}
+walk_tree [$block findNet $::env(TOP_SCAN_ENABLE)] 0
+set enables 0
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm SE]
+    if {$pin ne "NULL" && ![[$inst getMaster] isBlock]} { incr enables }
+}
+set reached [llength [lsearch -all -inline [lmap iterm [dict get $tree sinks] { [$iterm getMTerm] getName }] SE]]
+puts "scan_en tree: [dict get $tree buffers] buffers, [dict get $tree depth] levels,\
+    largest fanout [dict get $tree fanout], $reached of $enables SE pins"
+if {$reached != $enables} {
+    error "place: [expr {$enables - $reached}] SE pins are off the scan_en tree"
+}
 puts "instances: [llength [$block getInsts]]"
 
 # ------------------------------------------------------------------------
