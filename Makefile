@@ -20,12 +20,15 @@ TILE_RTL ?= $(RTL_ROOT)/common/clock_gate.sv $(sort $(wildcard $(RTL_ROOT)/tile/
 export FLOW_DIR PLATFORM_DIR DESIGN LEF_FILES DONT_USE_CELLS PLACE_SITE TAP_CELL TAP_DISTANCE
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY THREADS
 export SCAN_PLAIN_FLOP SCAN_FLOP SCAN_ENABLE SCAN_CHAINS SCAN_MAX_LENGTH
+export LIBS_SS LIBS_TT LIBS_FF CLOCK_PORT CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
+export ROUTING_ADJUSTMENT TOP_LAYER FILL_CELLS
 
 .PHONY: all synth-tile floorplan-tile scan-tile pdn-tile gpl-tile stitch-tile place-tile \
-        timing-tile check-tile equiv-tile ci-tile early-tile views-tile picture-tile clean FORCE
+        timing-tile check-tile equiv-tile ci-tile early-tile cts-tile groute-tile route-tile \
+        gds-tile views-tile picture-tile picture-routed-tile clean FORCE
 .DELETE_ON_ERROR:
 
-all: ci-tile
+all: ci-tile route-tile views-tile
 
 # ------------------------------------------------------------------------
 # Content signatures
@@ -89,14 +92,15 @@ floorplan-tile: $(TILE)/floorplan.odb
 # Scan swap, power grid, global placement, stitch, placement
 # ------------------------------------------------------------------------
 
-# stage, previous stage, settings that it reads
+# stage, previous stage, settings that it reads, corners that it repairs at
+# (SS alone where none are given)
 define stage_rule
 $(TILE)/$(1).sig: $(TILE)/$(2).odb FORCE
-	$$(call signature,$(3),$(TILE)/$(2).odb flow/tile/$(1).tcl $(FLOW_DIR)/common/open_stage.tcl $(FLOW_DIR)/common/libraries.tcl $(SYNTH_SDC) $(TILE)/pins.tcl)
+	$$(call signature,$(3) $(4),$(TILE)/$(2).odb flow/tile/$(1).tcl $(FLOW_DIR)/common/open_stage.tcl $(FLOW_DIR)/common/libraries.tcl $(SYNTH_SDC) $(TILE)/pins.tcl)
 
 $(TILE)/$(1).odb: $(TILE)/$(1).sig
-	@export LIB_FILES="$$(LIBS_SS)" SDC_FILE=$(SYNTH_SDC) TILE_DIR=$(TILE) PINS_TCL=$(TILE)/pins.tcl \
-	    FREE_INPUTS="$$(FREE_INPUTS)"; \
+	@export LIB_FILES="$$(LIBS_SS)" CORNERS="$(4)" SDC_FILE=$(SYNTH_SDC) TILE_DIR=$(TILE) \
+	    PINS_TCL=$(TILE)/pins.tcl FREE_INPUTS="$$(FREE_INPUTS)"; \
 	$$(call pnr_stage,flow/tile/$(1).tcl,$(TILE)/$(2).odb,$$@,$(1))
 endef
 
@@ -117,7 +121,8 @@ place-tile:  $(TILE)/place.odb $(TILE)/timing_SS.rpt
 # ------------------------------------------------------------------------
 
 $(TILE)/timing_%.rpt: $(TILE)/place.odb flow/tile/report_timing.tcl
-	@export CORNER=$* LIB_FILES="$(LIBS_$*)" SDC_FILE=$(SYNTH_SDC) REPORT=$@; \
+	@export CORNER=$* LIB_FILES="$(LIBS_$*)" SDC_FILE=$(SYNTH_SDC) REPORT=$@ \
+	    PARASITICS=placement CLOCK_TREE_BUILT=0; \
 	$(call pnr_stage,flow/tile/report_timing.tcl,$<,-,timing_$*)
 	@paste -sd ' ' $@
 
@@ -150,7 +155,41 @@ early-tile: $(TILE)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(TILE)/place.def --out $(BUILD)/signoff_tile_early
 
 # ------------------------------------------------------------------------
-# Views for the top and a picture
+# Clock tree, global route, detailed route and fill
+# ------------------------------------------------------------------------
+
+$(eval $(call stage_rule,cts,place,$(CLOCK_PORT) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN),$(REPAIR_CORNERS)))
+$(eval $(call stage_rule,global_route,cts,$(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN),$(REPAIR_CORNERS)))
+$(eval $(call stage_rule,route,global_route,$(TOP_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN),$(REPAIR_CORNERS)))
+$(eval $(call stage_rule,final,route,$(FILL_CELLS)))
+
+# stage, wires that its reports time, whether it has a clock tree
+define report_rule
+$(TILE)/$(1)_%.rpt: $(TILE)/$(1).odb flow/tile/report_timing.tcl
+	@export CORNER=$$* LIB_FILES="$$(LIBS_$$*)" SDC_FILE=$(SYNTH_SDC) REPORT=$$@ \
+	    PARASITICS=$(2) CLOCK_TREE_BUILT=$(3); \
+	$$(call pnr_stage,flow/tile/report_timing.tcl,$$<,-,$(1)_$$*)
+	@paste -sd ' ' $$@
+endef
+
+$(eval $(call report_rule,cts,placement,1))
+$(eval $(call report_rule,global_route,global_routing,1))
+$(eval $(call report_rule,final,extracted,1))
+
+$(TILE)/$(DESIGN).gds: $(TILE)/final.odb flow/tile/merge_gds.py
+	@echo "GDS -> $@"
+	@python3 flow/tile/merge_gds.py --def $(TILE)/final.def --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+	    --lef $(LEF_FILES) --gds $(CELL_GDS) --out $@ > $(TILE)/gds.log 2>&1 || \
+	    { tail -n 5 $(TILE)/gds.log; exit 1; }
+	@tail -n 1 $(TILE)/gds.log
+
+cts-tile:    $(TILE)/cts.odb $(TILE)/cts_SS.rpt $(TILE)/cts_FF.rpt
+groute-tile: $(TILE)/global_route.odb $(TILE)/global_route_SS.rpt $(TILE)/global_route_FF.rpt
+gds-tile:    $(TILE)/$(DESIGN).gds
+route-tile:  $(TILE)/$(DESIGN).gds $(foreach corner,SS TT FF,$(TILE)/final_$(corner).rpt)
+
+# ------------------------------------------------------------------------
+# Views for the top and pictures
 # ------------------------------------------------------------------------
 
 # Each corner's Liberty is written in a session of its own, from the SDC
@@ -179,6 +218,16 @@ $(TILE)/place.png: $(TILE)/place.odb flow/tile/picture.tcl flow/tile/shrink_pict
 	@python3 flow/tile/shrink_picture.py $@.full.png $@
 
 picture-tile: $(TILE)/place.png
+
+# the routed tile, with every layer but the supply nets
+$(TILE)/final.png: $(TILE)/final.odb flow/tile/picture.tcl flow/tile/shrink_picture.py
+	@echo "picture -> $@"
+	@DEF_FILE=$(TILE)/final.def IMAGE=$@.full.png HIDDEN="Nets/Power Nets/Ground" \
+	$(DRAW_RUN) -log $(TILE)/picture_routed.log flow/tile/picture.tcl > /dev/null
+	@python3 flow/tile/shrink_picture.py $@.full.png $@ \
+	    --note "generated by make picture-routed-tile (flow/tile/picture.tcl, flow/tile/shrink_picture.py)"
+
+picture-routed-tile: $(TILE)/final.png
 
 # ------------------------------------------------------------------------
 # Housekeeping

@@ -67,3 +67,32 @@ SIGNAL_LAYERS = M2-M6
 CLOCK_LAYERS  = M4-M6
 PLACE_DENSITY = 0.60
 TOP_LAYER     = M6
+
+# ------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------
+
+# Setup is repaired at SS and hold at both corners, in one session.
+REPAIR_CORNERS = SS FF
+
+# Skew and register slew in ps at SS, where the tree is built. TT then
+# sees about three quarters of the slew, under the 60 ps limit.
+CLOCK_PORT   = clk
+CTS_MAX_SKEW = 40
+CTS_MAX_SLEW = 40
+
+# Slack kept in hand on estimated wires, in ps
+SETUP_MARGIN = 20
+HOLD_MARGIN  = 5
+
+# ------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------
+
+ROUTING_ADJUSTMENT = 0.25
+
+# filler and decap cells of every flavour in use, each for its own implant
+FILL_CELLS   = $(foreach vt,$(VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+               $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+CELL_GDS     = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
