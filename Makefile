@@ -200,12 +200,14 @@ $(VIEW_SDC): $(SYNTH_SDC)
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $< > $@
 
-$(TILE)/views/$(DESIGN).lef: $(TILE)/place.odb flow/tile/abstract.tcl
+VIEW_FLOW = $(FLOW_DIR)/common/open_stage.tcl $(FLOW_DIR)/common/libraries.tcl
+
+$(TILE)/views/$(DESIGN).lef: $(TILE)/final.odb flow/tile/abstract.tcl $(VIEW_FLOW)
 	@mkdir -p $(@D)
 	@export LIB_FILES="$(LIBS_SS)" SDC_FILE=$(SYNTH_SDC) VIEW=$@; \
 	$(call pnr_stage,flow/tile/abstract.tcl,$<,-,abstract)
 
-$(TILE)/views/$(DESIGN)_%.lib: $(TILE)/place.odb $(VIEW_SDC) flow/tile/timing_view.tcl
+$(TILE)/views/$(DESIGN)_%.lib: $(TILE)/final.odb $(VIEW_SDC) flow/tile/timing_view.tcl $(VIEW_FLOW)
 	@mkdir -p $(@D)
 	@export LIB_FILES="$(LIBS_$*)" SDC_FILE=$(VIEW_SDC) CORNER=$* VIEW=$@; \
 	$(call pnr_stage,flow/tile/timing_view.tcl,$<,-,view_$*)

@@ -49,7 +49,8 @@ The two case analyses are the only exceptions. ``scan_en`` is held at 0 in
 functional mode because the top holds it there. ``rst`` is held at 0 in shift
 because the top holds the tile's reset inactive while ``scan_mode`` is 1
 (interface description, section 13). The flow leaves neither held, so that
-shift paths are repaired too.
+shift paths are repaired too. It gives the paths from ``scan_en`` ten cycles
+for setup, since the enable switches only at the shift clock's rate.
 
 3 Port budgets
 ==============
@@ -165,7 +166,10 @@ read bus at the top, so that the tile's pins still see the 46 ps.
 5 Views for the top
 ===================
 
-The abstract LEF and the Liberty views of the placed tile are written by
+The abstract LEF and the Liberty views of the routed tile are written by
 ``make views-tile``, one corner (SS, TT, FF) in each session, from a copy of
 the functional constraints without ``set_driving_cell``, so that no arc of a
-view counts the clock port's driver.
+view counts the clock port's driver. The wires are extracted and the clock is
+propagated through the tile's tree, so that each view gives the tile's own
+insertion delay as its clock tree path and the pulse width that the tree's
+edges need at ``clk``.

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------
-# abstract.tcl    Abstract LEF of the placed tile
+# abstract.tcl    Abstract LEF of the routed tile
 # ------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common/open_stage.tcl
