@@ -91,7 +91,8 @@ set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
-# scan ports, idle in this mode
+# scan ports: each of the top's chains starts and ends at a flop, so these
+# paths are timed in this mode too
 set_input_delay  {*}$core_outside -max 500 $scan_core_inputs
 set_input_delay  {*}$core_outside -min 0   $scan_core_inputs
 set_output_delay {*}$core_outside -max 500 $scan_core_outputs
@@ -120,12 +121,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Asynchronous resets
 # ------------------------------------------------------------------------
 
-# core_rst_n is asserted asynchronously and released through a two-flop
-# synchronizer on core_clk, and it also closes the stream handshakes at once,
-# so it has no clock of its own and is bounded to 1 ns instead.
+# core_rst_n is asserted and released through a two-flop synchronizer on
+# core_clk, and only the synchronized reset closes the stream ports, just
+# after edge A + 1. The pin reaches nothing but the synchronizer's first
+# stage, so it has no clock of its own and is bounded to 1 ns instead.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# ring_rst_n is released through a two-flop synchronizer on ring_clk.
+# ring_rst_n passes a two-flop synchronizer on ring_clk in the same way.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]

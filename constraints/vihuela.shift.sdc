@@ -38,9 +38,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 # Port groups
 # ------------------------------------------------------------------------
 
-set reset_ports [get_ports {core_rst_n ring_rst_n}]
-set timed_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready
-                             fabric_rdata[*] ring_in_data[*] ring_in_valid scan_en scan_in[*]}]
+set reset_ports        [get_ports {core_rst_n ring_rst_n}]
+set scan_inputs        [get_ports {scan_en scan_in[*]}]
+set scan_outputs       [get_ports {scan_out[*]}]
+set functional_inputs  [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready
+                                   fabric_rdata[*] ring_in_data[*] ring_in_valid}]
+set functional_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast
+                                   fabric_wdata[*] fabric_waddr[*] fabric_we[*] fabric_raddr[*] fabric_re[*]
+                                   ring_out_data[*] ring_out_valid}]
 
 # ------------------------------------------------------------------------
 # Drivers and loads
@@ -57,10 +62,18 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 
-set_input_delay  {*}$scan_outside -max 4000 $timed_inputs
-set_input_delay  {*}$scan_outside -min 0    $timed_inputs
-set_output_delay {*}$scan_outside -max 4000 [all_outputs]
-set_output_delay {*}$scan_outside -min 0    [all_outputs]
+# Scan chains, the tiles' and the top's own. scan_en is timed as an
+# ordinary input, so these budgets cover shift and capture alike.
+set_input_delay  {*}$scan_outside -max 4000 $scan_inputs
+set_input_delay  {*}$scan_outside -min 0    $scan_inputs
+set_output_delay {*}$scan_outside -max 4000 $scan_outputs
+set_output_delay {*}$scan_outside -min 0    $scan_outputs
+
+# functional ports
+set_input_delay  {*}$scan_outside -max 4000 $functional_inputs
+set_input_delay  {*}$scan_outside -min 0    $functional_inputs
+set_output_delay {*}$scan_outside -max 4000 $functional_outputs
+set_output_delay {*}$scan_outside -min 0    $functional_outputs
 
 # ------------------------------------------------------------------------
 # Asynchronous resets
