@@ -239,3 +239,5 @@ clean:
 	rm -rf $(TILE)
 
 FORCE:
+
+-include flow/ci/ci.mk
