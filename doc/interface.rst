@@ -30,7 +30,7 @@ Parameter              Value    Meaning
 ``SLICE_BITS``         256      Bits of a frame slice
 ``WORD_BITS``          64       Bits of a compressed word
 ``SLICES``             256      Slices of a session for each group
-``FAIL_LOG_DEPTH``     16       Fail log entries of a tile (8 to 32 accepted)
+``FAIL_LOG_DEPTH``     22       Fail log entries of a tile (8 to 32 accepted)
 ``TILE_SCAN_CHAINS``   24       Scan chains of one tile
 ``TOP_CORE_CHAINS``    16       Scan chains of the top's ``core_clk`` flops
 ``TOP_RING_CHAINS``    2        Scan chains of the top's ``ring_clk`` flops

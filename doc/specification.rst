@@ -92,9 +92,13 @@ Total                                                                           
 ``FAIL_LOG_DEPTH`` is the only sizing parameter. It is set after the first
 synthesis so that the tile comes nearest 23,000 placed instances, within the
 accepted range of 8 to 32, and it is never used to add or remove function. An
-entry costs about 290 flops. The 24 scan chains of the tile hold at most 9,600
-flops (section 7), which allows a depth of about 21. A deeper log needs more
-chains and therefore a change of the scan ports.
+entry costs about 280 flops and 450 to 650 placed instances. In the runs
+recorded as vihuela_tile_log_depth, the placed tile held 18,025 instances and
+7,563 flops at a depth of 16, 19,832 instances at 20, and 21,182 instances
+with 9,251 flops at 22, before the clock tree and hold repair, which add about
+a thousand more. The depth is therefore 22. The
+24 scan chains of the tile hold at most 9,600 flops (section 7), so 22 is also
+the deepest log that the scan ports allow, with chains of 385 or 386 flops.
 
 2.2 Stimulus path
 -----------------

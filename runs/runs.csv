@@ -11,3 +11,5 @@ vihuela_top_cts_gate_at_macro,55b546b,top,cts,29.1,0.0,19.0,,,,
 vihuela_top_place_tile_views,33ac980,top,place,81.0,0.0,5.2,0.099,,4734.4,52053
 vihuela_top_cts_tile_views,33ac980,top,cts,11.0,0.0,18.9,,,,
 vihuela_top_groute_estimate,f9daa35,top,groute,-107.4,-360.8,,0,,,
+vihuela_tile_log_depth_20,33ac980+depth20,tile,place,122.0,0.0,5.1,,,4359.4,19832
+vihuela_tile_log_depth_22,33ac980+depth22,tile,place,110.0,0.0,1.2,,,4640.4,21182

@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------------
 
 module vihuela_tile #(
-    parameter int FAIL_LOG_DEPTH = 16
+    parameter int FAIL_LOG_DEPTH = 22
 ) (
     input  logic         clk,
     input  logic         rst,

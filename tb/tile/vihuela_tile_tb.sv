@@ -12,7 +12,7 @@ module vihuela_tile_tb;
 
   localparam int LINE_BITS  = 384;
   localparam int MAX_LINES  = 8192;
-  localparam int DEPTH      = 16;
+  localparam int DEPTH      = 22;
   localparam int SLOTS      = 32;
   localparam int HISTORY    = 16;
   localparam int BUSY_SLACK = 4;
