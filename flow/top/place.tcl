@@ -10,6 +10,11 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# The functional constraints hold scan_en at 0, and a constant has no slew,
+# so repair would leave its tree too weak for shift. It is freed here. It
+# has no input delay in this mode, so its paths stay untimed.
+unset_case_analysis [get_ports scan_en]
+
 # ------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------
