@@ -27,9 +27,9 @@ AT_CONFIG = 0x888     # 2 t: 15:0 CONTROL, 79:16 seed; 2 t + 1: MASK registers
 AT_EXPECT = 0x898     # t: 15:0 STATUS, 31:16 OVERFLOW_COUNT, 95:32 signature,
                       # 127:96 sticky, 143:128 COMPARE_COUNT, 159:144 fails
 AT_INJECT = 0x8A0     # 2 i: 2:0 group, 15:8 word; 2 i + 1: bits flipped on the readback
-AT_EDIT = 0x9E0       # 2 i: 2:0 group, 15:8 slice; 2 i + 1: bits flipped in the SRAM
-AT_RECORD = 0xA00     # 2 r: beat 0; 2 r + 1: E; by group, each in compare order
-LINES = 0xD00
+AT_EDIT = 0xAA0       # 2 i: 2:0 group, 15:8 slice; 2 i + 1: bits flipped in the SRAM
+AT_RECORD = 0xAC0     # 2 r: beat 0; 2 r + 1: E; by group, each in compare order
+LINES = 0xDC0
 
 MAX_INJECT = (AT_EDIT - AT_INJECT) // 2
 MAX_EDIT = (AT_RECORD - AT_EDIT) // 2
@@ -208,8 +208,7 @@ def pair_session(seed):
     """Fails in two groups on one frame and slice, walking slices, address wrap."""
     s = Session("pair", seed, 0xFF, 0xFF80)
     latencies = [4, 3, 2, 1, 1, 2, 3, 4]
-    sources = [vm.SOURCE_RING, vm.SOURCE_WALKING_ONE, vm.SOURCE_WALKING_ZERO, vm.SOURCE_RING,
-               vm.SOURCE_RING, 3, vm.SOURCE_RING, vm.SOURCE_RING]
+    sources = [vm.SOURCE_WALKING_ONE, vm.SOURCE_WALKING_ZERO] * 4
     s.controls = [control(source, latency) for source, latency in zip(sources, latencies)]
     # words 0 to 127 are of type 7, the rest of type 0 after the wrap
     s.masks[4][7] = 0x00FF00FF
@@ -228,21 +227,39 @@ def pair_session(seed):
     return s.build()
 
 
-def flood_session(seed):
-    """More fails than the logs hold, in runs, for back-pressure."""
-    s = Session("flood", seed, 0xFF, 0x8000)
-    s.controls = [control(vm.SOURCE_RING, 1 + s.rng.randrange(4)) for _ in range(vm.GROUPS)]
-    runs = {2: [range(100, 140)], 6: [range(60, 90), range(200, 220)], 1: [range(150, 170)],
-            0: [range(5, 250, 50)], 3: [range(0, 2)], 4: [range(254, 256)], 5: [range(128, 130)],
-            7: [range(30, 31), range(31, 32)]}
-    for group, spans in runs.items():
-        for span in spans:
-            for k in span:
-                s.inject[(group, k)] = s.rng.getrandbits(256) | 1
+def walk_session(seed):
+    """Walking slices of the other kind in every group, for the gap run."""
+    s = Session("walk", seed, 0xFF, 0x5FC0)
+    latencies = [2, 4, 1, 3, 3, 1, 4, 2]
+    sources = [vm.SOURCE_WALKING_ZERO, vm.SOURCE_WALKING_ONE] * 4
+    s.controls = [control(source, latency) for source, latency in zip(sources, latencies)]
+    # words 0 to 63 are of type 2, the rest of type 3
+    for group in range(vm.GROUPS):
+        s.masks[group][3] = 0x3 << (4 * group)
+        s.inject[(group, 10 + 30 * group)] = s.rng.getrandbits(256)
+        s.inject[(group, 100 + 19 * group)] = byte_flip(8 * (group % 4), 8 * (group % 4) + 1)
+    s.edit[(3, 33)] = flip(3)
+    s.edit[(6, 250)] = flip(250)
     return s.build()
 
 
-SESSIONS = [full_session, one_session, pair_session, flood_session]
+def flood_session(seed):
+    """More fails than any log holds, masks that split the bytes between two types."""
+    s = Session("flood", seed, 0xFF, 0x9F80)
+    sources = [vm.SOURCE_RING, 3, vm.SOURCE_RING, vm.SOURCE_RING,
+               vm.SOURCE_RING, vm.SOURCE_RING, 3, vm.SOURCE_RING]
+    s.controls = [control(source, 1 + s.rng.randrange(4)) for source in sources]
+    # words 0 to 127 are of type 4, the rest of type 5, masked on the other bytes
+    for group in range(vm.GROUPS):
+        mask = s.rng.getrandbits(32)
+        s.masks[group][4] = mask
+        s.masks[group][5] = mask ^ 0xFFFFFFFF
+        for k in list(range(10 + 8 * group, 22 + 8 * group)) + list(range(140 + 8 * group, 152 + 8 * group)):
+            s.inject[(group, k)] = s.rng.getrandbits(256)
+    return s.build()
+
+
+SESSIONS = [full_session, one_session, pair_session, walk_session, flood_session]
 
 
 def write_all(folder, seed):
