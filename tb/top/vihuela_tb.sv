@@ -394,9 +394,9 @@ module vihuela_tb;
   localparam int AT_CONFIG = 'h888;
   localparam int AT_EXPECT = 'h898;
   localparam int AT_INJECT = 'h8A0;
-  localparam int AT_EDIT   = 'h9E0;
-  localparam int AT_RECORD = 'hA00;
-  localparam int LINES     = 'hD00;
+  localparam int AT_EDIT   = 'hAA0;
+  localparam int AT_RECORD = 'hAC0;
+  localparam int LINES     = 'hDC0;
 
   logic [255:0] case_lines [LINES];
   string        case_name = "";
@@ -1284,6 +1284,25 @@ module vihuela_tb;
     command(CMD_CLEAR);
     expect_status(PHASE_IDLE, "after CLEAR");
 
+    // a core reset stops the BIST, and the next one passes
+    command(CMD_BIST);
+    repeat (700) @(posedge core_clk);
+    between_edges();
+    pulse(1'b1, 1'b0, 60.0, 40.0, 0.0);
+    recover(1'b1);
+    expect_status(PHASE_IDLE, "after a core reset in the BIST");
+    command(CMD_BIST);
+    done = 1'b0;
+    for (int i = 0; i < 400 && !done; i++) begin
+      read_status(status);
+      done = status[BIT_BIST_DONE];
+    end
+    if (!done) fail("BIST after a core reset never ends");
+    flag_bist_done = 1'b1;
+    expect_status(PHASE_IDLE, "after the BIST that follows a core reset");
+    expect_top(TOP_BIST_FAIL_MAP, 16'h0, 16'hFFFF, "BIST_FAIL_MAP after the BIST that follows a core reset");
+    command(CMD_CLEAR);
+
     run_session("one");
 
     // CLEAR together with BIST
@@ -1434,7 +1453,7 @@ module vihuela_tb;
     run_session("full");
     opt_load_gap = 0;
     opt_compare_gap = 70;
-    run_session("pair");
+    run_session("walk");
   endtask
 
   task automatic run_backpressure();
@@ -1449,15 +1468,17 @@ module vihuela_tb;
     opt_allow_overflow = 1'b1;
     opt_ready_percent = 40;
     start_compare();
-    while (u_source.taken < 45) @(posedge core_clk);
+    while (u_source.taken < 5) @(posedge core_clk);
     u_sink.hold_low = 1'b1;
     u_source.wait_end(20000);
     wait_phase(PHASE_DRAIN, 50, "with the output held");
 
+    // every log full and counting overflows
     read_tiles(TILE_STATUS, status);
     read_tiles(TILE_OVERFLOW, overflow);
-    if (status[2][7:2] != 6'd16 || !status[2][8] || !status[2][1] || overflow[2] == 16'h0)
-      fail($sformatf("tile 2 with a full log: STATUS %h OVERFLOW_COUNT %h", status[2], overflow[2]));
+    for (int t = 0; t < 8; t++)
+      if (status[t][7:2] != 6'd16 || !status[t][8] || !status[t][1] || overflow[t] == 16'h0)
+        fail($sformatf("tile %0d with a full log: STATUS %h OVERFLOW_COUNT %h", t, status[t], overflow[t]));
 
     // CLEAR in the drain: the record under way ends, the rest go
     earlier = u_sink.received[6];
@@ -1501,13 +1522,20 @@ module vihuela_tb;
     end
     u_ring.send({4'd4, 2'd3, 6'h04, 3'd0, 1'b0}, 16'hBEEF, id);
     u_ring.wait_frame(id);
-    u_ring.send({4'd4, 2'(OP_WRITE), 6'h04, 3'd2, 1'b0}, 16'hBEEF, id);
-    u_ring.wait_frame(id);
-    u_ring.send({4'd8, 2'(OP_WRITE), 6'h03, 3'd1, 1'b1}, 16'hBEEF, id);
-    u_ring.wait_frame(id);
-    tile_read(4, TILE_SEED0, data);
-    if (data !== 16'h0) fail($sformatf("a frame not NEW wrote SEED0 of tile 4: %h", data));
-    expect_top(TOP_FRAME_BASE, 16'h0, 16'hFFFF, "after a frame not NEW");
+    // headers not NEW pass every node, which performs nothing
+    for (int node = 0; node <= TOP_NODE; node++) begin
+      for (int i = 0; i < 4; i++) begin
+        u_ring.send({4'(node), 2'(OP_WRITE), node == TOP_NODE ? TOP_FRAME_BASE : TILE_SEED0 + 6'd1,
+                     3'((node + 2 * i) % 7 + 1), 1'b0}, 16'hBEEF, id);
+        u_ring.wait_frame(id);
+      end
+    end
+    for (int t = 0; t < tile_count; t++) queue_access(t, OP_READ, TILE_SEED0 + 6'd1, 16'h0);
+    flush_accesses();
+    for (int t = 0; t < 8; t++)
+      if (readback[t][TILE_SEED0 + 1] !== 16'h0)
+        fail($sformatf("a header not NEW wrote SEED1 of tile %0d: %h", t, readback[t][TILE_SEED0 + 1]));
+    expect_top(TOP_FRAME_BASE, 16'h0, 16'hFFFF, "after headers not NEW");
     expect_poll(5, 3'd5, "poll of an idle node");
 
     // unlisted fields and read-only registers
@@ -1631,20 +1659,14 @@ module vihuela_tb;
     run_session("one");
   endtask
 
-  task automatic run_scan_mode();
-    reset_block(100.0, 100.0);
-    load_case("one");
-    session_prepare();
-    session_load();
-    start_compare();
-    while (u_source.taken < 20) @(posedge core_clk);
-
-    // shift entered in the middle of a compare
+  // shift with every clock, input and reset moving; the block is reset after it
+  task automatic shift(input int cycles);
     u_fabric.checking = 1'b0;
     u_source.idle_check = 1'b0;
     u_sink.idle_check = 1'b0;
     u_sink.hold_rule = 1'b0;
     u_sink.active = 1'b0;
+    u_sink.hold_low = 1'b0;
     u_source.stop();
     u_source.toggle_valid = 1'b1;
     u_ring.toggle_valid = 1'b1;
@@ -1652,14 +1674,14 @@ module vihuela_tb;
     between_edges();
     scan_mode = 1'b1;
     scan_clock_on = 1'b1;
-    for (int cycle = 0; cycle < 300; cycle++) begin
+    for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge scan_clk);
       scan_en = cycle % 7 != 3;
       for (int w = 0; w < 7; w++) scan_in[30*w +: 30] = 30'(u_fabric.next_random());
-      if (cycle == 100) core_rst_n = 1'b0;
-      if (cycle == 120) ring_rst_n = 1'b0;
-      if (cycle == 140) core_rst_n = 1'b1;
-      if (cycle == 150) ring_rst_n = 1'b1;
+      if (cycle == cycles / 4) core_rst_n = 1'b0;
+      if (cycle == cycles / 4 + 10) ring_rst_n = 1'b0;
+      if (cycle == cycles / 2) core_rst_n = 1'b1;
+      if (cycle == cycles / 2 + 5) ring_rst_n = 1'b1;
     end
     @(negedge scan_clk);
     scan_en = 1'b0;
@@ -1669,9 +1691,33 @@ module vihuela_tb;
     u_source.toggle_valid = 1'b0;
     u_ring.toggle_valid = 1'b0;
     u_sink.ready_percent = 100;
+  endtask
 
+  task automatic run_scan_mode();
+    reset_block(100.0, 100.0);
+
+    // shift entered in the middle of a compare, strobes under way
+    load_case("one");
+    session_prepare();
+    session_load();
+    start_compare();
+    while (u_source.taken < 20) @(posedge core_clk);
+    shift(160);
     reset_block(60.0, 40.0);
-    check_rest("after scan_mode and both resets");
+    check_rest("after scan_mode in a compare and both resets");
+
+    // shift entered in a drain, a record waiting at the output
+    load_case("full");
+    session_prepare();
+    session_load();
+    opt_hold_drain = 1'b1;
+    start_compare();
+    u_source.wait_end(20000);
+    wait_phase(PHASE_DRAIN, 50, "with the output held");
+    default_options();
+    shift(160);
+    reset_block(60.0, 40.0);
+    check_rest("after scan_mode in a drain and both resets");
     check_reset_values("after scan_mode and both resets");
     run_session("one");
   endtask
