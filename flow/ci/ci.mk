@@ -28,7 +28,9 @@ endef
 # ------------------------------------------------------------------------
 
 # The constraints after the first stage that reads them, then after global
-# placement, and once more on the legal placement.
+# placement, and once more on the legal placement. The global placement is
+# gated once its chains are stitched, since the scan flops' SI pins float
+# until then and every one of them reads as an unconstrained endpoint.
 TILE_GATES = floorplan scan_stitch place
 TILE_SDCS  = $(SYNTH_SDC) constraints/$(DESIGN).shift.sdc
 
@@ -48,7 +50,8 @@ ci-gates-tile: $(foreach stage,$(TILE_GATES),$(CI_BUILD)/tile/$(stage).pass)
 # Top
 # ------------------------------------------------------------------------
 
-# The top's grid and macros come with its floorplan.
+# The top's grid and macros come with its floorplan, and its chains too are
+# stitched right after global placement.
 TOP_GATES = floorplan scan_stitch placed
 TOP_SDCS  = $(TOP_SDC) $(TOP_SHIFT_SDC)
 
