@@ -21,7 +21,7 @@ HEADER = "// written by model/gen_top_cases.py"
 AT_SLICES = 0x000     # 256 g + k: frame data of word k in group g
 AT_BEATS = 0x800      # 127:0 compare beat m
 AT_HEAD = 0x880       # 7:0 TILE_ENABLE, 23:8 FRAME_BASE, 35:24 injections,
-                      # 47:36 SRAM edits, 59:48 records
+                      # 47:36 SRAM edits, 59:48 records, 67:60 fail-log depth
 AT_CONFIG = 0x888     # 2 t: 15:0 CONTROL, 79:16 seed; 2 t + 1: MASK registers
                       # 0x10 to 0x1F, register 0x10 + i in bits 16 i + 15:16 i
 AT_EXPECT = 0x898     # t: 15:0 STATUS, 31:16 OVERFLOW_COUNT, 95:32 signature,
@@ -56,8 +56,9 @@ def byte_flip(*bytes_):
 # ------------------------------------------------------------------------
 
 class Session:
-    def __init__(self, name, seed, enable, frame_base):
+    def __init__(self, name, seed, enable, frame_base, overflow=False):
         self.name = name
+        self.overflow = overflow
         self.rng = random.Random(f"{name}:{seed}")
         self.enable = enable
         self.frame_base = frame_base
@@ -106,6 +107,8 @@ class Session:
 
         assert len(self.inject) <= MAX_INJECT and len(self.edit) <= MAX_EDIT
         assert len(records) <= MAX_RECORD
+        # without back-pressure no log may fill, whatever the drain's pace
+        assert self.overflow or max(fails) <= vm.FAIL_LOG_DEPTH
         self.slices = slices
         self.tiles = tiles
         self.records = records
@@ -121,7 +124,8 @@ class Session:
         for m, beat in enumerate(vm.compare_beats(self.words)):
             lines[AT_BEATS + m] = beat
         lines[AT_HEAD] = (self.enable | (self.frame_base << 8) | (len(self.inject) << 24)
-                          | (len(self.edit) << 36) | (len(self.records) << 48))
+                          | (len(self.edit) << 36) | (len(self.records) << 48)
+                          | (vm.FAIL_LOG_DEPTH << 60))
         for group, tile in enumerate(self.tiles):
             lines[AT_CONFIG + 2 * group] = self.controls[group] | (self.seeds[group] << 16)
             mask_line = 0
@@ -245,17 +249,19 @@ def walk_session(seed):
 
 def flood_session(seed):
     """More fails than any log holds, masks that split the bytes between two types."""
-    s = Session("flood", seed, 0xFF, 0x9F80)
+    s = Session("flood", seed, 0xFF, 0x9F80, overflow=True)
     sources = [vm.SOURCE_RING, 3, vm.SOURCE_RING, vm.SOURCE_RING,
                vm.SOURCE_RING, vm.SOURCE_RING, 3, vm.SOURCE_RING]
     s.controls = [control(source, 1 + s.rng.randrange(4)) for source in sources]
     # words 0 to 127 are of type 4, the rest of type 5, masked on the other bytes
+    run = (vm.FAIL_LOG_DEPTH + 8) // 2
     for group in range(vm.GROUPS):
         mask = s.rng.getrandbits(32)
         s.masks[group][4] = mask
         s.masks[group][5] = mask ^ 0xFFFFFFFF
-        for k in list(range(10 + 8 * group, 22 + 8 * group)) + list(range(140 + 8 * group, 152 + 8 * group)):
-            s.inject[(group, k)] = s.rng.getrandbits(256)
+        for first in (12 + 4 * group, 140 + 4 * group):
+            for k in range(first, first + run):
+                s.inject[(group, k)] = s.rng.getrandbits(256)
     return s.build()
 
 
