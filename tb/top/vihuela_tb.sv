@@ -405,6 +405,7 @@ module vihuela_tb;
   int           case_injects;
   int           case_edits;
   int           case_records;
+  int           case_log_depth;
   logic [15:0]  case_register [8][32];
   logic [15:0]  expect_tile_status [8];
   logic [15:0]  expect_overflow [8];
@@ -424,7 +425,8 @@ module vihuela_tb;
     case_injects = int'(line[35:24]);
     case_edits   = int'(line[47:36]);
     case_records = int'(line[59:48]);
-    if (case_enable === 8'h00 || $isunknown(line[59:0]))
+    case_log_depth = int'(line[67:60]);
+    if (case_enable === 8'h00 || $isunknown(line[67:0]))
       fail($sformatf("session vectors %s are missing or empty", name));
     for (int t = 0; t < 8; t++) begin
       for (int a = 0; a < 32; a++) case_register[t][a] = 16'h0;
@@ -1477,8 +1479,9 @@ module vihuela_tb;
     read_tiles(TILE_STATUS, status);
     read_tiles(TILE_OVERFLOW, overflow);
     for (int t = 0; t < 8; t++)
-      if (status[t][7:2] != 6'd16 || !status[t][8] || !status[t][1] || overflow[t] == 16'h0)
-        fail($sformatf("tile %0d with a full log: STATUS %h OVERFLOW_COUNT %h", t, status[t], overflow[t]));
+      if (int'(status[t][7:2]) != case_log_depth || !status[t][8] || !status[t][1] || overflow[t] == 16'h0)
+        fail($sformatf("tile %0d with a full log of %0d entries: STATUS %h OVERFLOW_COUNT %h", t,
+                       case_log_depth, status[t], overflow[t]));
 
     // CLEAR in the drain: the record under way ends, the rest go
     earlier = u_sink.received[6];
