@@ -2,6 +2,9 @@
 # Makefile    Build flow of the tile, and the top's hook
 # ------------------------------------------------------------------------
 
+# The top's rules come in first, so the goal is named here.
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include flow/tile/config.mk
 -include flow/top/top.mk
@@ -19,7 +22,7 @@ TILE_RTL ?= $(RTL_ROOT)/common/clock_gate.sv $(sort $(wildcard $(RTL_ROOT)/tile/
 
 export FLOW_DIR PLATFORM_DIR DESIGN LEF_FILES DONT_USE_CELLS PLACE_SITE TAP_CELL TAP_DISTANCE
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY THREADS
-export SCAN_PLAIN_FLOP SCAN_FLOP SCAN_ENABLE SCAN_CHAINS SCAN_MAX_LENGTH
+export SCAN_PLAIN_FLOP SCAN_FLOP SCAN_ENABLE SCAN_CHAINS SCAN_MAX_LENGTH SCAN_OUT_GATE
 export LIBS_SS LIBS_TT LIBS_FF CLOCK_PORT CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
 export ROUTING_ADJUSTMENT TOP_LAYER FILL_CELLS
 
@@ -107,7 +110,7 @@ endef
 $(eval $(call stage_rule,scan_swap,floorplan,$(SCAN_PLAIN_FLOP) $(SCAN_FLOP) $(SCAN_ENABLE)))
 $(eval $(call stage_rule,pdn,scan_swap,))
 $(eval $(call stage_rule,global_place,pdn,$(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)))
-$(eval $(call stage_rule,scan_stitch,global_place,$(SCAN_CHAINS) $(SCAN_MAX_LENGTH)))
+$(eval $(call stage_rule,scan_stitch,global_place,$(SCAN_CHAINS) $(SCAN_MAX_LENGTH) $(SCAN_OUT_GATE)))
 $(eval $(call stage_rule,place,scan_stitch,$(PLACE_DENSITY) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE_CELLS) $(FREE_INPUTS)))
 
 scan-tile:   $(TILE)/scan_swap.odb
@@ -132,10 +135,14 @@ TOP_DEF    ?= $(BUILD)/vihuela/placed.def
 CHECK_LEFS ?= $(LEF_FILES) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
               $(or $(TOP_TILE_LEF),$(wildcard $(TILE)/views/$(DESIGN).lef))
 
+# the scan-out gate in any size that repair gave it
+SCAN_OUT_FAMILY = $(firstword $(subst x, ,$(SCAN_OUT_GATE)))x
+
 $(TILE)/check.txt: $(TILE)/place.odb flow/check_floorplan.py flow/tile/config.mk FORCE
 	@python3 flow/check_floorplan.py --def $(TILE)/place.def --lef $(CHECK_LEFS) \
 	    --config flow/tile/config.mk --utilization $(UTILIZATION) --aspect $(ASPECT) \
-	    --max-chain $(SCAN_MAX_LENGTH) --top-layer $(TOP_LAYER) --top-def $(TOP_DEF) | tee $@.new
+	    --max-chain $(SCAN_MAX_LENGTH) --scan-out-gate $(SCAN_OUT_FAMILY) --top-layer $(TOP_LAYER) \
+	    --top-def $(TOP_DEF) | tee $@.new
 	@mv $@.new $@
 
 check-tile: $(TILE)/check.txt

@@ -236,7 +236,7 @@ def clock_root(inst, pins_of, drivers, design, clock_pin="CLK"):
     return None
 
 
-def check_chains(design, library, scan_flop, max_length, report):
+def check_chains(design, library, scan_flop, max_length, report, out_gate=None):
     drivers, loads = drivers_and_loads(design, library)
     pins_of = instance_nets(design)
     flops = {name for name, (master, _) in design.components.items() if master.startswith(scan_flop)}
@@ -273,7 +273,9 @@ def check_chains(design, library, scan_flop, max_length, report):
                     if inst in flops and pin == "SI":
                         found = ("FLOP", inst)
                         break
-                    if BUFFERS.match(master):
+                    # the last flop reaches scan_out through a buffer or the gate that
+                    # holds scan_out at 0 outside shift
+                    if BUFFERS.match(master) or (out_gate and master.startswith(out_gate)):
                         out = next((p for p, d in library.pins.get(master, {}).items() if d == "OUTPUT"), None)
                         if out and out in pins_of.get(inst, {}):
                             frontier.append(pins_of[inst][out])
@@ -398,6 +400,7 @@ def main():
     parser.add_argument("--top-layer", default="M6")
     parser.add_argument("--scan-flop", default="SDFH")
     parser.add_argument("--max-chain", type=int, default=400)
+    parser.add_argument("--scan-out-gate", help="start of the names of the cells between the last flop of a chain and scan_out")
     parser.add_argument("--top-def", help="placed DEF of the top, checked where it exists")
     parser.add_argument("--tile", default="vihuela_tile")
     parser.add_argument("--max-channel", type=float, default=10.0)
@@ -419,7 +422,7 @@ def main():
         check_utilization(tile, library, args.utilization, args.below, args.above, report)
         check_pins(tile, report)
         check_layers(tile, args.top_layer, settings, report)
-        check_chains(tile, library, args.scan_flop, args.max_chain, report)
+        check_chains(tile, library, args.scan_flop, args.max_chain, report, args.scan_out_gate)
 
         if args.top_def and os.path.exists(args.top_def):
             top = Design(args.top_def)

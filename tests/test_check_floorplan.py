@@ -53,6 +53,22 @@ def test_chain_over_the_limit_fails():
     assert "scan_in[0] holds 20 flops" in text
 
 
+def test_chain_through_scan_out_gate_passes(tmp_path):
+    with open(os.path.join(CASES, "tile_good.def")) as handle:
+        text = handle.read()
+    text = text.replace("COMPONENTS 20 ;", "COMPONENTS 21 ;\n    - gate_0 AND2x2_ASAP7_75t_R + PLACED ( 5292 2430 ) N ;")
+    text = text.replace("NETS 23 ;", "NETS 24 ;")
+    text = text.replace("( flop_19 SE ) + USE SIGNAL", "( flop_19 SE ) ( gate_0 B ) + USE SIGNAL")
+    text = text.replace("- scan_out[0] ( flop_19 QN ) ( PIN scan_out[0] )",
+                        "- last_0 ( flop_19 QN ) ( gate_0 A ) + USE SIGNAL ;\n    - scan_out[0] ( gate_0 Y ) ( PIN scan_out[0] )")
+    gated = tmp_path / "tile_gated.def"
+    gated.write_text(text)
+    code, text = check("--def", str(gated), "--scan-out-gate", "AND2x")
+    assert "1 chains of 20 to 20 flops" in text, text
+    code, text = check("--def", str(gated))
+    assert "scan_in[0] stops after 20 flops" in text, text
+
+
 def test_missing_def_fails():
     code, text = check("--def", os.path.join(CASES, "no_such.def"))
     assert code == 1

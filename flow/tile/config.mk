@@ -57,6 +57,7 @@ SCAN_FLOP       = SDFHx
 SCAN_ENABLE     = scan_en
 SCAN_CHAINS     = 24
 SCAN_MAX_LENGTH = 400
+SCAN_OUT_GATE   = AND2x2_ASAP7_75t_R
 
 # ------------------------------------------------------------------------
 # Placement

@@ -120,6 +120,12 @@ proc prune_dead {net} {
     foreach input $inputs { prune_dead $input }
 }
 
+set enable      [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
+set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+if {$gate_master eq "NULL"} {
+    error "scan_stitch: no cell $::env(SCAN_OUT_GATE)"
+}
+
 set report [open $::env(TILE_DIR)/scan_chains.txt w]
 # SDFH has only QN, so each flop inverts what it shifts on: a chain of odd
 # length gives its scan input back inverted.
@@ -144,11 +150,19 @@ foreach entry $plan {
         set previous [output_net $block $inst QN]
     }
 
-    # The RTL ties scan_out low: the port takes the last flop's output, and
-    # the tie and buffers that drove it go.
+    # The RTL ties scan_out low. The port takes the last flop's output
+    # through an AND with scan_en, so that it stays 0 outside shift as in the
+    # RTL and the functional bench, and the tie and buffers that drove it go.
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    $gate setLocation {*}[[lindex $members end 0] getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable
     set old [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    set gated [odb::dbNet_create $block "scan_out_$index"]
+    $scan_out connect $gated
+    [$gate findITerm Y] connect $gated
     prune_dead $old
 
     set polarity [expr {[llength $members] % 2 ? "inverted" : "upright"}]
@@ -161,5 +175,8 @@ if {$index != $chains} {
     error "scan_stitch: $index chains stitched, $chains ports"
 }
 puts "scan_stitch: $total flops in $index chains"
+
+# the scan-out gates join the supplies by the power grid's rules
+global_connect
 
 write_db $::env(STAGE_OUT)
