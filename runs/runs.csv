@@ -16,3 +16,4 @@ vihuela_tile_log_depth_22,33ac980+depth22,tile,place,110.0,0.0,1.2,,,4640.4,2118
 vihuela_top_place_no_scan,07707b9,top,place,96.5,0.0,5.5,0.0992,,4710.5,52311
 vihuela_top_place_scan_en_held,319c693,top,place,75.6,0.0,18.9,0.0988,,5155.2,53014
 vihuela_top_place_scan,07707b9,top,place,71.7,0.0,17.4,0.0991,,5113.5,53079
+vihuela_top_cts_scan,96fd805,top,cts,0.8,0.0,17.9,,,,
