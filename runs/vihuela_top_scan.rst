@@ -134,8 +134,8 @@ The crossing check holds ``scan_in`` at 0, so it does not search the chains.
 The chains were not shifted in simulation, and no test pattern was run.
 Hold was read with ideal clocks at SS only. A trial of the clock tree stage
 on this placement (``make cts-top``) ended at +0.8 ps of setup and +17.9 ps
-of hold slack, but only after 4,866 hold buffers at 2,174 endpoints, against
-3,302 before the chains, so the shift paths between neighbouring flops still
-need a look at that stage. The ``scan_en`` tree is deep (35 levels) and
+of hold slack, but only after 4,866 hold buffers at 2,174 endpoints. The
+earlier trial without chains, on the tile's placed views, took 3,302, so the
+shift paths between neighbouring flops need a look at that stage. The ``scan_en`` tree is deep (35 levels) and
 unbalanced, which the 10 ns shift period covers, but a built tree would be
 shorter. Nothing was routed.
