@@ -203,7 +203,7 @@ module vihuela_tb;
   // simulator unrolls constant loops and copies every task inside them.
   int tile_count     = 8;
   int register_count = 32;
-  int sweep_first    = -3;
+  int sweep_first    = -12;
   int sweep_last     = 12;
   int sweep_step     = 1;
 
@@ -872,17 +872,35 @@ module vihuela_tb;
       u_ring.write(node, addr, earlier);
     end
 
+    // Offsets from -2 on start the reset after the request is sent. Earlier
+    // ones start it first and send the request so that the node sees it
+    // -offset cycles into the reset, which reaches past the release.
     sent = u_ring.frames_sent;
-    fork
-      u_ring.access(node, OP_WRITE, addr, value, unused, outcome, accept_edge);
-      begin
-        wait (u_ring.frames_sent > sent);
-        header_edge = u_ring.edge_count + 1;
-        while (u_ring.edge_count < header_edge + node + offset) @(u_ring.tick);
-        #(phase_ns);
-        pulse(core, kind != KIND_CORE, 60.0, 40.0, 0.0);
-      end
-    join
+    if (offset > -3) begin
+      fork
+        u_ring.access(node, OP_WRITE, addr, value, unused, outcome, accept_edge);
+        begin
+          wait (u_ring.frames_sent > sent);
+          header_edge = u_ring.edge_count + 1;
+          while (u_ring.edge_count < header_edge + node + offset) @(u_ring.tick);
+          #(phase_ns);
+          pulse(core, kind != KIND_CORE, 60.0, 40.0, 0.0);
+        end
+      join
+    end else begin
+      @(u_ring.tick);
+      header_edge = u_ring.edge_count + 1 - offset - node;
+      fork
+        begin
+          #(phase_ns);
+          pulse(core, kind != KIND_CORE, 60.0, 40.0, 0.0);
+        end
+        begin
+          while (u_ring.edge_count < header_edge - 1) @(u_ring.tick);
+          u_ring.access(node, OP_WRITE, addr, value, unused, outcome, accept_edge);
+        end
+      join
+    end
     do_recover(core);
 
     u_ring.read(node, addr, later);
@@ -1360,18 +1378,18 @@ module vihuela_tb;
 
     if (verbose) $display("resets: sweeps from %0.1f ns", $realtime);
 
-    // the cycles of a request and its crossing, sparser from a random start
+    // the cycles of a request and its crossing, and of requests that meet
+    // the release; sparser from a random start
     sweep_step = random_start ? 3 : 1;
     for (int offset = sweep_first; offset <= sweep_last; offset += sweep_step) begin
       sweep_write(KIND_CORE, 4, TILE_SEED0, offset, (offset % 2) ? 3.0 : 6.1);
-      if (offset <= sweep_last - 3) begin
+      sweep_write(KIND_BOTH, 4, TILE_SEED0, offset, 3.0);
+      if (offset >= -3 && offset <= sweep_last - 3)
         sweep_write(KIND_RING, 4, TILE_SEED0, offset, (offset % 2) ? 6.1 : 3.0);
-        sweep_write(KIND_BOTH, 4, TILE_SEED0, offset, 3.0);
-      end
     end
-    for (int offset = sweep_first + 1; offset <= sweep_last - 2; offset += sweep_step + 1) begin
+    for (int offset = sweep_first; offset <= sweep_last - 2; offset += sweep_step + 1) begin
       sweep_write(KIND_CORE, TOP_NODE, TOP_FRAME_BASE, offset, 3.0);
-      sweep_command(offset, 6.1);
+      if (offset >= -2) sweep_command(offset, 6.1);
     end
     forget_tiles();
 
