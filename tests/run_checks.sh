@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------
+# run_checks.sh    Landing checks of both levels
+# ------------------------------------------------------------------------
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/checks
+mkdir -p "$out"
+jobs=${CHECK_JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+# Each step runs even after an earlier one failed, so one landing shows
+# every miss. A step that cannot run counts as failed.
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        tail -n 3 "$out/$name.log"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -n 40 "$out/$name.log"
+    fi
+}
+
+# Model, floorplan check and flow gates
+step pytest python3 -m pytest -q tests
+
+# Function at both levels
+step lock signoff lock
+step tile_function signoff run -j "$jobs" signoff/vihuela_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
+step top_function signoff run -j "$jobs" signoff/vihuela.toml --only lock,design,bench,mutants --out "$out/top_function"
+
+# Tile through placement, with equivalence and its gates
+step tile_flow make ci-tile
+step tile_gates make ci-gates-tile
+step tile_early signoff run -j "$jobs" signoff/vihuela_tile.toml --early build/vihuela_tile/place.def --out "$out/tile_early"
+
+# Top constraints on its synthesized netlist
+step top_synth make synth-top
+step top_early signoff run -j "$jobs" signoff/vihuela.toml --early build/vihuela/synth.v --out "$out/top_early"
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name (log in $out/$name.log)"
+done
+echo "checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
