@@ -5,8 +5,7 @@
 include = "signoff/vihuela_tile.limits.toml"
 design  = "designs/vihuela_tile.json"
 
-# The flow ends at detailed placement for now: the routed DEF and the GDS
-# come from the routing stages once they are in.
+# The routed and filled DEF and the GDS come from make route-tile.
 [files]
 synth = "build/vihuela_tile/synth.v"
 def   = "build/vihuela_tile/final.def"
