@@ -91,8 +91,8 @@ set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
-# scan ports: each of the top's chains starts and ends at a flop, so these
-# paths are timed in this mode too
+# scan ports: scan_in reaches the first flop of each of the top's chains in
+# this mode too, while scan_out stays at 0 behind its gate
 set_input_delay  {*}$core_outside -max 500 $scan_core_inputs
 set_input_delay  {*}$core_outside -min 0   $scan_core_inputs
 set_output_delay {*}$core_outside -max 500 $scan_core_outputs

@@ -128,6 +128,12 @@ proc prune_dead {net} {
     foreach input $inputs { prune_dead $input }
 }
 
+set enable      [[$block findBTerm $::env(TOP_SCAN_ENABLE)] getNet]
+set gate_master [[ord::get_db] findMaster $::env(TOP_SCAN_OUT_GATE)]
+if {$gate_master eq "NULL"} {
+    error "scan_stitch: no cell $::env(TOP_SCAN_OUT_GATE)"
+}
+
 set report [open $::env(TOP_BUILD)/scan_chains.txt w]
 # SDFH has only QN, so each flop inverts what it shifts on: a chain of odd
 # length gives its scan input back inverted.
@@ -149,11 +155,20 @@ foreach entry $plan {
         set previous [output_net $block $inst QN]
     }
 
-    # The RTL ties scan_out low: the port takes the last flop's output, and
-    # the tie and buffers that drove it go.
+    # The RTL ties scan_out low. The port takes the last flop's output
+    # through an AND with scan_en, so that it stays 0 outside shift as the
+    # RTL and the functional bench have it, and the tie and buffers that
+    # drove it go.
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$bit"]
+    $gate setLocation {*}[[lindex $members end] getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable
     set old [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    set gated [odb::dbNet_create $block "scan_out_$bit"]
+    $scan_out connect $gated
+    [$gate findITerm Y] connect $gated
     prune_dead $old
 
     set polarity [expr {[llength $members] % 2 ? "inverted" : "upright"}]
@@ -189,5 +204,8 @@ if {$touched} {
     error "scan_stitch: $touched plain flops feed a chain"
 }
 puts "scan_stitch: $total flops in [llength $plan] chains"
+
+# the scan-out gates join the supplies by the grid's rules
+global_connect
 
 write_db $::env(TOP_BUILD)/scan_stitch.odb

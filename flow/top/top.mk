@@ -47,6 +47,7 @@ TOP_SCAN_PLAIN      = DFFHQNx
 TOP_SCAN_FLOP       = SDFHx
 TOP_SCAN_ENABLE     = scan_en
 TOP_SCAN_MAX_LENGTH = 400
+TOP_SCAN_OUT_GATE   = AND2x2_ASAP7_75t_R
 
 # stage instances of rtl/common/sync_cell.sv, whose kit flops stay plain
 TOP_SYNC_STAGES = u_first u_second
@@ -59,7 +60,7 @@ TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TOP_VT_TAGS="$(TOP_VTS)" TOP_BUILD=$(TOP_
           TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
           TOP_SCAN_PLAIN=$(TOP_SCAN_PLAIN) TOP_SCAN_FLOP=$(TOP_SCAN_FLOP) TOP_SCAN_ENABLE=$(TOP_SCAN_ENABLE) \
           TOP_SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) TOP_SYNC_STAGES="$(TOP_SYNC_STAGES)" \
-          TOP_SCAN_CHAINS="$(TOP_SCAN_CHAINS)"
+          TOP_SCAN_CHAINS="$(TOP_SCAN_CHAINS)" TOP_SCAN_OUT_GATE=$(TOP_SCAN_OUT_GATE)
 
 .PHONY: standin-top synth-top floorplan-top scan-top gpl-top stitch-top place-top picture-top bumps-top cts-top
 
