@@ -13,7 +13,7 @@ vihuela_top_cts_tile_views,33ac980,top,cts,11.0,0.0,18.9,,,,
 vihuela_top_groute_estimate,f9daa35,top,groute,-107.4,-360.8,,0,,,
 vihuela_tile_log_depth_20,33ac980+depth20,tile,place,122.0,0.0,5.1,,,4359.4,19832
 vihuela_tile_log_depth_22,33ac980+depth22,tile,place,110.0,0.0,1.2,,,4640.4,21182
-vihuela_top_place_no_scan,07707b9,top,place,96.5,0.0,5.5,0.0992,,4710.5,52311
-vihuela_top_place_scan_en_held,319c693,top,place,75.6,0.0,18.9,0.0988,,5155.2,53014
-vihuela_top_place_scan,07707b9,top,place,71.7,0.0,17.4,0.0991,,5113.5,53079
-vihuela_top_cts_scan,96fd805,top,cts,0.8,0.0,17.9,,,,
+vihuela_top_place_no_scan,d648f3a,top,place,67.5,0.0,4.6,0.0989,,4875.2,54485
+vihuela_top_place_scan_en_held,d648f3a+held,top,place,86.2,0.0,18.8,0.0996,,5669.7,55333
+vihuela_top_place_scan,d648f3a,top,place,71.0,0.0,15.7,0.0998,,5196.9,55249
+vihuela_top_cts_scan,d648f3a,top,cts,5.9,0.0,15.6,,,,
