@@ -133,7 +133,7 @@ timing-tile: $(TILE)/timing_SS.rpt $(TILE)/timing_FF.rpt
 
 TOP_DEF    ?= $(BUILD)/vihuela/placed.def
 CHECK_LEFS ?= $(LEF_FILES) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
-              $(or $(TOP_TILE_LEF),$(wildcard $(TILE)/views/$(DESIGN).lef))
+              $(wildcard $(or $(TOP_TILE_LEF),$(TILE)/views/$(DESIGN).lef))
 
 # the scan-out gate in any size that repair gave it
 SCAN_OUT_FAMILY = $(firstword $(subst x, ,$(SCAN_OUT_GATE)))x
