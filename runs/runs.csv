@@ -17,3 +17,14 @@ vihuela_top_place_no_scan,d648f3a,top,place,67.5,0.0,4.6,0.0989,,4875.2,54485
 vihuela_top_place_scan_en_held,d648f3a+held,top,place,86.2,0.0,18.8,0.0996,,5669.7,55333
 vihuela_top_place_scan,d648f3a,top,place,71.0,0.0,15.7,0.0998,,5196.9,55249
 vihuela_top_cts_scan,d648f3a,top,cts,5.9,0.0,15.6,,,,
+vihuela_tile_cts_first_tree,b7dba71,tile,cts,-67.0,-342.7,-60.6,,,,
+vihuela_tile_cts_hold_margin_10,1cb6348,tile,cts,96.8,0.0,9.2,,,,
+vihuela_tile_cts_hold_margin_5,1cb6348,tile,cts,153.4,0.0,6.2,,,,
+vihuela_tile_route_estimate_hold,1cb6348,tile,route,168.0,0.0,-4.1,0,0,,
+vihuela_tile_route_routed_repair,1cb6348,tile,route,167.1,0.0,4.7,0,0,4223.6,21990
+vihuela_tile_route_port_buffers,584961d,tile,route,184.8,0.0,5.4,0,0,4202.5,21835
+vihuela_tile_routed_place,b06548e,tile,place,219.3,0.0,10.8,,,4690.2,22172
+vihuela_tile_routed_cts,b06548e,tile,cts,180.4,0.0,7.0,,,5062.0,25743
+vihuela_tile_routed_groute,b06548e,tile,groute,163.2,0.0,7.3,0,,5093.7,26153
+vihuela_tile_routed_final,b06548e,tile,route,174.9,0.0,5.6,0,0,5093.7,26153
+vihuela_tile_signoff,af897a4,tile,signoff,193.4,0.0,4.8,0,0,5062.2,25073
