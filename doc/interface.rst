@@ -51,7 +51,7 @@ Port                     Dir   Edge   Function
 ``rst``                  in    N      Synchronous reset, active high
 ``scan_en``              in    N      Scan shift enable
 ``scan_in[23:0]``        in    N      Scan chain inputs
-``scan_out[23:0]``       out   N      Scan chain outputs, 0 in the RTL until stitched
+``scan_out[23:0]``       out   N      Scan chain outputs, 0 while ``scan_en`` is 0
 ``select``               in    N      Tile selected for a session
 ``stim_valid``           in    N      A compressed word is present
 ``stim_first``           in    N      The word is word 0 of a session
@@ -552,7 +552,10 @@ domains ``scan_clk``. Both resets are held inactive. ``fabric_we``, ``fabric_re`
 ports while ``scan_mode`` is 1, so that shifting writes no frame and offers no
 transfer. Every flop but the reset and crossing synchronizers is a scan flop,
 in chains of at most 400 flops that never mix ``core_clk`` and ``ring_clk``
-flops. In ``func`` ``scan_mode`` and ``scan_en`` are 0.
+flops. Every ``scan_out`` of both levels is 0 while ``scan_en`` is 0, so
+that the chains are invisible in functional operation and the RTL, which ties
+them to 0, matches the stitched netlists there. In ``func`` ``scan_mode`` and
+``scan_en`` are 0.
 
 14 Requests that meet
 =====================
