@@ -248,3 +248,4 @@ clean:
 FORCE:
 
 -include flow/ci/ci.mk
+-include flow/checks/checks.mk
