@@ -78,7 +78,7 @@ def prepare(args):
         json.dump({"top": top.name, "netlists": args.netlist, "watched": watched, "from": args.start,
                    "until": args.until, "sample": args.sample, "period_ns": clocks[args.sample],
                    "pulses": pulses}, handle)
-    released = ", ".join(f"{name} at {length:g} ns" for name, (_, length) in pulses.items())
+    released = ", ".join(f"{name} at {length:g} ns" for name, (_, length) in pulses.items()) or "no reset"
     print(f"bench {bench_path}: {top.name} from unknowns, released {released}, "
           f"{len(watched)} outputs watched from {args.start:g} to {args.until:g} ns, "
           f"{twins} cell models renamed from their twins")
