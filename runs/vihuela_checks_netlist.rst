@@ -49,15 +49,15 @@ the faulty cases (section 5) took 3.1 s.
 ============
 
 Each chain is loaded through its ``scan_in`` with a random pattern of twice
-the longest chain's length plus 32 bits, while ``scan_en`` is 1 and the
-resets are inactive. At the top ``scan_mode`` is 1, ``scan_clk`` runs at
-100 MHz and ``core_clk`` and ``ring_clk`` stay low, so both clock roots take
-``scan_clk`` (interface description, section 13). Each ``scan_out`` must give
-the pattern back, delayed by the chain's length and inverted where the chain
-list says so, in every cycle from the chain's length on. An unknown bit
-fails. The chain lists are the ones written by the scan stitch of each level,
-and at the top bits 0 to 191 are judged by the tile's list. The results are
-given in the following table.
+the longest chain's length plus 32 bits, while ``scan_en`` is 1 and the resets
+are inactive. At the top ``scan_mode`` is 1, ``scan_clk`` runs at 100 MHz and
+``core_clk`` and ``ring_clk`` stay low, so both clock roots take ``scan_clk``
+(interface description, section 13). Each ``scan_out`` must give the pattern
+back, delayed by the chain's length and inverted where the chain list says so,
+in every cycle from the chain's length on. An unknown bit fails. The chain
+lists are the ones written by the scan stitch of each level, and at the top
+bits 0 to 191 are judged by the tile's list. The results are given in the
+following table.
 
 =========================  ======  ======  ==========================================  ======
 Netlist                    Chains  Cycles  Chains that shift through                   Result
@@ -81,15 +81,16 @@ was::
 =====================
 
 Every register, latch and SRAM word starts unknown, and so does every input
-that the bench does not hold. The bench holds the inputs that start a
-transfer idle (``select``, ``stim_valid``, ``reg_req``, ``s_axis_tvalid``,
+that the bench does not hold. The bench holds the inputs that start a transfer
+idle (``select``, ``stim_valid``, ``reg_req``, ``s_axis_tvalid``,
 ``ring_in_valid``) and ``scan_mode`` and ``scan_en`` at 0, with the ready
 inputs at 1. The tile's ``rst`` is 1 for the first four cycles of a 1 ns
 clock. At the top ``core_rst_n`` is 0 for 60 ns and ``ring_rst_n`` for 40 ns,
-the minimum lengths of the interface description (section 12), with ``core_clk`` at 1.0 GHz and
-``ring_clk`` at 100 MHz. The control outputs are sampled at every falling
-edge of the core clock. Each must be 0 at the first sample after the release
-and known at every sample after it, as the following table gives.
+the minimum lengths of the interface description (section 12), with
+``core_clk`` at 1.0 GHz and ``ring_clk`` at 100 MHz. The control outputs are
+sampled at every falling edge of the core clock. Each must be 0 at the first
+sample after the release and known at every sample after it, as the following
+table gives.
 
 =========================  ===================  ===========  ===============  ======
 Level                      Output               Known from   Window           Result
@@ -107,11 +108,11 @@ Top placed.v, final.v x 8  ``fabric_we[7:0]``   5 ns         60 to 1,060 ns   Pa
                            ``ring_out_valid``   15 ns        60 to 1,060 ns   Pass
 =========================  ===================  ===========  ===============  ======
 
-Every value was 0. The times agree with the interface description, section 12: the stream
-ports close after edge *A* + 1 (1.5 ns), the tiles' strobes after *A* + 4
-(4.5 ns) and ``ring_out_valid`` after ring edge *C* + 1 (15 ns). At the end of
-each run no other output bit was unknown either (0 of 392 at the tile, 0 of
-2,594 at the top). Lines of the top's run were::
+Every value was 0. The times agree with the interface description, section 12:
+the stream ports close after edge *A* + 1 (1.5 ns), the tiles' strobes after
+*A* + 4 (4.5 ns) and ``ring_out_valid`` after ring edge *C* + 1 (15 ns). At
+the end of each run no other output bit was unknown either (0 of 392 at the
+tile, 0 of 2,594 at the top). Lines of the top's run were::
 
     PASS ring_out_valid: known from 15 ns, 0 at 60 ns, known in all 1000 samples to 1059 ns
     note: other outputs at 1060 ns: 0 of 2594 bits unknown
