@@ -122,3 +122,13 @@ def test_cases_match_their_generator(tmp_path):
     assert names == sorted(os.listdir(tmp_path))
     for name in names:
         assert filecmp.cmp(tmp_path / name, os.path.join(ROOT, CASES, name), shallow=False), name
+
+
+@pytest.mark.parametrize("target", ["scan-shift-tile", "xprop-tile", "counts-tile", "scan-shift-top", "xprop-top",
+                                    "counts-top"])
+def test_build_folder_without_netlists_fails(tmp_path, target):
+    empty = tmp_path / "empty"
+    empty.mkdir()
+    code, text = run(tmp_path, target, TILE=empty, TOP_BUILD=empty)
+    assert code != 0, text
+    assert "no tile netlist" in text or "no top netlist" in text, text

@@ -13,12 +13,14 @@ CHECKS_BUILD ?= $(BUILD)/netlist_checks
 # Netlists and chain lists
 # ------------------------------------------------------------------------
 
-# The tile's newest netlist among its stages. The top runs with it in
-# place of each hardened tile.
-CHECKS_TILE_NETLIST ?= $(firstword $(shell ls -t $(wildcard $(TILE)/place.v $(TILE)/route.v $(TILE)/final.v) 2> /dev/null))
+# The newest netlist among the stages of each level. The top runs with the
+# tile's in place of each hardened tile.
+newest = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))))
+
+CHECKS_TILE_NETLIST ?= $(call newest,$(TILE)/place.v $(TILE)/route.v $(TILE)/final.v)
 CHECKS_TILE_MODULE  ?= $(DESIGN)
 CHECKS_TILE_CHAINS  ?= $(TILE)/scan_chains.txt
-CHECKS_TOP_NETLIST  ?= $(TOP_BUILD)/placed.v
+CHECKS_TOP_NETLIST  ?= $(call newest,$(TOP_BUILD)/placed.v $(TOP_BUILD)/route.v $(TOP_BUILD)/final.v)
 CHECKS_TOP_MODULE   ?= $(TOP_DESIGN)
 CHECKS_TOP_CHAINS   ?= $(TOP_BUILD)/scan_chains.txt
 CHECKS_TOP_TILES    ?= 8
@@ -65,6 +67,7 @@ scan-shift-tile:
 # are judged by the tile's chain list. Chains 192 to 209 are the top's own.
 scan-shift-top:
 	@test -n "$(CHECKS_TILE_NETLIST)" || { echo "no tile netlist in $(TILE): make place-tile"; exit 1; }
+	@test -n "$(CHECKS_TOP_NETLIST)" || { echo "no top netlist in $(TOP_BUILD): make place-top"; exit 1; }
 	@echo "scan shift of $(CHECKS_TOP_NETLIST) with $(CHECKS_TILE_NETLIST) in each tile"
 	$(call scan_shift,$(CHECKS_BUILD)/scan_shift_top,$(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST),$(CHECKS_TOP_MODULE),$(CHECKS_TOP_CHAINS),$(SHIFT_TOP_CLOCK),$(SHIFT_TOP_HOLD),--block-chains $(CHECKS_TILE_CHAINS) --blocks $(CHECKS_TOP_TILES) --block-name tile --extra-files $(CHECKS_SRAM_MODEL))
 
@@ -108,6 +111,7 @@ xprop-tile:
 
 xprop-top:
 	@test -n "$(CHECKS_TILE_NETLIST)" || { echo "no tile netlist in $(TILE): make place-tile"; exit 1; }
+	@test -n "$(CHECKS_TOP_NETLIST)" || { echo "no top netlist in $(TOP_BUILD): make place-top"; exit 1; }
 	@echo "reset from unknowns of $(CHECKS_TOP_NETLIST) with $(CHECKS_TILE_NETLIST) in each tile"
 	$(call reset_run,$(CHECKS_BUILD)/xprop_top,$(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST),$(CHECKS_TOP_MODULE),TOP,--extra-files $(CHECKS_SRAM_MODEL))
 
@@ -146,6 +150,7 @@ counts-tile:
 	$(call count_run,$(CHECKS_BUILD)/counts_tile,$(CHECKS_TILE_NETLIST),$(CHECKS_TILE_MODULE),$(COUNT_LEFS))
 
 counts-top:
+	@test -n "$(CHECKS_TOP_NETLIST)" || { echo "no top netlist in $(TOP_BUILD): make place-top"; exit 1; }
 	$(call count_run,$(CHECKS_BUILD)/counts_top,$(CHECKS_TOP_NETLIST),$(CHECKS_TOP_MODULE),$(COUNT_LEFS) $(TOP_TILE_LEF) $(TOP_SRAM_LEF))
 
 netlist-checks: scan-shift-tile xprop-tile counts-tile scan-shift-top xprop-top counts-top
