@@ -95,10 +95,12 @@ accepted range of 8 to 32, and it is never used to add or remove function. An
 entry costs about 280 flops and 450 to 650 placed instances. In the runs
 recorded as vihuela_tile_log_depth, the placed tile held 18,025 instances and
 7,563 flops at a depth of 16, 19,832 instances at 20, and 21,182 instances
-with 9,251 flops at 22, before the clock tree and hold repair, which add about
-a thousand more. The depth is therefore 22. The
-24 scan chains of the tile hold at most 9,600 flops (section 7), so 22 is also
-the deepest log that the scan ports allow, with chains of 385 or 386 flops.
+with 9,251 flops at 22, before the clock tree and hold repair. The depth is
+therefore 22. The 24 scan chains of the tile hold at most 9,600 flops
+(section 7), so 22 is also the deepest log that the scan ports allow, with
+chains of 373 to 386 flops. The clock tree and hold repair then added 560
+buffers and 3,570 hold cells, so the routed tile holds 26,153 instances (run
+vihuela_tile_routed), 14% over the estimate.
 
 2.2 Stimulus path
 -----------------
