@@ -21,7 +21,10 @@ HEADER = "// written by model/gen_top_cases.py"
 AT_SLICES = 0x000     # 256 g + k: frame data of word k in group g
 AT_BEATS = 0x800      # 127:0 compare beat m
 AT_HEAD = 0x880       # 7:0 TILE_ENABLE, 23:8 FRAME_BASE, 35:24 injections,
-                      # 47:36 SRAM edits, 59:48 records, 67:60 fail-log depth
+                      # 47:36 SRAM edits, 59:48 records, 67:60 fail-log depth,
+                      # 79:68 sessions of the repeat expectations
+AT_STUCK = 0x881      # 32 g + 31: SRAM g has a stuck bit; 32 g + 16 its value,
+                      # 32 g + 15:32 g + 8 the bit, 32 g + 7:32 g the word
 AT_CONFIG = 0x888     # 2 t: 15:0 CONTROL, 79:16 seed; 2 t + 1: MASK registers
                       # 0x10 to 0x1F, register 0x10 + i in bits 16 i + 15:16 i
 AT_EXPECT = 0x898     # t: 15:0 STATUS, 31:16 OVERFLOW_COUNT, 95:32 signature,
@@ -29,7 +32,8 @@ AT_EXPECT = 0x898     # t: 15:0 STATUS, 31:16 OVERFLOW_COUNT, 95:32 signature,
 AT_INJECT = 0x8A0     # 2 i: 2:0 group, 15:8 word; 2 i + 1: bits flipped on the readback
 AT_EDIT = 0xAA0       # 2 i: 2:0 group, 15:8 slice; 2 i + 1: bits flipped in the SRAM
 AT_RECORD = 0xAC0     # 2 r: beat 0; 2 r + 1: E; by group, each in compare order
-LINES = 0xDC0
+AT_REPEAT = 0xDC0     # t: as AT_EXPECT, after that many sessions without a CLEAR
+LINES = 0xDC8
 
 MAX_INJECT = (AT_EDIT - AT_INJECT) // 2
 MAX_EDIT = (AT_RECORD - AT_EDIT) // 2
@@ -56,9 +60,10 @@ def byte_flip(*bytes_):
 # ------------------------------------------------------------------------
 
 class Session:
-    def __init__(self, name, seed, enable, frame_base, overflow=False):
+    def __init__(self, name, seed, enable, frame_base, overflow=False, sessions=0):
         self.name = name
         self.overflow = overflow
+        self.sessions = sessions
         self.rng = random.Random(f"{name}:{seed}")
         self.enable = enable
         self.frame_base = frame_base
@@ -67,6 +72,7 @@ class Session:
         self.masks = [[0] * 8 for _ in range(vm.GROUPS)]
         self.inject = {}
         self.edit = {}
+        self.stuck = {}
         self.words = [self.rng.getrandbits(64) for _ in range(vm.SLICES)]
 
     def frame(self, word):
@@ -89,6 +95,9 @@ class Session:
 
         expected = [[slices[g][s] ^ self.edit.get((g, s), 0) for s in range(vm.SLICES)]
                     for g in range(vm.GROUPS)]
+        # a stuck SRAM bit reads as its value whatever the load wrote
+        for group, (address, bit, value) in self.stuck.items():
+            expected[group][address] = (expected[group][address] & ~(1 << bit)) | (value << bit)
 
         # the bench drains every record, so the model pops each at once
         records = []
@@ -104,6 +113,22 @@ class Session:
                     beats = tile.pop_record()
                     beats[0] |= group << 27
                     records.append(beats)
+        self.expect = [self.expectation(tile, fails[group]) for group, tile in enumerate(tiles)]
+
+        # the same session again and again, the tiles not cleared
+        self.repeat = [0] * vm.GROUPS
+        for group in range(vm.GROUPS):
+            if not self.sessions or not (self.enable >> group) & 1:
+                continue
+            tile = tiles[group]
+            for _ in range(self.sessions - 1):
+                for k in range(vm.SLICES):
+                    readback = slices[group][k] ^ self.inject.get((group, k), 0)
+                    if tile.compare(self.frame(k), k, readback, expected[group][k]):
+                        tile.pop_record()
+        if self.sessions:
+            self.repeat = [self.expectation(tile, self.sessions * fails[group])
+                           for group, tile in enumerate(tiles)]
 
         assert len(self.inject) <= MAX_INJECT and len(self.edit) <= MAX_EDIT
         assert len(records) <= MAX_RECORD
@@ -116,6 +141,15 @@ class Session:
         self.loaded = expected
         return self
 
+    @staticmethod
+    def expectation(tile, fails):
+        return (tile.status() | (tile.overflow_count << 16) | (tile.signature << 32)
+                | (tile.sticky << 96) | (tile.compare_count << 128) | (min(fails, 0xFFFF) << 144))
+
+    def stuck_plusargs(self):
+        return " ".join(f"+sram_stuck{n}=group[{group}]:{address}:{bit}:{value}"
+                        for n, (group, (address, bit, value)) in enumerate(sorted(self.stuck.items())))
+
     def lines(self):
         lines = {}
         for group in range(vm.GROUPS):
@@ -125,17 +159,21 @@ class Session:
             lines[AT_BEATS + m] = beat
         lines[AT_HEAD] = (self.enable | (self.frame_base << 8) | (len(self.inject) << 24)
                           | (len(self.edit) << 36) | (len(self.records) << 48)
-                          | (vm.FAIL_LOG_DEPTH << 60))
+                          | (vm.FAIL_LOG_DEPTH << 60) | (self.sessions << 68))
+        if self.stuck:
+            stuck_line = 0
+            for group, (address, bit, value) in self.stuck.items():
+                stuck_line |= ((1 << 31) | (value << 16) | (bit << 8) | address) << (32 * group)
+            lines[AT_STUCK] = stuck_line
         for group, tile in enumerate(self.tiles):
             lines[AT_CONFIG + 2 * group] = self.controls[group] | (self.seeds[group] << 16)
             mask_line = 0
             for register in range(16):
                 mask_line |= tile.read(vm.MASK_BASE + register) << (16 * register)
             lines[AT_CONFIG + 2 * group + 1] = mask_line
-            lines[AT_EXPECT + group] = (tile.status() | (tile.overflow_count << 16)
-                                        | (tile.signature << 32) | (tile.sticky << 96)
-                                        | (tile.compare_count << 128)
-                                        | (self.fails[group] << 144))
+            lines[AT_EXPECT + group] = self.expect[group]
+            if self.sessions:
+                lines[AT_REPEAT + group] = self.repeat[group]
         for i, ((group, k), bits) in enumerate(sorted(self.inject.items())):
             lines[AT_INJECT + 2 * i] = group | (k << 8)
             lines[AT_INJECT + 2 * i + 1] = bits
@@ -153,6 +191,8 @@ class Session:
             out.write(f"{HEADER}: session '{self.name}', do not edit\n")
             out.write(f"// TILE_ENABLE {self.enable:02x}, FRAME_BASE {self.frame_base:04x}, "
                       f"{len(self.records)} records, fails by group {self.fails}\n")
+            if self.stuck:
+                out.write(f"// run with {self.stuck_plusargs()}\n")
             last = None
             for address, value in sorted(self.lines().items()):
                 if address != last:
@@ -265,7 +305,33 @@ def flood_session(seed):
     return s.build()
 
 
-SESSIONS = [full_session, one_session, pair_session, walk_session, flood_session]
+def stuck_session(seed):
+    """Stuck SRAM bits in every group but 6, run 256 times to saturate COMPARE_COUNT."""
+    s = Session("stuck", seed, 0xFF, 0x6E00, sessions=256)
+    latencies = [3, 1, 4, 2, 2, 4, 1, 3]
+    s.controls = [control(vm.SOURCE_RING, latency) for latency in latencies]
+    for group in range(vm.GROUPS):
+        for i in range(5):
+            s.inject[(group, 9 + 28 * i + 3 * group)] = flip(s.rng.randrange(vm.SLICE_BITS))
+    s.inject[(6, 250)] = byte_flip(31)
+    s.build()
+
+    # Each stuck bit lies in another 32-bit word of the BIST checker's
+    # compare, and the values alternate. The bit is the first in its word
+    # whose loaded value differs from the stuck one, so that it fails.
+    addresses = [0, 200, 57, 131, 66, 255, None, 18]
+    for group, address in enumerate(addresses):
+        if address is None:
+            continue
+        value = group % 2
+        word = (group + 3) % 8
+        loaded = s.loaded[group][address]
+        bit = next(b for b in range(32 * word, 32 * word + 32) if (loaded >> b) & 1 != value)
+        s.stuck[group] = (address, bit, value)
+    return s.build()
+
+
+SESSIONS = [full_session, one_session, pair_session, walk_session, flood_session, stuck_session]
 
 
 def write_all(folder, seed):
