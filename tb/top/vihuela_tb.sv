@@ -1717,8 +1717,9 @@ module vihuela_tb;
   task automatic run_scan_mode();
     reset_block(100.0, 100.0);
 
-    // shift entered in the middle of a compare, strobes under way
-    load_case("one");
+    // shift entered in the middle of a compare, strobes under way in every
+    // group
+    load_case("full");
     session_prepare();
     session_load();
     start_compare();
