@@ -77,14 +77,15 @@
       "+test=workload +seed=1",
       "+test=one_tile +seed=2",
       "+test=idle +seed=3",
-      "+test=bist +seed=4",
+      "+test=bist +seed=4 +sram_stuck0=group[6]:156:205:1",
       "+test=resets +seed=5",
       "+test=random_start +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=gaps +seed=7",
       "+test=backpressure +seed=8",
       "+test=two_groups +seed=9",
       "+test=ring_writes +seed=10",
-      "+test=scan_mode +seed=11"
+      "+test=scan_mode +seed=11",
+      "+test=sram_faults +seed=12 +sram_stuck0=group[0]:0:96:0 +sram_stuck1=group[1]:200:129:1 +sram_stuck2=group[2]:57:161:0 +sram_stuck3=group[3]:131:192:1 +sram_stuck4=group[4]:66:225:0 +sram_stuck5=group[5]:255:0:1 +sram_stuck6=group[7]:18:64:1"
     ]
   },
   "spec": "doc/interface.rst",

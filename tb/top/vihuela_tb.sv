@@ -206,6 +206,7 @@ module vihuela_tb;
   int sweep_first    = -12;
   int sweep_last     = 12;
   int sweep_step     = 1;
+  int bist_polls     = 400;
 
   localparam int TOP_NODE = 8;
 
@@ -246,6 +247,7 @@ module vihuela_tb;
   bit flag_bist_done = 1'b0;
   bit flag_command_error = 1'b0;
   bit flag_protocol_error = 1'b0;
+  bit flag_bist_fail = 1'b0;
 
   // tile registers as last written, reset values after a core reset
   logic [15:0] shadow [8][32];
@@ -254,6 +256,7 @@ module vihuela_tb;
     logic [15:0] value;
     value = 16'(phase);
     value[BIT_BIST_DONE]      = flag_bist_done;
+    value[BIT_BIST_FAIL]      = flag_bist_fail;
     value[BIT_LOADED]         = flag_loaded;
     value[BIT_SESSION_DONE]   = flag_session_done;
     value[BIT_COMMAND_ERROR]  = flag_command_error;
@@ -294,6 +297,7 @@ module vihuela_tb;
     top_write(TOP_COMMAND, bits);
     if (bits & CMD_CLEAR) begin
       flag_bist_done = 1'b0;
+      flag_bist_fail = 1'b0;
       flag_session_done = 1'b0;
       flag_command_error = 1'b0;
       flag_protocol_error = 1'b0;
@@ -385,18 +389,52 @@ module vihuela_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Stuck SRAM bits
+  // ----------------------------------------------------------------------
+
+  // The SRAM models take the run's +sram_stuckN plusargs themselves. The
+  // bench reads them as well, in the form group[G]:ADDRESS:BIT:VALUE, to
+  // know the BIST result and to check them against the session vectors.
+  logic [7:0] stuck_map = 8'h00;
+  int         stuck_address [8];
+  int         stuck_bit [8];
+  int         stuck_value [8];
+
+  task automatic read_stuck_bits();
+    string spec;
+    int    group;
+    int    address;
+    int    bit_number;
+    int    value;
+    for (int n = 0; n < 8; n++) begin
+      if (!$value$plusargs($sformatf("sram_stuck%0d=%%s", n), spec)) continue;
+      if ($sscanf(spec, "group[%d]:%d:%d:%d", group, address, bit_number, value) != 4 ||
+          group < 0 || group > 7 || stuck_map[group]) begin
+        fail($sformatf("sram_stuck%0d=%s does not name one more SRAM as group[G]:ADDRESS:BIT:VALUE", n, spec));
+        continue;
+      end
+      stuck_map[group]     = 1'b1;
+      stuck_address[group] = address;
+      stuck_bit[group]     = bit_number;
+      stuck_value[group]   = value;
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
   // Session vectors
   // ----------------------------------------------------------------------
 
   localparam int AT_SLICES = 'h000;
   localparam int AT_BEATS  = 'h800;
   localparam int AT_HEAD   = 'h880;
+  localparam int AT_STUCK  = 'h881;
   localparam int AT_CONFIG = 'h888;
   localparam int AT_EXPECT = 'h898;
   localparam int AT_INJECT = 'h8A0;
   localparam int AT_EDIT   = 'hAA0;
   localparam int AT_RECORD = 'hAC0;
-  localparam int LINES     = 'hDC0;
+  localparam int AT_REPEAT = 'hDC0;
+  localparam int LINES     = 'hDC8;
 
   logic [255:0] case_lines [LINES];
   string        case_name = "";
@@ -406,6 +444,7 @@ module vihuela_tb;
   int           case_edits;
   int           case_records;
   int           case_log_depth;
+  int           case_sessions;
   logic [15:0]  case_register [8][32];
   logic [15:0]  expect_tile_status [8];
   logic [15:0]  expect_overflow [8];
@@ -414,8 +453,22 @@ module vihuela_tb;
   logic [15:0]  expect_compares [8];
   int           expect_fails [8];
 
+  task automatic read_expectations(input int at);
+    logic [255:0] line;
+    for (int t = 0; t < 8; t++) begin
+      line = case_lines[at + t];
+      expect_tile_status[t] = line[15:0];
+      expect_overflow[t]    = line[31:16];
+      expect_signature[t]   = line[95:32];
+      expect_sticky[t]      = line[127:96];
+      expect_compares[t]    = line[143:128];
+      expect_fails[t]       = int'(line[159:144]);
+    end
+  endtask
+
   task automatic do_load_case(input string name);
     logic [255:0] line;
+    logic [31:0]  stuck;
     for (int i = 0; i < LINES; i++) case_lines[i] = '0;
     $readmemh({"tests/cases/top/", name, ".hex"}, case_lines);
     case_name = name;
@@ -426,8 +479,26 @@ module vihuela_tb;
     case_edits   = int'(line[47:36]);
     case_records = int'(line[59:48]);
     case_log_depth = int'(line[67:60]);
-    if (case_enable === 8'h00 || $isunknown(line[67:0]))
+    case_sessions  = int'(line[79:68]);
+    if (case_enable === 8'h00 || $isunknown(line[79:0]))
       fail($sformatf("session vectors %s are missing or empty", name));
+
+    // the vectors hold the stuck bits that their expected slices assume
+    line = case_lines[AT_STUCK];
+    for (int g = 0; g < 8; g++) begin
+      stuck = line[32*g +: 32];
+      if (!case_enable[g]) continue;
+      if (stuck[31] !== stuck_map[g] ||
+          (stuck_map[g] && (int'(stuck[7:0]) != stuck_address[g] || int'(stuck[15:8]) != stuck_bit[g] ||
+                            int'(stuck[16]) != stuck_value[g])))
+        fail($sformatf("session %s assumes SRAM %0d %s, the run gives %s", name, g,
+                       stuck[31] ? $sformatf("stuck at word %0d bit %0d value %0d", stuck[7:0], stuck[15:8], stuck[16])
+                                 : "without a stuck bit",
+                       stuck_map[g] ? $sformatf("word %0d bit %0d value %0d", stuck_address[g], stuck_bit[g],
+                                                stuck_value[g])
+                                    : "none"));
+    end
+
     for (int t = 0; t < 8; t++) begin
       for (int a = 0; a < 32; a++) case_register[t][a] = 16'h0;
       line = case_lines[AT_CONFIG + 2*t];
@@ -435,14 +506,8 @@ module vihuela_tb;
       for (int lane = 0; lane < 4; lane++) case_register[t][TILE_SEED0 + lane] = line[16 + 16*lane +: 16];
       line = case_lines[AT_CONFIG + 2*t + 1];
       for (int r = 0; r < 16; r++) case_register[t][TILE_MASK0 + r] = line[16*r +: 16];
-      line = case_lines[AT_EXPECT + t];
-      expect_tile_status[t] = line[15:0];
-      expect_overflow[t]    = line[31:16];
-      expect_signature[t]   = line[95:32];
-      expect_sticky[t]      = line[127:96];
-      expect_compares[t]    = line[143:128];
-      expect_fails[t]       = int'(line[159:144]);
     end
+    read_expectations(AT_EXPECT);
   endtask
 
   // ----------------------------------------------------------------------
@@ -459,6 +524,7 @@ module vihuela_tb;
   int  opt_compare_flag_error = -1;
   bit  opt_keep_session_registers = 1'b0;
   bit  opt_hold_drain = 1'b0;
+  bit  opt_skip_phase_read = 1'b0;
 
   longint stream_to_write = -1;
   int     load_cycles = 0;
@@ -478,6 +544,7 @@ module vihuela_tb;
     opt_compare_flag_error = -1;
     opt_keep_session_registers = 1'b0;
     opt_hold_drain = 1'b0;
+    opt_skip_phase_read = 1'b0;
   endtask
 
   task automatic configure_tiles();
@@ -610,7 +677,8 @@ module vihuela_tb;
     u_source.close_at_end = 1'b0;
     u_source.ready_allowed = 1'b1;
     command(CMD_COMPARE);
-    expect_top(TOP_STATUS, 16'(PHASE_COMPARE), 16'h0003, "PHASE right after COMPARE");
+    if (!opt_skip_phase_read)
+      expect_top(TOP_STATUS, 16'(PHASE_COMPARE), 16'h0003, "PHASE right after COMPARE");
     u_source.start();
   endtask
 
@@ -668,13 +736,17 @@ module vihuela_tb;
     compare_bits_per_cycle = span > 0 ? int'((256 * longint'(u_fabric.read_total)) / span) : 0;
   endtask
 
-  task automatic check_records();
+  task automatic check_sink();
     for (int g = 0; g < 8; g++) begin
       if (!opt_allow_overflow &&
           (u_sink.received[g] != u_sink.expect_count[g] ||
            u_sink.position[g] != u_sink.expect_first[g] + u_sink.expect_count[g]))
         fail($sformatf("group %0d sent %0d records of %0d", g, u_sink.received[g], u_sink.expect_count[g]));
     end
+  endtask
+
+  task automatic check_records();
+    check_sink();
     expect_top(TOP_RECORD_COUNT, 16'(u_sink.total_received), 16'hFFFF, "RECORD_COUNT");
   endtask
 
@@ -747,6 +819,40 @@ module vihuela_tb;
     do_check_session(8'h00);
   endtask
 
+  // The loaded session, count times over without a CLEAR. The first is
+  // checked in full, the others by their frames and records, and the
+  // tiles and RECORD_COUNT once more at the end.
+  task automatic do_repeat_session(input int count);
+    longint total;
+    do_start_compare();
+    do_finish_compare();
+    do_check_session(8'h00);
+    total = u_sink.total_received;
+    opt_skip_phase_read = 1'b1;
+    for (int n = 1; n < count; n++) begin
+      do_start_compare();
+      do_finish_compare();
+      check_fabric();
+      check_latency();
+      check_sink();
+      total += u_sink.total_received;
+    end
+    opt_skip_phase_read = 1'b0;
+    if (total != longint'(count) * case_records)
+      fail($sformatf("%0d sessions of %s sent %0d records, not %0d", count, case_name, total,
+                     longint'(count) * case_records));
+    expect_top(TOP_RECORD_COUNT, total > 65535 ? 16'hFFFF : 16'(total), 16'hFFFF,
+               $sformatf("RECORD_COUNT after %0d sessions", count));
+    expect_status(PHASE_IDLE, $sformatf("after %0d sessions of %s", count, case_name));
+    if (count == case_sessions) begin
+      read_expectations(AT_REPEAT);
+      check_tiles(8'h00);
+      read_expectations(AT_EXPECT);
+    end else begin
+      fail($sformatf("session vectors %s hold no expectations for %0d sessions", case_name, count));
+    end
+  endtask
+
   // ----------------------------------------------------------------------
   // Resets
   // ----------------------------------------------------------------------
@@ -778,6 +884,7 @@ module vihuela_tb;
       flag_loaded = 1'b0;
       flag_session_done = 1'b0;
       flag_bist_done = 1'b0;
+      flag_bist_fail = 1'b0;
       flag_command_error = 1'b0;
       flag_protocol_error = 1'b0;
       block_enable = 16'h00FF;
@@ -1048,6 +1155,7 @@ module vihuela_tb;
   localparam int STEP_SWEEP_WRITE         = 14;
   localparam int STEP_SWEEP_COMMAND       = 15;
   localparam int STEP_FIRST_ACCESS        = 16;
+  localparam int STEP_REPEAT_SESSION      = 17;
 
   bit          step_pending = 1'b0;
   int          step_id      = 0;
@@ -1083,6 +1191,7 @@ module vihuela_tb;
         STEP_SWEEP_WRITE: do_sweep_write(step_kind, step_node, step_addr, step_offset, step_real_a);
         STEP_SWEEP_COMMAND: do_sweep_command(step_offset, step_real_a);
         STEP_FIRST_ACCESS: do_first_access(step_kind, step_node, step_addr, step_value);
+        STEP_REPEAT_SESSION: do_repeat_session(step_limit);
         default: fail($sformatf("no step %0d", step_id));
       endcase
       step_pending = 1'b0;
@@ -1149,6 +1258,11 @@ module vihuela_tb;
   task automatic recover(input bit core);
     step_flag = core;
     step(STEP_RECOVER);
+  endtask
+
+  task automatic repeat_session(input int count);
+    step_limit = count;
+    step(STEP_REPEAT_SESSION);
   endtask
 
   task automatic reset_block(input real core_ns, input real ring_ns);
@@ -1255,12 +1369,39 @@ module vihuela_tb;
     expect_status(PHASE_IDLE, "after the idle time");
   endtask
 
+  // BIST_FAIL_MAP and BIST_FAIL after a BIST of the run's SRAMs
+  task automatic expect_bist_result(input string what);
+    flag_bist_done = 1'b1;
+    flag_bist_fail = stuck_map != 8'h00;
+    expect_status(PHASE_IDLE, {"after ", what});
+    expect_top(TOP_BIST_FAIL_MAP, {8'h00, stuck_map}, 16'hFFFF, {"BIST_FAIL_MAP after ", what});
+  endtask
+
+  // BIST_DONE may still stand from an earlier BIST, so the end is BIST_BUSY
+  // falling
+  task automatic wait_bist(input string what);
+    logic [15:0] status;
+    bit          done;
+    done = 1'b0;
+    for (int i = 0; i < bist_polls && !done; i++) begin
+      read_status(status);
+      done = status[BIT_BIST_DONE] && !status[BIT_BIST_BUSY];
+    end
+    if (!done) fail({what, " never ends"});
+  endtask
+
+  // The run's stuck bit sits in SRAM 6 and must show in BIST_FAIL_MAP
+  // alone. A lost reset of a checker's start flag cannot be seen at the
+  // ports: the flag only clears the checker's result, which the same reset
+  // clears, and it copies the BIST start, which is 0 from the reset's
+  // first edge.
   task automatic run_bist();
     logic [15:0] status;
     realtime     sent_at;
     realtime     done_at;
     realtime     read_sent;
     bit          done;
+    if (stuck_map == 8'h00) fail("the bist run gives no stuck SRAM bit, so no checker compare can fail");
     reset_block(100.0, 100.0);
     load_case("one");
     session_prepare();
@@ -1295,48 +1436,69 @@ module vihuela_tb;
     end
     if (!done) fail("BIST never ends");
     flag_loaded = 1'b0;
-    flag_bist_done = 1'b1;
-    expect_status(PHASE_IDLE, "after the BIST");
-    expect_top(TOP_BIST_FAIL_MAP, 16'h0, 16'hFFFF, "BIST_FAIL_MAP after the BIST");
+    expect_bist_result("the BIST");
 
     refused_command(CMD_COMPARE, "COMPARE after a BIST, with LOADED clear");
     expect_status(PHASE_IDLE, "after the refused COMPARE");
     command(CMD_CLEAR);
     expect_status(PHASE_IDLE, "after CLEAR");
+    expect_top(TOP_BIST_FAIL_MAP, 16'h0, 16'hFFFF, "BIST_FAIL_MAP after CLEAR");
 
-    // a core reset stops the BIST, and the next one passes
+    // a core reset stops the BIST, and the next one runs whole
     command(CMD_BIST);
     repeat (700) @(posedge core_clk);
     between_edges();
     pulse(1'b1, 1'b0, 60.0, 40.0, 0.0);
     recover(1'b1);
     expect_status(PHASE_IDLE, "after a core reset in the BIST");
+    expect_top(TOP_BIST_FAIL_MAP, 16'h0, 16'hFFFF, "BIST_FAIL_MAP after a core reset in the BIST");
     command(CMD_BIST);
-    done = 1'b0;
-    for (int i = 0; i < 400 && !done; i++) begin
-      read_status(status);
-      done = status[BIT_BIST_DONE];
-    end
-    if (!done) fail("BIST after a core reset never ends");
-    flag_bist_done = 1'b1;
-    expect_status(PHASE_IDLE, "after the BIST that follows a core reset");
-    expect_top(TOP_BIST_FAIL_MAP, 16'h0, 16'hFFFF, "BIST_FAIL_MAP after the BIST that follows a core reset");
+    wait_bist("BIST after a core reset");
+    expect_bist_result("the BIST that follows a core reset");
+
+    // a second BIST before any CLEAR
+    command(CMD_BIST);
+    wait_bist("second BIST without CLEAR");
+    expect_bist_result("a second BIST without CLEAR");
     command(CMD_CLEAR);
 
     run_session("one");
 
     // CLEAR together with BIST
     command(CMD_CLEAR | CMD_BIST);
-    done = 1'b0;
-    for (int i = 0; i < 400 && !done; i++) begin
-      read_status(status);
-      done = status[BIT_BIST_DONE];
-    end
-    if (!done) fail("BIST with CLEAR never ends");
+    wait_bist("BIST with CLEAR");
     flag_loaded = 1'b0;
-    flag_bist_done = 1'b1;
-    expect_status(PHASE_IDLE, "after BIST with CLEAR");
+    expect_bist_result("BIST with CLEAR");
     expect_top(TOP_RECORD_COUNT, 16'h0, 16'hFFFF, "RECORD_COUNT after CLEAR");
+    command(CMD_CLEAR);
+    expect_status(PHASE_IDLE, "after the last CLEAR");
+    expect_top(TOP_BIST_FAIL_MAP, 16'h0, 16'hFFFF, "BIST_FAIL_MAP after the last CLEAR");
+  endtask
+
+  // Stuck bits in the SRAMs that the bist run leaves whole: the BIST finds
+  // exactly these, and the sessions see them as fails of the expected
+  // slices. The session then repeats until COMPARE_COUNT saturates in
+  // every tile (256 sessions of 256 slices).
+  //
+  // RECORD_COUNT reaches 0x3000 here (48 records a session) but not its
+  // saturation. That needs 65,535 records of five beats, at least 327,675
+  // cycles of output at one beat a cycle, about 10 s of simulation by
+  // itself. OVERFLOW_COUNT would need more than 256 sessions of overflowing
+  // logs and is left unsaturated too.
+  task automatic run_sram_faults();
+    if (stuck_map == 8'h00) fail("the sram_faults run gives no stuck SRAM bit");
+    reset_block(100.0, 100.0);
+    command(CMD_BIST);
+    wait_bist("BIST");
+    expect_bist_result("the BIST");
+    command(CMD_CLEAR);
+    expect_status(PHASE_IDLE, "after CLEAR");
+    expect_top(TOP_BIST_FAIL_MAP, 16'h0, 16'hFFFF, "BIST_FAIL_MAP after CLEAR");
+
+    load_case("stuck");
+    session_prepare();
+    session_load();
+    repeat_session(case_sessions);
   endtask
 
   task automatic run_resets(input bit random_start);
@@ -1598,7 +1760,10 @@ module vihuela_tb;
     command(CMD_CLEAR);
     expect_status(PHASE_IDLE, "after CLEAR");
 
-    // back-to-back writes to one tile: BUSY, then a retry
+    // Back-to-back writes to one tile: BUSY, then a retry. A request that
+    // finds the acknowledge of the node's last access still up cannot be
+    // made from the ring in func, because the acknowledge is gone two ring
+    // edges after the result and a poll and the next request take four.
     u_ring.batch_node[0] = 3;  u_ring.batch_op[0] = OP_WRITE;  u_ring.batch_addr[0] = TILE_SEED0;     u_ring.batch_wdata[0] = 16'h1111;
     u_ring.batch_node[1] = 3;  u_ring.batch_op[1] = OP_WRITE;  u_ring.batch_addr[1] = TILE_SEED0 + 1; u_ring.batch_wdata[1] = 16'h2222;
     u_ring.batch_node[2] = 3;  u_ring.batch_op[2] = OP_WRITE;  u_ring.batch_addr[2] = TILE_SEED0 + 2; u_ring.batch_wdata[2] = 16'h3333;
@@ -1760,6 +1925,7 @@ module vihuela_tb;
     forget_tiles();
     default_options();
     set_seeds();
+    read_stuck_bits();
 
     case (test)
       "workload":     run_workload();
@@ -1773,6 +1939,7 @@ module vihuela_tb;
       "two_groups":   run_two_groups();
       "ring_writes":  run_ring_writes();
       "scan_mode":    run_scan_mode();
+      "sram_faults":  run_sram_faults();
       default:        fail($sformatf("no run named %s", test));
     endcase
 
