@@ -1,0 +1,140 @@
+# ------------------------------------------------------------------------
+# checks.mk    Flat timing across both levels
+# ------------------------------------------------------------------------
+# Included at the end of the Makefile, after the tile's and the top's rules.
+
+CHECKS_OUT ?= $(BUILD)/signoff_checks
+LAYOUT_OUT  = $(CHECKS_OUT)/layout
+
+.PHONY: flat-timing
+
+# the commit, marked where the checks' own files differ from it
+CHECK_EDITS  := $(shell git status --porcelain -- flow/signoff_checks tools 2> /dev/null)
+CHECK_COMMIT := $(shell git rev-parse --short HEAD 2> /dev/null)$(if $(CHECK_EDITS),+edits)
+
+# ------------------------------------------------------------------------
+# Layouts
+# ------------------------------------------------------------------------
+
+# The top's furthest stage whose database is newer than that of the stage
+# before it, so that a stale later stage is never taken.
+ifndef CHECK_TOP_STAGE
+CHECK_TOP_STAGE := $(shell stage=; for next in placed cts global_route route final; do \
+    test -f $(TOP_BUILD)/$$next.odb || break; \
+    test -z "$$stage" || test $(TOP_BUILD)/$$next.odb -nt $(TOP_BUILD)/$$stage.odb || break; \
+    stage=$$next; done; echo $$stage)
+endif
+
+# Routed stages are extracted and the others estimated, and the placement
+# alone has no clock tree.
+CHECK_WIRES_final        = extracted
+CHECK_WIRES_route        = extracted
+CHECK_WIRES_global_route = global_routing
+CHECK_WIRES_cts          = placement
+CHECK_WIRES_placed       = placement
+CHECK_TOP_WIRES  ?= $(CHECK_WIRES_$(CHECK_TOP_STAGE))
+CHECK_CLOCK_TREE ?= $(if $(filter placed,$(CHECK_TOP_STAGE)),0,1)
+
+# time and checksum of a database
+stamp = $$(date -r $(1) '+%F %T'), sha256 $$(sha256sum $(1) | cut -c 1-12)
+
+comma := ,
+stage_note                = $(if $(filter-out final,$(1)),$(comma) not yet the final netlist)
+wires_note_extracted      = wires extracted
+wires_note_global_routing = wires estimated from the global routes, so every figure is an estimate
+wires_note_placement      = wires estimated from the placement, so every figure is an estimate
+
+$(LAYOUT_OUT)/top.sig: FORCE
+	@test -n "$(CHECK_TOP_STAGE)" || { echo "no layout of the top in $(TOP_BUILD): make place-top"; exit 1; }
+	$(call signature,$(CHECK_TOP_STAGE) $(CHECK_TOP_WIRES),$(TOP_BUILD)/$(CHECK_TOP_STAGE).odb flow/signoff_checks/parasitics.tcl $(TOP_SDC))
+
+# The database is copied first, since the top's flow may rewrite it.
+$(LAYOUT_OUT)/$(TOP_DESIGN).v $(LAYOUT_OUT)/$(TOP_DESIGN).spef $(LAYOUT_OUT)/top.txt &: $(LAYOUT_OUT)/top.sig
+	@echo "netlist and wires of $(TOP_BUILD)/$(CHECK_TOP_STAGE).odb, $(CHECK_TOP_WIRES)"
+	@cp -p $(TOP_BUILD)/$(CHECK_TOP_STAGE).odb $(LAYOUT_OUT)/top.odb
+	@export STAGE_IN=$(LAYOUT_OUT)/top.odb CHECK_WIRES=$(CHECK_TOP_WIRES) CHECK_LIBS="$(TOP_LIBS_SS)" \
+	    CHECK_SDC=$(TOP_SDC) CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE) PLATFORM_DIR=$(TOP_PLATFORM) \
+	    CHECK_NETLIST=$(LAYOUT_OUT)/$(TOP_DESIGN).v CHECK_SPEF=$(LAYOUT_OUT)/$(TOP_DESIGN).spef; \
+	$(PNR_RUN) -log $(LAYOUT_OUT)/top.log flow/signoff_checks/parasitics.tcl > /dev/null || \
+	    { grep -E 'ERROR|Error' $(LAYOUT_OUT)/top.log | tail -n 5; exit 1; }
+	@echo "top    $(TOP_BUILD)/$(CHECK_TOP_STAGE).odb of $(call stamp,$(LAYOUT_OUT)/top.odb)$(call stage_note,$(CHECK_TOP_STAGE)), $(wires_note_$(CHECK_TOP_WIRES))" > $(LAYOUT_OUT)/top.txt
+	@rm $(LAYOUT_OUT)/top.odb
+
+CHECK_TILE_ODB     ?= $(TILE)/final.odb
+CHECK_TILE_NETLIST ?= $(TILE)/final.v
+
+$(LAYOUT_OUT)/tile.sig: FORCE
+	@test -f $(CHECK_TILE_ODB) || { echo "no routed tile in $(TILE): make route-tile"; exit 1; }
+	$(call signature,tile extracted,$(CHECK_TILE_ODB) $(CHECK_TILE_NETLIST) flow/signoff_checks/parasitics.tcl)
+
+$(LAYOUT_OUT)/$(DESIGN).spef $(LAYOUT_OUT)/tile.txt &: $(LAYOUT_OUT)/tile.sig
+	@echo "wires of $(CHECK_TILE_ODB), extracted"
+	@export STAGE_IN=$(CHECK_TILE_ODB) CHECK_WIRES=extracted CHECK_LIBS= PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CHECK_NETLIST=$(LAYOUT_OUT)/$(DESIGN).v CHECK_SPEF=$(LAYOUT_OUT)/$(DESIGN).spef; \
+	$(PNR_RUN) -log $(LAYOUT_OUT)/tile.log flow/signoff_checks/parasitics.tcl > /dev/null || \
+	    { grep -E 'ERROR|Error' $(LAYOUT_OUT)/tile.log | tail -n 5; exit 1; }
+	@cmp -s $(LAYOUT_OUT)/$(DESIGN).v $(CHECK_TILE_NETLIST) || \
+	    { echo "$(CHECK_TILE_NETLIST) is not the netlist of $(CHECK_TILE_ODB)"; exit 1; }
+	@echo "tile   $(CHECK_TILE_ODB) of $(call stamp,$(CHECK_TILE_ODB)), netlist $(CHECK_TILE_NETLIST), wires extracted" > $(LAYOUT_OUT)/tile.txt
+
+$(LAYOUT_OUT)/source.txt: $(LAYOUT_OUT)/top.txt $(LAYOUT_OUT)/tile.txt
+	@cat $^ > $@
+
+# ------------------------------------------------------------------------
+# Flat design
+# ------------------------------------------------------------------------
+
+# The eight tiles by their own netlist and wires, each under its instance,
+# beside the top's, with every cell by its Liberty.
+CHECK_TOP         ?= $(TOP_DESIGN)
+CHECK_NETLISTS    ?= $(LAYOUT_OUT)/$(TOP_DESIGN).v $(CHECK_TILE_NETLIST)
+CHECK_TOP_SPEF    ?= $(LAYOUT_OUT)/$(TOP_DESIGN).spef
+CHECK_BLOCK_SPEF  ?= $(LAYOUT_OUT)/$(DESIGN).spef
+CHECK_GROUPS      ?= 0 1 2 3 4 5 6 7
+CHECK_BLOCKS      ?= $(foreach group,$(CHECK_GROUPS),group[$(group)].u_tile)
+CHECK_SRAM_CLOCKS ?= $(foreach group,$(CHECK_GROUPS),group[$(group)].u_ram.u_macro/clk)
+CHECK_PHYSICAL    ?= TAPCELL* FILLER* DECAP*
+CHECK_SOURCE      ?= $(LAYOUT_OUT)/source.txt
+
+check_libs = $(call top_libs,$(1)) $(TOP_SRAM_LIB)
+
+CHECK_INPUTS = $(CHECK_NETLISTS) $(CHECK_TOP_SPEF) $(CHECK_BLOCK_SPEF) flow/signoff_checks/read_flat.tcl
+
+check_env = CHECK_LIBS="$(call check_libs,$(1))" CHECK_NETLISTS="$(CHECK_NETLISTS)" CHECK_TOP=$(CHECK_TOP) \
+    CHECK_PHYSICAL="$(CHECK_PHYSICAL)" CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_BLOCK_SPEF=$(CHECK_BLOCK_SPEF) \
+    CHECK_BLOCKS="$(CHECK_BLOCKS)" CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE)
+
+# ------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------
+
+# The SRAM clock may lead the expected registers by 150 ps at SS, and by
+# the 101 ps that the constraints derive for FF.
+FLAT_OUT         ?= $(CHECKS_OUT)/flat
+FLAT_MODES       ?= func shift
+FLAT_CORNERS     ?= SS FF
+FLAT_SDC_func    ?= $(TOP_SDC)
+FLAT_SDC_shift   ?= $(TOP_SHIFT_SDC)
+FLAT_BUS         ?= expect_slice
+FLAT_GROUPS      ?= $(join $(addsuffix :,$(CHECK_BLOCKS)),$(CHECK_SRAM_CLOCKS))
+FLAT_LEAD_LIMITS ?= SS=150 FF=101
+
+FLAT_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(mode)_$(corner).txt))
+
+# mode, corner: one session each
+define flat_run
+$(FLAT_OUT)/$(1)_$(2).txt: $(CHECK_INPUTS) $(FLAT_SDC_$(1)) flow/signoff_checks/flat_timing.tcl
+	@mkdir -p $$(@D)
+	@echo "flat timing in $(1) at $(2)"
+	@export $$(call check_env,$(2)) FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	    FLAT_GROUPS="$$(subst :, ,$$(FLAT_GROUPS))" FLAT_BUS=$$(FLAT_BUS) FLAT_RESULT=$$@; \
+	$$(PNR_RUN) -log $$(basename $$@).log flow/signoff_checks/flat_timing.tcl > /dev/null || \
+	    { grep -E 'ERROR|Error' $$(basename $$@).log | tail -n 5; exit 1; }
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
+
+flat-timing: $(FLAT_RESULTS) $(CHECK_SOURCE)
+	@python3 flow/signoff_checks/flat_timing.py --results $(FLAT_RESULTS) --limits $(FLAT_LEAD_LIMITS) \
+	    --groups $(words $(CHECK_BLOCKS)) $(if $(CHECK_SOURCE),--source $(CHECK_SOURCE)) \
+	    --commit $(CHECK_COMMIT) --summary $(FLAT_OUT)/summary.txt
