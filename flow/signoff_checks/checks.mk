@@ -1,12 +1,14 @@
 # ------------------------------------------------------------------------
-# checks.mk    Flat timing across both levels
+# checks.mk    Flat timing and power ratios across both levels
 # ------------------------------------------------------------------------
 # Included at the end of the Makefile, after the tile's and the top's rules.
+
+include tools/power_sim.mk
 
 CHECKS_OUT ?= $(BUILD)/signoff_checks
 LAYOUT_OUT  = $(CHECKS_OUT)/layout
 
-.PHONY: flat-timing
+.PHONY: flat-timing power-ratios
 
 # the commit, marked where the checks' own files differ from it
 CHECK_EDITS  := $(shell git status --porcelain -- flow/signoff_checks tools 2> /dev/null)
@@ -138,3 +140,72 @@ flat-timing: $(FLAT_RESULTS) $(CHECK_SOURCE)
 	@python3 flow/signoff_checks/flat_timing.py --results $(FLAT_RESULTS) --limits $(FLAT_LEAD_LIMITS) \
 	    --groups $(words $(CHECK_BLOCKS)) $(if $(CHECK_SOURCE),--source $(CHECK_SOURCE)) \
 	    --commit $(CHECK_COMMIT) --summary $(FLAT_OUT)/summary.txt
+
+# ------------------------------------------------------------------------
+# Power runs
+# ------------------------------------------------------------------------
+
+# Three runs of the top testbench. Each first runs on the RTL to find its
+# window, then on the netlists, which dump that window alone.
+POWER_OUT        ?= $(CHECKS_OUT)/power
+POWER_DESIGN     ?= designs/$(TOP_DESIGN).json
+POWER_WORKLOADS   = full one idle
+POWER_TEST_full   = workload
+POWER_TEST_one    = one_tile
+POWER_TEST_idle   = idle
+POWER_HARNESS     = flow/signoff_checks/power_window.sv
+POWER_SCOPE      ?= power_window/bench/dut
+POWER_SDC        ?= $(TOP_SDC)
+POWER_MODELS     ?= $(sort $(wildcard $(TOP_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
+                    $(TOP_PLATFORM)/verilog/stdcell/empty.v
+POWER_SOURCES     = $(POWER_DESIGN) $(wildcard rtl/*/*.sv tb/*/*.sv tests/cases/top/*.hex) $(POWER_HARNESS)
+
+# SRAM model in mW, reading every cycle and disabled, and the limits in %
+POWER_SRAM_MW    ?= 8 0.5
+POWER_IDLE_LIMIT ?= 15
+POWER_ONE_LIMIT  ?= 25
+
+power_plusargs = $$(python3 flow/signoff_checks/power_ratios.py plusargs --design $(POWER_DESIGN) --test $(POWER_TEST_$(1)))
+
+$(POWER_OUT)/rtl.f $(POWER_OUT)/gate.f &: $(POWER_DESIGN) $(CHECK_NETLISTS) flow/signoff_checks/power_ratios.py
+	@mkdir -p $(@D)
+	@python3 flow/signoff_checks/power_ratios.py files --design $(POWER_DESIGN) --models $(POWER_MODELS) \
+	    --netlists $(CHECK_NETLISTS) --harness $(POWER_HARNESS) --out $(POWER_OUT)
+
+$(POWER_OUT)/%.window: $(POWER_OUT)/rtl.f $(POWER_SOURCES)
+	@echo "window of the $* run on the RTL"
+	@$(call power_sim,$(POWER_OUT)/rtl.f,power_window,$(call power_plusargs,$*),$(POWER_OUT)/$*_rtl.log)
+	@python3 flow/signoff_checks/power_ratios.py window --log $(POWER_OUT)/$*_rtl.log \
+	    $(if $(filter idle,$*),--idle) > $@
+
+# A dump of the whole block takes up to 550 MB, so each is removed once
+# its power is read.
+$(POWER_OUT)/%.vcd: $(POWER_OUT)/%.window $(POWER_OUT)/gate.f $(POWER_SOURCES)
+	@echo "$* run on the netlists, dumping $$(cat $<)"
+	@$(call power_sim,$(POWER_OUT)/gate.f,power_window,$(call power_plusargs,$*) $$(cat $<) +power_dump=$@,$(POWER_OUT)/$*_gate.log)
+	@grep -q '^POWER window' $(POWER_OUT)/$*_gate.log || { echo "no window in $(POWER_OUT)/$*_gate.log"; exit 1; }
+
+.SECONDARY: $(foreach workload,$(POWER_WORKLOADS),$(POWER_OUT)/$(workload).window)
+.INTERMEDIATE: $(foreach workload,$(POWER_WORKLOADS),$(POWER_OUT)/$(workload).vcd)
+
+# ------------------------------------------------------------------------
+# Power ratios
+# ------------------------------------------------------------------------
+
+# Power at the typical corner, on the same wires as the flat timing.
+$(foreach workload,$(POWER_WORKLOADS),$(eval POWER_DUMP_$(workload) ?= $(POWER_OUT)/$(workload).vcd))
+$(foreach workload,$(POWER_WORKLOADS),$(eval $(POWER_OUT)/$(workload).json: $(POWER_DUMP_$(workload))))
+
+$(POWER_OUT)/%.json: $(CHECK_INPUTS) $(POWER_SDC) flow/signoff_checks/power.tcl
+	@mkdir -p $(@D)
+	@echo "power of the $* run"
+	@export $(call check_env,TT) POWER_SDC=$(POWER_SDC) POWER_SCOPE=$(POWER_SCOPE) POWER_DUMP=$(POWER_DUMP_$*) \
+	    POWER_SRAM_CLOCKS="$(CHECK_SRAM_CLOCKS)" POWER_REPORT=$(basename $@); \
+	$(PNR_RUN) -log $(basename $@)_power.log flow/signoff_checks/power.tcl > /dev/null || \
+	    { grep -E 'ERROR|Error' $(basename $@)_power.log | tail -n 5; exit 1; }
+
+power-ratios: $(foreach workload,$(POWER_WORKLOADS),$(POWER_OUT)/$(workload).json) $(CHECK_SOURCE)
+	@python3 flow/signoff_checks/power_ratios.py judge --full $(POWER_OUT)/full --one $(POWER_OUT)/one \
+	    --idle $(POWER_OUT)/idle --sram-mw $(POWER_SRAM_MW) --idle-limit $(POWER_IDLE_LIMIT) \
+	    --one-limit $(POWER_ONE_LIMIT) $(if $(CHECK_SOURCE),--source $(CHECK_SOURCE)) \
+	    --commit $(CHECK_COMMIT) --summary $(POWER_OUT)/summary.txt

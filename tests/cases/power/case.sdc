@@ -1,0 +1,2 @@
+# written by tests/cases/power/make_power_cases.py
+create_clock -name core_clk -period 1000 [get_ports core_clk]
