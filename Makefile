@@ -249,3 +249,4 @@ FORCE:
 
 -include flow/ci/ci.mk
 -include flow/checks/checks.mk
+-include flow/signoff_checks/checks.mk
