@@ -11,7 +11,7 @@ LAYOUT_OUT  = $(CHECKS_OUT)/layout
 .PHONY: flat-timing power-ratios
 
 # the commit, marked where the checks' own files differ from it
-CHECK_EDITS  := $(shell git status --porcelain -- flow/signoff_checks tools 2> /dev/null)
+CHECK_EDITS  := $(shell git status --porcelain -- flow/signoff_checks tools/power_sim.mk 2> /dev/null)
 CHECK_COMMIT := $(shell git rev-parse --short HEAD 2> /dev/null)$(if $(CHECK_EDITS),+edits)
 
 # ------------------------------------------------------------------------
