@@ -1,17 +1,8 @@
 # ------------------------------------------------------------------------
-# cts.tcl    Clock tree of the top level
+# cts.tcl    Clock tree of the top level, then timing repair
 # ------------------------------------------------------------------------
 
-source flow/top/libraries.tcl
-read_db $::env(TOP_BUILD)/placed.odb
-read_sdc constraints/vihuela.func.sdc
-source $platform/setRC.tcl
-
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-# The platform takes clock wires at 51 ohm/um, but the tree runs on M5.
-set_wire_rc -clock -layer M5
+source flow/top/open_stage.tcl
 
 # ------------------------------------------------------------------------
 # SRAM clocks off the tree
@@ -21,7 +12,6 @@ set_wire_rc -clock -layer M5
 # ahead of the registers, and their read data would then fail hold at the
 # tiles. Their clock pins are taken off while the tree is built and hang on
 # their gates' outputs on the register tree afterwards.
-set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_256x256"} {
@@ -36,11 +26,12 @@ foreach inst [$block getInsts] {
 # Tree
 # ------------------------------------------------------------------------
 
-# The tiles' timing views carry their insertion delay, so the tree meets
-# the tiles' registers and not their clock pins.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -max_skew 30
+# The tiles' timing views carry their insertion delay as clock tree paths,
+# so the tree meets the tiles' registers and not their clock pins.
+estimate_parasitics -placement
+top_clock_tree BUFx12f_ASAP7_75t_R {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    $::env(TOP_CTS_MAX_SKEW)
+report_cts
 
 foreach {pin net} $sram_clocks {
     $pin connect $net
@@ -50,44 +41,25 @@ foreach {pin net} $sram_clocks {
 # Port budgets against the tree, and repair
 # ------------------------------------------------------------------------
 
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc constraints/vihuela.func.sdc
-
+read_constraints
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+report_clock_skew -digits 1
+
+repair_design
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+repair_hold $::env(TOP_HOLD_MARGIN)
 detailed_placement
 check_placement
 
-# ------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------
-
 estimate_parasitics -placement
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_clock_skew
-foreach group {core_clk ring_clk} {
-    report_checks -path_delay max -path_group $group -format full_clock_expanded -fields {fanout cap slew}
-    report_checks -path_delay min -path_group $group -format full_clock_expanded -fields {fanout cap slew}
+foreach corner $corners {
+    report_checks -path_delay min_max -corner $corner -format end -group_path_count 1 -digits 1
 }
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
+puts "instances: [llength [$block getInsts]]"
 
-# clock arrival at each tile's pin, whose registers follow by the tile's
-# insertion delay, and at its SRAM
-foreach cell [get_cells -filter "ref_name == vihuela_tile" *] {
-    set tile_clock [get_pins -of_objects $cell -filter "direction == input && is_clock"]
-    puts "[get_full_name $tile_clock]: [get_property $tile_clock arrival_max_rise] ps"
-}
-foreach cell [get_cells -hierarchical -filter "ref_name == fakeram7_256x256"] {
-    set sram_clock [get_pins -of_objects $cell -filter "name == clk"]
-    puts "[get_full_name $sram_clock]: [get_property $sram_clock arrival_max_rise] ps"
-}
-
-# ------------------------------------------------------------------------
-# Save
-# ------------------------------------------------------------------------
-
-write_db $::env(TOP_BUILD)/cts.odb
-write_def $::env(TOP_BUILD)/cts.def
+write_db $::env(STAGE_OUT)

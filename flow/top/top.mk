@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------
-# top.mk    Flow of the top level through placement
+# top.mk    Flow of the top level to GDS and views
 # ------------------------------------------------------------------------
 # Included by the Makefile after the tool commands and the tile's settings.
 
@@ -55,14 +55,17 @@ TOP_SYNC_STAGES = u_first u_second
 # clock, first scan bit and chain count of each domain
 TOP_SCAN_CHAINS = core_clk 192 16 ring_clk 208 2
 
-# environment of every router stage
+# environment of every router stage, with the router's own commands
+TOP_PNR_HOOKS = tools/top_pnr.tcl
 TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TOP_VT_TAGS="$(TOP_VTS)" TOP_BUILD=$(TOP_BUILD) \
           TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
           TOP_SCAN_PLAIN=$(TOP_SCAN_PLAIN) TOP_SCAN_FLOP=$(TOP_SCAN_FLOP) TOP_SCAN_ENABLE=$(TOP_SCAN_ENABLE) \
           TOP_SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) TOP_SYNC_STAGES="$(TOP_SYNC_STAGES)" \
-          TOP_SCAN_CHAINS="$(TOP_SCAN_CHAINS)" TOP_SCAN_OUT_GATE=$(TOP_SCAN_OUT_GATE)
+          TOP_SCAN_CHAINS="$(TOP_SCAN_CHAINS)" TOP_SCAN_OUT_GATE=$(TOP_SCAN_OUT_GATE) \
+          TOP_PNR_HOOKS=$(TOP_PNR_HOOKS)
 
-.PHONY: standin-top synth-top floorplan-top scan-top gpl-top stitch-top place-top picture-top bumps-top cts-top
+.PHONY: standin-top synth-top floorplan-top scan-top gpl-top stitch-top place-top picture-top bumps-top \
+        cts-top groute-top gds-top route-top views-top picture-routed-top
 
 # ------------------------------------------------------------------------
 # Stand-in tile
@@ -136,16 +139,106 @@ stitch-top: $(TOP_BUILD)/scan_stitch.odb
 place-top:  $(TOP_BUILD)/placed.odb
 
 # ------------------------------------------------------------------------
-# Clock tree
+# Clock tree, global route, detailed route and fill
 # ------------------------------------------------------------------------
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb flow/top/cts.tcl $(TOP_SDC)
-	$(TOP_ENV) $(PNR_RUN) -log $(TOP_BUILD)/cts.log flow/top/cts.tcl > /dev/null
-	@grep -E '^(worst slack|tns)' $(TOP_BUILD)/cts.log
+# Setup is repaired at SS and hold at SS and FF, in one session.
+TOP_REPAIR_CORNERS = SS FF
 
-cts-top: $(TOP_BUILD)/cts.odb
+# skew in ps at SS, slack kept in hand in ps
+TOP_CTS_MAX_SKEW  = 30
+TOP_SETUP_MARGIN  = 20
+TOP_HOLD_MARGIN   = 5
 
-picture-top: $(TOP_BUILD)/placed.png
+TOP_ROUTING_ADJUSTMENT = 0.25
+TOP_FILL_CELLS = $(foreach vt,$(TOP_VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                 $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+TOP_STAGE_FLOW = flow/top/open_stage.tcl flow/top/libraries.tcl $(TOP_PNR_HOOKS) $(TOP_SDC)
+TOP_STAGE_ENV  = $(TOP_ENV) TOP_CORNERS="$(TOP_REPAIR_CORNERS)" TOP_CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
+                 TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+                 TOP_ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
+
+# stage, previous stage
+define top_stage
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(2).odb flow/top/$(1).tcl $(TOP_STAGE_FLOW)
+	@echo "$(1) -> $$@"
+	@$(TOP_STAGE_ENV) STAGE_IN=$(TOP_BUILD)/$(2).odb STAGE_OUT=$$@ \
+	    $(PNR_RUN) -log $(TOP_BUILD)/$(1).log flow/top/$(1).tcl > /dev/null || \
+	    { grep -E 'ERROR|Error' $(TOP_BUILD)/$(1).log | tail -n 5; exit 1; }
+endef
+
+$(eval $(call top_stage,cts,placed))
+$(eval $(call top_stage,global_route,cts))
+$(eval $(call top_stage,route,global_route))
+$(eval $(call top_stage,final,route))
+
+# stage, wires that its reports time
+define top_report
+$(TOP_BUILD)/$(1)_%.rpt: $(TOP_BUILD)/$(1).odb flow/top/report.tcl $(TOP_STAGE_FLOW)
+	@$(TOP_ENV) TOP_CORNER=$$* STAGE_IN=$$< TOP_PARASITICS=$(2) TOP_REPORT=$$@ \
+	    $(PNR_RUN) -log $(TOP_BUILD)/$(1)_$$*.log flow/top/report.tcl > /dev/null || \
+	    { grep -E 'ERROR|Error' $(TOP_BUILD)/$(1)_$$*.log | tail -n 5; exit 1; }
+	@echo "$(1) $$*: $$$$(paste -sd ' ' $$@)"
+endef
+
+$(eval $(call top_report,cts,placement))
+$(eval $(call top_report,global_route,global_routing))
+$(eval $(call top_report,final,extracted))
+
+TOP_CELL_GDS = $(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_TILE_GDS = build/vihuela_tile/vihuela_tile.gds
+TOP_LEFS     = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
+
+# The kit ships no layout of the SRAM, so it stays an empty cell, a black
+# box to the decks.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/merge_gds.py $(TOP_TILE_GDS)
+	@echo "GDS -> $@"
+	@python3 flow/top/merge_gds.py --def $(TOP_BUILD)/final.def --top $(TOP_DESIGN) \
+	    --tech $(TOP_PLATFORM)/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(TOP_CELL_GDS) \
+	    --macro-gds $(TOP_TILE_GDS) --black-box fakeram7_256x256 --out $@ > $(TOP_BUILD)/gds.log 2>&1 || \
+	    { tail -n 5 $(TOP_BUILD)/gds.log; exit 1; }
+	@tail -n 1 $(TOP_BUILD)/gds.log
+
+cts-top:    $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts_SS.rpt $(TOP_BUILD)/cts_FF.rpt
+groute-top: $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/global_route_SS.rpt $(TOP_BUILD)/global_route_FF.rpt
+gds-top:    $(TOP_BUILD)/final.gds
+route-top:  $(TOP_BUILD)/final.gds $(foreach corner,SS TT FF,$(TOP_BUILD)/final_$(corner).rpt)
+
+# ------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------
+
+TOP_VIEWS    = $(TOP_BUILD)/views
+TOP_VIEW_SDC = $(TOP_VIEWS)/vihuela.views.sdc
+
+$(TOP_VIEW_SDC): $(TOP_SDC)
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $< > $@
+
+$(TOP_VIEWS)/vihuela_%.lib: $(TOP_BUILD)/final.odb $(TOP_VIEW_SDC) flow/top/views.tcl $(TOP_STAGE_FLOW)
+	@echo "views $* -> $(TOP_VIEWS)"
+	@$(TOP_ENV) TOP_CORNER=$* STAGE_IN=$< TOP_VIEW_SDC=$(TOP_VIEW_SDC) TOP_VIEWS=$(TOP_VIEWS) \
+	    $(PNR_RUN) -log $(TOP_BUILD)/views_$*.log flow/top/views.tcl > /dev/null || \
+	    { grep -E 'ERROR|Error' $(TOP_BUILD)/views_$*.log | tail -n 5; exit 1; }
+
+$(TOP_VIEWS)/vihuela.v: $(TOP_BUILD)/final.odb
+	@mkdir -p $(@D)
+	@cp $(TOP_BUILD)/final.v $@
+
+views-top: $(foreach corner,SS TT FF,$(TOP_VIEWS)/vihuela_$(corner).lib) $(TOP_VIEWS)/vihuela.v
+
+# the routed top, with every layer but the supply nets
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/top/picture.tcl flow/top/shrink_image.py
+	$(TOP_ENV) TOP_DEF=$(TOP_BUILD)/final.def TOP_IMAGE=$(abspath $(TOP_BUILD)/final.ppm) TOP_WIRES=1 \
+	$(DRAW_RUN) -log $(TOP_BUILD)/picture_routed.log flow/top/picture.tcl > /dev/null
+	python3 flow/top/shrink_image.py $(TOP_BUILD)/final.ppm $@ --factor 3 --levels 6 \
+	    --comment "Generated by make picture-routed-top from $(TOP_BUILD)/final.def"
+
+picture-top:        $(TOP_BUILD)/placed.png
+picture-routed-top: $(TOP_BUILD)/final.png
 
 # ------------------------------------------------------------------------
 # Supply bumps for sign-off
