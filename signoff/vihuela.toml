@@ -2,15 +2,20 @@
 # vihuela.toml    Sign-off configuration of the top level
 # ------------------------------------------------------------------------
 
-include = ["signoff/vihuela.limits.toml", "signoff/vihuela.power.toml"]
-design  = "$design"
+include  = ["signoff/vihuela.limits.toml", "signoff/vihuela.power.toml"]
+design   = "$design"
+
+# The top's DEF holds some 400,000 instances with its fillers, so every
+# tool of the run gets three times its usual time.
+patience = 3
 
 # The tile's views from its own flow. An early run before they exist takes
 # the stand-in with -D tile_views=build/vihuela/standin.
 [vars]
-design     = "designs/vihuela.json"
-tile_views = "build/vihuela_tile/views"
-tile_gds   = "build/vihuela_tile/vihuela_tile.gds"
+design      = "designs/vihuela.json"
+tile_views  = "build/vihuela_tile/views"
+tile_gds    = "build/vihuela_tile/vihuela_tile.gds"
+tile_report = "build/signoff_tile_whole/report.json"
 
 [files]
 synth = "build/vihuela/synth.v"
@@ -25,11 +30,13 @@ gds   = "build/vihuela/final.gds"
 name  = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
+# The tile's own whole run on the same GDS and RTL, which levels needs
 [[macro]]
-name = "vihuela_tile"
-lef  = "$tile_views/vihuela_tile.lef"
-gds  = "$tile_gds"
-lib  = { slow = "$tile_views/vihuela_tile_SS.lib", typical = "$tile_views/vihuela_tile_TT.lib", fast = "$tile_views/vihuela_tile_FF.lib" }
+name   = "vihuela_tile"
+lef    = "$tile_views/vihuela_tile.lef"
+gds    = "$tile_gds"
+lib    = { slow = "$tile_views/vihuela_tile_SS.lib", typical = "$tile_views/vihuela_tile_TT.lib", fast = "$tile_views/vihuela_tile_FF.lib" }
+report = "$tile_report"
 
 # ------------------------------------------------------------------------
 # Modes
