@@ -449,7 +449,7 @@ Address  Name                 Access  Reset    Fields
                                                [8] ``PROTOCOL_ERROR``
 0x02     ``TILE_ENABLE``      RW      0x00FF   [7:0] groups taking part in the next compare
 0x03     ``FRAME_BASE``       RW      0x0000   Frame address of word 0 of the next compare
-0x04     ``BIST_FAIL_MAP``    R       0x0000   [7:0] SRAMs that failed the last BIST
+0x04     ``BIST_FAIL_MAP``    R       0x0000   [7:0] SRAMs that failed a BIST since ``CLEAR``
 0x05     ``RECORD_COUNT``     R       0x0000   Records sent since the last ``CLEAR``, saturating
 =======  ===================  ======  =======  =======================================================
 
@@ -472,8 +472,11 @@ all-one words: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0),
 up(r0), where up counts addresses 0 to 255 and down 255 to 0. It takes one SRAM
 access a cycle, 2,560 accesses in all, and sets ``BIST_DONE`` when it ends. A
 checker beside each SRAM compares every read with its expected word, and a
-mismatch sets the SRAM's bit in ``BIST_FAIL_MAP`` and ``BIST_FAIL``. The
-input stream is closed and the tiles idle while the BIST runs.
+mismatch sets the SRAM's bit in ``BIST_FAIL_MAP`` and ``BIST_FAIL``. Both
+collect over BISTs until a ``CLEAR``, so a map read after two BISTs shows the
+SRAMs that failed either. The input stream is closed and the tiles idle while
+the BIST runs. Each SRAM has its own March sequencer beside its checker, and
+the eight run in step.
 
 11 SRAM
 =======
