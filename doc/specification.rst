@@ -177,8 +177,8 @@ Unit                       Count  Function
 ``fail_collector``         1      Round-robin drain of the tile fail logs onto the output stream
 ``ring_node``              9      One node per tile and one for the top's control registers, chained on
                                   ``ring_clk``, each with a one-entry handshake into ``core_clk``
-``march_bist``             1      March C- over the eight SRAMs in parallel, started and read over the
-                                  ring
+``march_bist``             8      March C- sequencer of one SRAM, the eight started together over the
+                                  ring and running in step
 ``bist_checker``           8      Compare of each read of one SRAM with its expected word
 ``clock_mux``              2      Selects ``scan_clk`` at a clock root in ``shift``
 ``clock_gate``             Many   Clock gate cell
