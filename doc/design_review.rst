@@ -96,7 +96,9 @@ their fixes are listed in the following table.
      - The top's tree is balanced to the tiles' register arrival, the SRAM
        clock pins are connected after it is built, and the SRAM clock may lead
        by at most 150 ps at SS.
-     - Flat timing across the hierarchy at SS and FF
+     - Flat timing across the hierarchy at SS and FF (run
+       vihuela_flat_timing): every SRAM clock lags its tile's registers, by
+       55 to 95 ps at SS
    * - S1
      - The frame read back for each word was undefined, so a compare could
        check a frame that the session had not written.
@@ -123,8 +125,9 @@ their fixes are listed in the following table.
      - The FF budget scales the macro's minimum clock-to-output by the PDK's
        FF-to-typical delay ratio, the timing constraints derive the permitted
        lead from it, and hold delay is added on the bus where needed.
-     - Flat timing across the hierarchy at FF, not yet run, so the case is
-       open
+     - Flat timing across the hierarchy at FF (run vihuela_flat_timing): the
+       SRAM clocks lag their tiles' registers by 3 to 41 ps at FF, within the
+       derived 101 ps, and the read bus keeps 170 ps of hold slack
    * - S4
      - Scan shifting toggled the frame strobes and the stream handshakes,
        writing frames into the fabric and offering transfers to the SoC.

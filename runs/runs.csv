@@ -27,5 +27,5 @@ vihuela_tile_routed_place,b06548e,tile,place,219.3,0.0,10.8,,,4690.2,22172
 vihuela_tile_routed_cts,b06548e,tile,cts,180.4,0.0,7.0,,,5062.0,25743
 vihuela_tile_routed_groute,b06548e,tile,groute,163.2,0.0,7.3,0,,5093.7,26153
 vihuela_tile_routed_final,b06548e,tile,route,174.9,0.0,5.6,0,0,5093.7,26153
-vihuela_tile_signoff,af897a4,tile,signoff,193.4,0.0,4.8,0,0,5062.2,25073
+vihuela_tile_signoff_unrecorded,af897a4,tile,signoff,193.4,0.0,4.8,0,0,5062.2,25073
 vihuela_tile_signoff,d9803ec,tile,signoff,193.4,0.0,4.8,0,0,5062.2,25073
