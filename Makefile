@@ -200,12 +200,17 @@ route-tile:  $(TILE)/$(DESIGN).gds $(foreach corner,SS TT FF,$(TILE)/final_$(cor
 # ------------------------------------------------------------------------
 
 # Each corner's Liberty is written in a session of its own, from the SDC
-# without its driving cells, so that no view counts the clock driver.
+# without its driving cells, so that no view counts the clock driver. The
+# view also leaves scan_en free: held at 0 it would make scan_out constant
+# and give it no arc, and the top would then see its scan outputs as
+# unconstrained and their tile pins as asynchronous. The top's own case
+# analysis still holds scan_en in func.
 VIEW_SDC = $(TILE)/views.sdc
 
 $(VIEW_SDC): $(SYNTH_SDC)
 	@mkdir -p $(@D)
-	@grep -v set_driving_cell $< > $@
+	@grep -v -e set_driving_cell -e 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+	@! grep -q 'set_case_analysis.*scan_en' $@
 
 VIEW_FLOW = $(FLOW_DIR)/common/open_stage.tcl $(FLOW_DIR)/common/libraries.tcl
 
