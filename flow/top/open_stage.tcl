@@ -11,9 +11,14 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # The functional constraints hold scan_en at 0, and a constant has no slew
-# or hold paths, so the flow frees it as placement does. It has no input
-# delay in this mode, so its own paths stay untimed while the chains' SI
-# paths are timed and repaired.
+# or hold paths, so the flow frees it as placement does. In shift scan_clk
+# drives both clock roots, so once the tree stands the flow also times what
+# shift adds for hold: the ring nodes' crossings become paths of one clock,
+# and scan_en changes from the mean clock arrival on. Hold repair then
+# serves them. The tree itself is built on the functional constraints
+# alone, since the builder otherwise pulled the core tree 110 ps earlier at
+# SS and left the tiles' fabric paths short of setup. Reports and views
+# keep the constraints as read.
 proc read_constraints {} {
     if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
@@ -22,8 +27,15 @@ proc read_constraints {} {
     if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
-    if {![info exists ::env(TOP_KEEP_CASES)]} {
-        unset_case_analysis [get_ports scan_en]
+    if {[info exists ::env(TOP_KEEP_CASES)]} {
+        return
+    }
+    set scan_enable [get_ports scan_en]
+    unset_case_analysis $scan_enable
+    if {$::clock_tree_built} {
+        unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+        unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+        set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_enable
     }
 }
 
