@@ -42,9 +42,12 @@ step tile_flow make ci-tile
 step tile_gates make ci-gates-tile
 step tile_early signoff run -j "$jobs" signoff/vihuela_tile.toml --early build/vihuela_tile/place.def --out "$out/tile_early"
 
-# Top constraints on its synthesized netlist
-step top_synth make synth-top
-step top_early signoff run -j "$jobs" signoff/vihuela.toml --early build/vihuela/synth.v --out "$out/top_early"
+# Top through placement on the routed tile's views, with the floorplan
+# rules of both levels and the top's constraints on its placed layout
+step tile_views make route-tile views-tile
+step top_place make place-top
+step floorplan make check-tile
+step top_early signoff run -j "$jobs" signoff/vihuela.toml --early build/vihuela/placed.def --out "$out/top_early"
 
 echo
 for name in "${failures[@]}"; do
