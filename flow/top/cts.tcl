@@ -44,6 +44,49 @@ foreach {pin net} $sram_clocks {
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------
+# Ring tree delayed to the core tree
+# ------------------------------------------------------------------------
+
+# In shift scan_clk runs through both trees, and the ring tree, with an
+# eighth of the registers, comes some 170 ps ahead of the core tree at SS.
+# Its crossings into core_clk then need hold cells, and the mean arrival
+# that the shift budgets count from moves early, which cost the frame read
+# inputs hold at FF. Buffers after the ring clock mux bring the two trees
+# within 15 ps at SS. In functional mode the two clocks are asynchronous,
+# so the delay costs nothing.
+proc mean_register_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set ref [get_property [get_cells -of_objects $pin] ref_name]
+        if {$ref in {vihuela_tile fakeram7_256x256} || [string match ICG* $ref]} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+set ring_mux [$block findInst u_ring_clock.u_mux]
+if {$ring_mux eq "NULL"} {
+    error "cts: no ring clock mux u_ring_clock.u_mux"
+}
+set gap [expr {[mean_register_arrival core_clk] - [mean_register_arrival ring_clk]}]
+puts [format "cts: ring tree %.1f ps ahead of the core tree" $gap]
+for {set stage 0} {$gap > 15 && $stage < 16} {incr stage} {
+    set root [[$ring_mux findITerm Y] getNet]
+    set delay [insert_buffer -net [$root getName] -buffer_cell BUFx4f_ASAP7_75t_R \
+        -buffer_name ring_clock_delay_$stage -net_name ring_clock_delay_$stage]
+    set_dont_touch $delay
+    estimate_parasitics -placement
+    set gap [expr {[mean_register_arrival core_clk] - [mean_register_arrival ring_clk]}]
+}
+puts [format "cts: %d delay buffers, ring tree %.1f ps ahead" $stage $gap]
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew -digits 1
 
 repair_design

@@ -13,12 +13,17 @@ if {![info exists ::clock_tree_built]} {
 # The functional constraints hold scan_en at 0, and a constant has no slew
 # or hold paths, so the flow frees it as placement does. In shift scan_clk
 # drives both clock roots, so once the tree stands the flow also times what
-# shift adds for hold: the ring nodes' crossings become paths of one clock,
-# and scan_en changes from the mean clock arrival on. Hold repair then
-# serves them. The tree itself is built on the functional constraints
-# alone, since the builder otherwise pulled the core tree 110 ps earlier at
-# SS and left the tiles' fabric paths short of setup. Reports and views
-# keep the constraints as read.
+# shift adds. The ring nodes' crossings become paths of one clock and need
+# hold. scan_en changes from the mean clock arrival on, and its paths
+# through the tiles to the scan_out ports have 2 ns of the 10 ns shift
+# period once both 4 ns port budgets are taken. The flow mirrors that with
+# a 7.5 ns input budget over ten core_clk cycles. Its ring_clk ends and the
+# tiles' own scan_en pins are left to shift alone: the first would read
+# against a 1 ns window, and hold delay at the second lands on the paths to
+# scan_out. The tree itself is built on the functional constraints alone,
+# since the builder otherwise pulled the core tree 110 ps earlier at SS and
+# left the tiles' fabric paths short of setup. Reports and views keep the
+# constraints as read.
 proc read_constraints {} {
     if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
@@ -35,7 +40,12 @@ proc read_constraints {} {
     if {$::clock_tree_built} {
         unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
         unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-        set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_enable
+        set_input_delay {*}[at_mean_arrival core_clk] -min 0    $scan_enable
+        set_input_delay {*}[at_mean_arrival core_clk] -max 7500 $scan_enable
+        set_multicycle_path 10 -setup -from $scan_enable -to [get_clocks core_clk]
+        set_multicycle_path 9  -hold  -from $scan_enable -to [get_clocks core_clk]
+        set_false_path -from $scan_enable -to [get_clocks ring_clk]
+        set_false_path -hold -from $scan_enable -to [get_pins -of_objects [get_cells -filter "ref_name == vihuela_tile" *] -filter "name == scan_en"]
     }
 }
 

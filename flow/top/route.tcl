@@ -13,7 +13,6 @@ set route_options [list -bottom_routing_layer M2 -top_routing_layer M7]
 detailed_route {*}$route_options -output_drc $::env(TOP_BUILD)/route_drc.rpt -verbose 1
 
 # hold and setup again on extracted wires, with the new cells routed
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 top_routed_repair $platform/rcx_patterns.rules $::env(TOP_SETUP_MARGIN) $::env(TOP_HOLD_MARGIN) $route_options
 
 # The repair's own routing can end on a marker or two, which one more pass
