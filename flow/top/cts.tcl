@@ -50,7 +50,7 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------
 
 # In shift scan_clk runs through both trees, and the ring tree, with an
-# eighth of the registers, comes some 170 ps ahead of the core tree at SS.
+# eighth of the registers, comes some 210 ps ahead of the core tree at SS.
 # Its crossings into core_clk then need hold cells, and the mean arrival
 # that the shift budgets count from moves early, which cost the frame read
 # inputs hold at FF. Buffers after the ring clock mux bring the two trees
