@@ -29,3 +29,9 @@ vihuela_tile_routed_groute,b06548e,tile,groute,163.2,0.0,7.3,0,,5093.7,26153
 vihuela_tile_routed_final,b06548e,tile,route,174.9,0.0,5.6,0,0,5093.7,26153
 vihuela_tile_signoff_unrecorded,af897a4,tile,signoff,193.4,0.0,4.8,0,0,5062.2,25073
 vihuela_tile_signoff,d9803ec,tile,signoff,193.4,0.0,4.8,0,0,5062.2,25073
+vihuela_top_groute_crosstalk_cures,9cf57bc+cures,top,groute,-95.0,-2349.1,6.6,0,,7755.9,84287
+vihuela_top_first_routed_final,9cf57bc,top,route,9.2,0.0,2.1,0,0,5852.6,67420
+vihuela_top_signoff_first_layout,9cf57bc,top,signoff,19.0,0.0,-226.0,0,1,5363.3,
+vihuela_top_routed_cts,787880f,top,cts,-1.9,-12.3,6.4,,,5160.0,57610
+vihuela_top_routed_groute,787880f,top,groute,2.5,0.0,9.4,0,,5789.8,65848
+vihuela_top_routed_final,787880f,top,route,20.5,0.0,10.3,0,0,5986.1,68572

@@ -16,8 +16,8 @@ of the SRAMs. The top level `vihuela` holds eight copies of the hardened tile
 
 ![Placed top level, tiles along the south edge and SRAMs above them](runs/vihuela_placed.png)
 
-The design is **not signed off**. Both levels are placed at full size; neither
-has been routed or taken through a whole sign-off run yet.
+The design is **not signed off**. The tile passes its whole sign-off run. The
+top is routed to GDS with the tiles merged in, and its sign-off is open.
 
 ## Targets and results
 
@@ -28,9 +28,9 @@ of each run, and runs/runs.csv lists them all.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, both modes, all corners | vihuela_tile_signoff |
-| Top sign-off | SIGNOFF PASS | not run yet | -- |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz | tile +193.4 ps (routed, extracted); top +71.0 ps (placed, ideal clocks) | vihuela_tile_signoff, vihuela_top_place_scan |
-| Hold at SS and FF | not negative | tile +4.8 ps at FF (routed); top not routed | vihuela_tile_signoff |
+| Top sign-off | SIGNOFF PASS | first whole run FAIL on 4 checks; second run on the fixed layout passed the 19 checks it had finished, the rest unfinished (see Status) | vihuela_top_routed |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz | tile +193.4 ps (routed, extracted); top +9.2 ps (first routed top, extracted); flat func +16.0 ps | vihuela_tile_signoff, vihuela_top_routed, vihuela_flat_timing |
+| Hold at SS and FF | not negative | tile +4.8 ps at FF (routed); top +2.1 ps at FF in func (first routed top); flat func +5.6 ps at FF | vihuela_tile_signoff, vihuela_top_routed, vihuela_flat_timing |
 | Compare rate | 2,048 bits per cycle | 2,048 | top bench, run workload |
 | Load of a session | 4,096 cycles | 4,096 | top bench, run workload |
 | Stimulus to frame write | at most 5 cycles | 5 | tile bench, every run |
@@ -41,13 +41,15 @@ of each run, and runs/runs.csv lists them all.
 | No unknown control output after reset | none | none at either level | vihuela_checks_netlist |
 | Flops behind clock gates | at least 92% | tile 100.0% (routed); top 98.6% (placed) | vihuela_checks_netlist |
 | SLVT share | at most 35% | 0% at both levels | vihuela_checks_netlist |
-| Static IR drop | tile 0.6%, top 1.8% at full load | tile 0.31%; top not run | vihuela_tile_signoff |
-| Idle and one-tile power | at most 15% and 25% of full load | not measured yet | -- |
-| SRAM clock lead on the read bus | at most 150 ps at SS, 101 ps at FF | not measured yet (flat timing) | -- |
-| Instances | about 200,000 | 8 x 26,153 (routed tiles) + 55,249 (placed top) = 264,473 | vihuela_tile_routed, vihuela_top_place_scan |
-| Signal layers | tile M1 to M6, top M1 to M7 | tile M1 to M6 (routed); top not routed | vihuela_tile_signoff |
+| Static IR drop | tile 0.6%, top 1.8% at full load | tile 0.31%; top passed its bar in both whole runs | vihuela_tile_signoff, vihuela_top_routed |
+| Idle and one-tile power | at most 15% and 25% of full load | idle 2.2% of full-load cell power; one tile 22.5% of full load with SRAMs (SRAM figures are estimates) | vihuela_power_ratios |
+| SRAM clock lead on the read bus | at most 150 ps at SS, 101 ps at FF | every SRAM clock lags its tile's registers, by 55 to 95 ps at SS and 3 to 41 ps at FF | vihuela_flat_timing |
+| Instances | about 200,000 | 8 x 26,153 (routed tiles) + 67,420 (first routed top) = 276,644, fillers aside | vihuela_tile_routed, vihuela_top_routed |
+| Signal layers | tile M1 to M6, top M1 to M7 | both held by the routing check of their whole runs | vihuela_tile_signoff, vihuela_top_routed |
 
 ## Status
+
+The status is that of commit 787880f and the runs named below.
 
 Closed:
 
@@ -63,18 +65,28 @@ Closed:
 - The tile from RTL to GDS, signed off whole (SIGNOFF PASS, run
   vihuela_tile_signoff).
 - The top from RTL to a routed GDS on the tile's views, with its own scan
-  chains, the tiles' GDS merged in, and the project's checks on the routed
-  block: scan shift through all 210 chains, no unknown control output after
-  reset, clock-gated share, SLVT share, power ratios and flat timing in func.
+  chains and the tiles' GDS merged in, and the project's checks: scan shift
+  through all 210 chains and no unknown control output after reset (on the
+  placed top with the routed tiles), clock-gated and SLVT shares, power
+  ratios and flat timing in func (on the first routed top).
 
 Open:
 
-- Top sign-off: its first whole run failed on crossings and constrained (the
-  192 tile scan outputs, whose timing views gave them no arc) and on hold in
-  shift at every corner (the ring nodes' crossing paths, which the top's
-  repair does not see in shift).
-- Flat timing in shift: setup -414.9 ps on scan_en to scan_out and hold
-  -229.3 ps on the ring nodes' crossing paths (run vihuela_flat_timing).
+- Top sign-off: its first whole run (build of commit 9cf57bc) failed on
+  crossings and constrained (the 192 tile scan outputs, whose timing views
+  gave them no arc), on hold in shift at every corner (the ring nodes'
+  crossing paths, which the top's repair did not see in shift) and on one DRC
+  marker. The views now leave scan_en free, the top repairs shift hold after
+  its tree and keeps signal wires off M1 (commits a2795f3, ebeae35, 17dfb6e).
+  A second whole run on that layout (commit 787880f) had passed structure,
+  equiv, placement, crossings, parasitics, electrical, slack, corners, grid,
+  macros, power, lvs, clocks, exceptions, constrained, sdc, ir, routing and
+  gatesim when this README was written; design, bench, coverage, mutants,
+  drc, levels, goals and record had not finished, so no verdict is claimed.
+- Flat timing and the power ratios were measured on the first routed top and
+  have not been run again on the fixed layout. Flat timing then failed in
+  shift (setup -414.9 ps on scan_en to scan_out, hold -229.3 ps on the ring
+  nodes' crossing paths), which the fixes above address.
 - RTL freeze has not been declared, since the top's timing may still call
   for RTL changes.
 - The SRAM model is typical only and the kit ships no layout of it, so every
