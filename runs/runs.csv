@@ -35,3 +35,4 @@ vihuela_top_signoff_first_layout,9cf57bc,top,signoff,19.0,0.0,-226.0,0,1,5363.3,
 vihuela_top_routed_cts,787880f,top,cts,-1.9,-12.3,6.4,,,5160.0,57610
 vihuela_top_routed_groute,787880f,top,groute,2.5,0.0,9.4,0,,5789.8,65848
 vihuela_top_routed_final,787880f,top,route,20.5,0.0,10.3,0,0,5986.1,68572
+vihuela_top_signoff_final_layout,787880f,top,signoff,1.5,0.0,7.6,0,0,5496.9,

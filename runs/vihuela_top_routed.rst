@@ -240,20 +240,24 @@ of the sign-off command (``signoff run -j 6 signoff/vihuela.toml --only
 structure,placement,crossings,equiv,grid,parasitics,electrical,slack,corners,lvs,macros,routing,power,clocks,exceptions,constrained,sdc,gatesim,ir,levels,drc
 --out build/signoff_top_final --record``, commit 787880f). The function
 checks (design, bench, coverage, mutants) were left out, since they read only
-the RTL and benches, which the landing checks run. By the end of the session
-it had passed 19 checks, among them every one that failed before::
+the RTL and benches, which the landing checks run. It took 41 min 59 s and
+passed all 21 checks, among them every one that failed before::
 
     PASS  crossings    8 of 8 items passed, 92 s
     PASS  slack        36 of 36 items passed, 215 s
     PASS  constrained  19 of 19 items passed, 952 s
-    PASS  ir           2 of 2 items passed, 1025 s
-    PASS  routing      6 of 6 items passed, 1094 s
-    PASS  gatesim      24 of 24 items passed, 1207 s
+    PASS  drc          3 of 3 items passed, 2515 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PARTIAL vihuela (not signed off): 21 passed; not applicable: record; not run: lock, design, bench, coverage, mutants, size, rtl, frozen, antenna, rebuilt, goals, faults
 
-The checks drc and levels had not finished when the session ended, so the
-run gave no verdict, the DRC marker's cure is unconfirmed, and its figures
-were not recorded in runs/signoff.csv. The top is not signed off until a
-whole run passes.
+The crossings and constrained checks pass because the tile's views now time
+``scan_out`` with ``scan_en`` free, and the final layout was built on those
+views. The deck again ran on 388 of the 1,938 windows, and the 293,066
+markers it found lie in the 17 rules that stock blocks break too. The run
+recorded its 12 figures in runs/signoff.csv, among them +1.5 ps of setup and
++7.6 ps of hold over both modes and all corners, 5,496.9 um2 of cells,
+911,041 um of signal wire and 56.9 mW. The top is not signed off until a
+whole run passes on this layout.
 
 7 GDS and views
 ===============
