@@ -34,8 +34,8 @@ step pytest python3 -m pytest -q tests
 
 # Function at both levels
 step lock signoff lock
-step tile_function signoff run -j "$jobs" signoff/vihuela_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
-step top_function signoff run -j "$jobs" signoff/vihuela.toml --only lock,design,bench,mutants --out "$out/top_function"
+step tile_function signoff run -j "$jobs" signoff/vihuela_tile.toml --only lock,design,bench,coverage,mutants --out "$out/tile_function"
+step top_function signoff run -j "$jobs" signoff/vihuela.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
 
 # Tile through placement, with equivalence and its gates
 step tile_flow make ci-tile
