@@ -45,6 +45,11 @@ Target                 Time         Netlists
 The tile's three targets took 1.2 to 1.4 s each on place.v. The test of
 the faulty cases (section 5) took 3.1 s.
 
+The six targets were run again by ``make netlist-checks`` at commit e079e41,
+on the final routed top build/vihuela/final.v (written 2026-12-25 23:27:10)
+with the tile's final.v in each tile. The six took 23 s together and passed,
+with the figures given below for the top's final.v.
+
 2 Scan shift
 ============
 
@@ -67,6 +72,7 @@ Tile place.v               24      804     23 of 386 upright, 1 of 373 inverted 
 Top placed.v, final.v x 8  210     804     184 of 386 upright, 8 of 373 inverted,      Pass
                                            15 of 265 inverted, 1 of 253 inverted,
                                            1 of 284 upright, 1 of 283 inverted
+Top final.v, final.v x 8   210     804     The same chains and polarities              Pass
 =========================  ======  ======  ==========================================  ======
 
 The top's run checks the tile chains through the top's scan port buffers and
@@ -100,7 +106,7 @@ Tile final.v and place.v   ``frame_we``         1 ns         4 to 204 ns      Pa
                            ``busy``             1 ns         4 to 204 ns      Pass
                            ``drain_valid``      1 ns         4 to 204 ns      Pass
                            ``drain_last``       1 ns         4 to 204 ns      Pass
-Top placed.v, final.v x 8  ``fabric_we[7:0]``   5 ns         60 to 1,060 ns   Pass
+Top placed.v and final.v   ``fabric_we[7:0]``   5 ns         60 to 1,060 ns   Pass
                            ``fabric_re[7:0]``   5 ns         60 to 1,060 ns   Pass
                            ``m_axis_tvalid``    2 ns         60 to 1,060 ns   Pass
                            ``m_axis_tlast``     3 ns         60 to 1,060 ns   Pass
@@ -134,6 +140,7 @@ Netlist                    Gated flops         Share       SLVT instances      S
 Tile final.v               9,251 of 9,251      100.0%      0 of 25,073         0.0%      Pass
 Tile place.v               9,251 of 9,251      100.0%      0 of 21,092         0.0%      Pass
 Top placed.v               4,785 of 4,853      98.6%       0 of 38,456         0.0%      Pass
+Top final.v                4,785 of 4,853      98.6%       0 of 51,779         0.0%      Pass
 =========================  ==================  ==========  ==================  ========  ======
 
 The limits are at least 92% gated and at most 35% SLVT. The top's 68 ungated
@@ -183,5 +190,5 @@ which sign-off times. The scan shift checks shift only, with no capture cycle.
 The reset runs cover one order of the two top resets, both asserted together
 from time 0, and a quiet interface after the release. The tile's placed
 netlist has no clock tree, while the routed netlist and the top's placed
-netlist have their buffers. The top has not been routed, so its checks are to
-be repeated on its final netlist.
+netlist have their buffers. The reset run on the top's final.v gave the same
+times as on its placed netlist.

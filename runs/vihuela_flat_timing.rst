@@ -9,21 +9,21 @@ Block run: flat timing across the hierarchy
 1 Run
 =====
 
-The routed top ``vihuela`` was timed flat with its eight routed tiles by
-``make flat-timing`` at 4 threads (commit 099df28). The layouts are listed in
-the following table. Both were extracted by the router, the top over its own
-nets up to the tile pins and the tile once, read under each of the eight
+The final routed top ``vihuela`` was timed flat with its eight routed tiles
+by ``make flat-timing`` at 4 threads (commit e079e41). The layouts are listed
+in the following table. Both were extracted by the router, the top over its
+own nets up to the tile pins and the tile once, read under each of the eight
 instances.
 
 =====  ==================================  ===================  ============  ====================================
 Level  Database                            Written              SHA-256       Netlist
 =====  ==================================  ===================  ============  ====================================
-Top    build/vihuela/final.odb             2026-12-25 21:39:28  35529c40197a  written from the database
+Top    build/vihuela/final.odb             2026-12-25 23:27:10  fd4464309d58  written from the database
 Tile   build/vihuela_tile/final.odb        2026-12-25 20:36:29  8eb950d5901c  build/vihuela_tile/final.v
 =====  ==================================  ===================  ============  ====================================
 
 The extraction of the top and the four sessions (func and shift, each at SS
-and FF) took 45 s in all. Every cell has a timing view, and every driver with
+and FF) took 47 s in all. Every cell has a timing view, and every driver with
 a load has extracted wires. The 1,296 unused carry outputs of the tiles'
 adders are left out of that count, since their nets have no load.
 
@@ -36,14 +36,15 @@ table, in ps.
 =====  ======  =========  =========  ========  ========
 Mode   Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =====  ======  =========  =========  ========  ========
-func   SS      +16.0      0          +22.1     0
-func   FF      +221.7     0          +5.6      0
-shift  SS      -414.9     -12,119.0  -229.3    -43,909.6
-shift  FF      +809.8     0          -123.9    -24,360.7
+func   SS      +10.4      0          +22.1     0
+func   FF      +218.2     0          +5.6      0
+shift  SS      +263.0     0          +22.1     0
+shift  FF      +975.0     0          +5.6      0
 =====  ======  =========  =========  ========  ========
 
-The functional mode passes at both corners. The shift mode fails, so the
-target fails (section 4).
+Both modes pass at both corners, and the check passes::
+
+    PASS flat timing
 
 3 Expected read bus
 ===================
@@ -58,29 +59,31 @@ trees.
 =====  =======  =======  ============  ============  ===========  ===========
 Group  Lead SS  Lead FF  Bus setup SS  Bus setup FF  Bus hold SS  Bus hold FF
 =====  =======  =======  ============  ============  ===========  ===========
-0      -88.7    -31.2    +396.1        +568.7        +272.6       +217.0
-1      -55.1    -16.7    +431.4        +588.4        +246.3       +206.8
-2      -77.1    -30.9    +407.3        +569.8        +262.7       +218.1
-3      -65.9    -26.7    +391.1        +562.2        +225.4       +200.1
-4      -61.4    -20.0    +424.4        +584.5        +248.0       +208.3
-5      -58.1    -3.4     +381.5        +571.8        +205.2       +169.7
-6      -83.2    -35.8    +399.5        +565.4        +269.3       +221.7
-7      -95.4    -40.9    +387.3        +561.9        +279.2       +226.6
+0      -95.0    -31.3    +390.4        +570.3        +279.2       +217.9
+1      -61.7    -19.2    +425.0        +586.3        +252.5       +209.2
+2      -79.0    -32.1    +405.4        +571.0        +264.2       +218.9
+3      -71.9    -32.2    +387.7        +554.7        +231.0       +205.4
+4      -62.6    -20.3    +421.6        +584.3        +248.6       +208.1
+5      -79.3    -20.8    +368.2        +560.4        +225.3       +186.4
+6      -80.6    -29.0    +404.3        +568.6        +267.0       +215.5
+7      -96.6    -40.4    +388.5        +564.1        +280.5       +226.2
 =====  =======  =======  ============  ============  ===========  ===========
 
-The SRAM clock lags the registers in every group, by 55 to 95 ps at SS and 3
-to 41 ps at FF, so it stays inside the 150 ps of lead permitted at SS and the
-101 ps at FF. The
-lag costs the bus setup slack, which still holds at least 381 ps.
+The SRAM clock lags the registers in every group, by 62 to 97 ps at SS and
+19 to 41 ps at FF, so it stays inside the 150 ps of lead permitted at SS and
+the 101 ps at FF. The lag costs the bus setup slack, which still holds at
+least 368 ps.
 
-4 Shift mode
-============
+4 First routed top
+==================
 
-Two groups of paths fail in shift, both in the top's own logic.
+The first routed top (build/vihuela/final.odb of 21:39:28, SHA-256
+35529c40197a, commit 099df28) failed in shift. Two groups of paths failed,
+both in the top's own logic.
 
 The path from ``scan_en`` through each tile's scan-out gate to ``scan_out``
-takes 2.26 ns at SS against the 2 ns that the 4 ns port budgets leave of the
-10 ns period. The top's ``scan_en`` passes about twenty repeaters, 1.5 ns, on
+took 2.26 ns at SS against the 2 ns that the 4 ns port budgets leave of the
+10 ns period. The top's ``scan_en`` passed about twenty repeaters, 1.5 ns, on
 its way to tile 0::
 
     4000.0 4853.4 ^ input external delay
@@ -88,43 +91,38 @@ its way to tile 0::
       73.9 6954.2 ^ group[0].u_tile/scan_out_gate_15/Y (AND2x2_ASAP7_75t_R)
     -414.9   slack (VIOLATED)
 
-Hold fails on the ring nodes' crossings. In shift both clock roots give
+Hold failed on the ring nodes' crossings. In shift both clock roots give
 ``scan_clk``, so a request or held field of a node's ring side reaches the
-core side's register in the same cycle, and the ring side's tree arrives some
+core side's register in the same cycle, and the ring side's tree arrived some
 300 ps before the core side's::
 
        0.9  555.6 ^ group[4].u_node.request$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
        0.1  864.3 ^ group[4].u_node.u_request_sync.u_first/CLK (DFFHQNx1_ASAP7_75t_R)
     -229.3   slack (VIOLATED)
 
-The first path passes a tile only along its ``scan_en`` arc and the second
-stays in the top, so the top's sign-off through the tile's views sees both.
-The top's stages read the functional constraints alone, in which these
-crossings have no hold check, so its hold repair never saw them. They are
-left to the top's flow.
+The top's stages had read the functional constraints alone, in which these
+crossings have no hold check. The tile's views now give ``scan_out`` its arc
+from ``scan_en``, and the top repairs shift hold after its tree (commits
+a2795f3 and ebeae35). The worst figures of the three runs are listed in the
+following table, in ps.
 
-5 Before and after routing
-==========================
+================================  ================  ===============  ===============
+Figure                            First top,        First top,       Final top,
+                                  global routes     routed           routed
+================================  ================  ===============  ===============
+Setup WNS, func SS                -29.1             +16.0            +10.4
+Hold WNS, func SS / FF            -4.9 / -6.7       +22.1 / +5.6     +22.1 / +5.6
+Setup WNS, shift SS               -491.6            -414.9           +263.0
+Hold WNS, shift SS / FF           -274.1 / -166.6   -229.3 / -123.9  +22.1 / +5.6
+Largest lead, SS / FF             -67.2 / -23.5     -55.1 / -3.4     -61.7 / -19.2
+================================  ================  ===============  ===============
 
-While the top was being routed, the check ran on its global routes of
-21:31:14 with estimated wires. The worst figures of both runs are listed in
-the following table, in ps.
+On the first routed top, the tile's wires were also taken once from the SPEF
+of its whole sign-off run in place of the router's extraction. Setup at func
+SS moved from +16.0 to +13.6 ps, hold at FF from +5.6 to +4.9 ps, and no lead
+by more than 1.2 ps. That comparison was not repeated on the final top.
 
-================================  ================  ==============
-Figure                            Global routes     Routed
-================================  ================  ==============
-Setup WNS, func SS                -29.1             +16.0
-Hold WNS, func SS / FF            -4.9 / -6.7       +22.1 / +5.6
-Setup WNS, shift SS               -491.6            -414.9
-Hold WNS, shift SS / FF           -274.1 / -166.6   -229.3 / -123.9
-Largest lead, SS / FF             -67.2 / -23.5     -55.1 / -3.4
-================================  ================  ==============
-
-The tile's wires were also taken once from the SPEF of its whole sign-off run
-in place of the router's extraction. Setup at func SS moved from +16.0 to
-+13.6 ps, hold at FF from +5.6 to +4.9 ps, and no lead by more than 1.2 ps.
-
-6 Not checked
+5 Not checked
 =============
 
 The lead is measured on the latest arrivals at both ends, which is the skew
@@ -132,4 +130,5 @@ of the trees at the corner. The early and late derates between the two clock
 paths are judged by the hold check of the same paths, which passes on all
 2,048 bits. The SRAM's clock-to-output comes from its typical-only view, with
 the 10% derates of the constraints at every corner, so the bus figures are
-estimates.
+estimates. The worst hold slack at FF, +5.6 ps, lies inside a tile, 0.8 ps
+above the tile's own figure of +4.8 ps.

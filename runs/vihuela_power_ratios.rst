@@ -10,11 +10,11 @@ Block run: power ratios of the idle, one-tile and full-load runs
 =====
 
 The power ratios of the specification, section 8, were measured by
-``make power-ratios`` at 4 threads (commit 9ab1283) on the same layouts as the
-flat timing run: the routed top build/vihuela/final.odb of 21:39:28 (SHA-256
-35529c40197a) and the routed tile build/vihuela_tile/final.odb of 20:36:29
-(8eb950d5901c, netlist build/vihuela_tile/final.v). Both levels' wires were
-extracted by the router. The whole run took 4 min 15 s.
+``make power-ratios`` at 4 threads (commit e079e41) on the same layouts as the
+flat timing run: the final routed top build/vihuela/final.odb of 23:27:10
+(SHA-256 fd4464309d58) and the routed tile build/vihuela_tile/final.odb of
+20:36:29 (8eb950d5901c, netlist build/vihuela_tile/final.v). Both levels'
+wires were extracted by the router. The whole run took 4 min 10 s.
 
 Each run of the top testbench first ran on the RTL, where a wrapper of the
 bench found its window. It then ran on the flat netlists from unknowns with
@@ -33,9 +33,7 @@ Idle          ``+test=idle +seed=3``      372 to 3,372        3,000   None
 
 Power was then found at TT with the functional constraints, the clocks
 propagated and every pin of the block taking its activity from the dump
-(1,013,547 pins, none left out). The full-load run took 49 s on the netlists
-and 71 s for its power, the one-tile run 43 s and 45 s, and the idle run 8 s
-and 33 s.
+(1,015,848 pins, none left out).
 
 2 Power
 =======
@@ -48,9 +46,9 @@ table, in mW.
 ============  ==========  =============  =====  =====  =====  ======  =============
 Workload      Sequential  Combinational  Clock  Cells  SRAMs  Total   SRAMs reading
 ============  ==========  =============  =====  =====  =====  ======  =============
-Full load     30.47       26.45          14.09  71.01  63.77  134.78  7.97
-One tile      5.10        10.42          3.36   18.87  11.47  30.34   1.00
-Idle          0.07        0.04           1.49   1.59   4.00   5.59    0.00
+Full load     30.47       26.58          14.10  71.15  63.77  134.92  7.97
+One tile      5.10        10.62          3.37   19.09  11.47  30.56   1.00
+Idle          0.07        0.03           1.50   1.60   4.00   5.60    0.00
 ============  ==========  =============  =====  =====  =====  ======  =============
 
 The SRAM clocks show 255 of the 256 reads of a compare window, because one
@@ -61,34 +59,36 @@ table.
 Ratio                                          Value    Limit  Result
 =============================================  =======  =====  ======
 Idle standard cells over full-load cells       2.2%     15%    Pass
-One tile over full load, SRAMs included        22.5%    25%    Pass
+One tile over full load, SRAMs included        22.6%    25%    Pass
 =============================================  =======  =====  ======
 
 In the terms of the specification, section 8.1, the one-tile cells take
-18.87 mW against an allowance of 0.25 x 71.01 + 4.5 = 22.25 mW, which leaves
-3.4 mW. Idle power is almost all in the clock tree up to the closed gates.
+19.09 mW against an allowance of 0.25 x 71.15 + 4.5 = 22.29 mW, which leaves
+3.2 mW. Idle power is almost all in the clock tree up to the closed gates.
 
-3 Before and after routing
-==========================
+3 Earlier layouts
+=================
 
-While the top was being routed, the check ran on its global routes of
-21:31:14 with estimated wires. The figures of both runs are listed in the
-following table.
+The check also ran on the first top's global routes of 21:31:14 with
+estimated wires, and on the first routed top of 21:39:28 (SHA-256
+35529c40197a, commit 9ab1283). The figures of the three runs are listed in
+the following table.
 
-=======================  =============  ======
-Figure                   Global routes  Routed
-=======================  =============  ======
-Full-load cells, mW      71.12          71.01
-One-tile cells, mW       18.95          18.87
-Idle cells, mW           1.71           1.59
-Idle ratio               2.4%           2.2%
-One-tile ratio           22.5%          22.5%
-=======================  =============  ======
+=======================  =============  ==============  ==============
+Figure                   First top,     First top,      Final top,
+                         global routes  routed          routed
+=======================  =============  ==============  ==============
+Full-load cells, mW      71.12          71.01           71.15
+One-tile cells, mW       18.95          18.87           19.09
+Idle cells, mW           1.71           1.59            1.60
+Idle ratio               2.4%           2.2%            2.2%
+One-tile ratio           22.5%          22.5%           22.6%
+=======================  =============  ==============  ==============
 
 4 Not checked
 =============
 
 The activity comes from zero-delay runs, so glitch power is left out. The
-SRAMs' own figures of their Liberty (24.7 mW at full load) are replaced by the
+SRAMs' own figures of their Liberty (24.8 mW at full load) are replaced by the
 model above. The one-tile ratio is the closest to its limit, and it rests on
 that model.
