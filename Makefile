@@ -31,7 +31,9 @@ export ROUTING_ADJUSTMENT TOP_LAYER FILL_CELLS
         gds-tile views-tile picture-tile picture-routed-tile clean FORCE
 .DELETE_ON_ERROR:
 
-all: ci-tile route-tile views-tile
+# every result: the tile's checked placement, both levels to GDS with their
+# hand-off views, and the pictures of both routed levels
+all: ci-tile handoff picture-routed-tile picture-routed-top
 
 # ------------------------------------------------------------------------
 # Content signatures
@@ -255,3 +257,4 @@ FORCE:
 -include flow/ci/ci.mk
 -include flow/checks/checks.mk
 -include flow/signoff_checks/checks.mk
+-include flow/handoff/handoff.mk
