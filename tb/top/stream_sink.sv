@@ -26,9 +26,12 @@ module stream_sink (
   // fails of a full log never leave, so records may be skipped
   bit  allow_skips   = 1'b0;
 
+  // tready falls once this many records of the session have arrived
+  int  hold_after    = -1;
+
   // expected records, grouped, each group in compare order
-  logic [63:0]  expect_beat0 [512];
-  logic [255:0] expect_error [512];
+  logic [63:0]  expect_beat0 [2048];
+  logic [255:0] expect_error [2048];
   int           expect_first [8];
   int           expect_count [8];
 
@@ -149,6 +152,7 @@ module stream_sink (
     total_received++;
     last_record_edge[group] = edge_count;
     if (first_record_edge < 0) first_record_edge = edge_count;
+    if (total_received == hold_after) hold_low = 1'b1;
   endtask
 
   always @(posedge core_clk) begin

@@ -27,6 +27,9 @@ module stream_source (
   bit  one_in_two   = 1'b0;
   bit  close_at_end = 1'b0;
 
+  // beats from this index on wait until the bench raises it; -1 for none
+  int  beat_limit   = -1;
+
   // tready may be 1 only while the bench has opened the input
   bit  ready_allowed = 1'b0;
   bit  idle_check    = 1'b0;
@@ -135,6 +138,7 @@ module stream_source (
       if (!(s_axis_tvalid && presented == taken)) begin
         if (gap_period > 0) present = (cycle_index % gap_period) == 0;
         else present = (next_random() % 100) >= gap_percent;
+        if (beat_limit >= 0 && taken >= beat_limit) present = 1'b0;
         if (present) begin
           s_axis_tvalid = 1'b1;
           s_axis_tdata  = beats[taken];

@@ -525,6 +525,10 @@ module vihuela_tb;
   bit  opt_keep_session_registers = 1'b0;
   bit  opt_hold_drain = 1'b0;
   bit  opt_skip_phase_read = 1'b0;
+  bit  opt_load_zeros = 1'b0;
+  bit  opt_every_slice_fails = 1'b0;
+  bit  opt_pace_by_records = 1'b0;
+  int  opt_compare_limit = 20000;
 
   longint stream_to_write = -1;
   int     load_cycles = 0;
@@ -545,6 +549,10 @@ module vihuela_tb;
     opt_keep_session_registers = 1'b0;
     opt_hold_drain = 1'b0;
     opt_skip_phase_read = 1'b0;
+    opt_load_zeros = 1'b0;
+    opt_every_slice_fails = 1'b0;
+    opt_pace_by_records = 1'b0;
+    opt_compare_limit = 20000;
   endtask
 
   task automatic configure_tiles();
@@ -597,7 +605,11 @@ module vihuela_tb;
   endtask
 
   task automatic do_start_load();
-    load_beats_of_case();
+    if (opt_load_zeros) begin
+      for (int n = 0; n < 4096; n++) u_source.beats[n] = '0;
+    end else begin
+      load_beats_of_case();
+    end
     u_source.count = 4096;
     u_source.gap_percent = opt_load_gap;
     u_source.gap_period = 0;
@@ -629,6 +641,32 @@ module vihuela_tb;
     do_finish_load();
   endtask
 
+  // With the SRAMs loaded with zeros the expected slice is 0, so the error
+  // vector of each word is its frame data and injection, masked by the
+  // frame type. The run needs a record from every word.
+  task automatic expect_every_slice(input int group, inout int first);
+    logic [255:0] error;
+    logic [31:0]  mask;
+    logic [15:0]  frame;
+    int           mask_at;
+    if (!session_enable[group]) return;
+    for (int k = 0; k < 256; k++) begin
+      frame = session_base + 16'(k);
+      mask_at = TILE_MASK0 + 2 * int'(frame[15:13]);
+      mask = {shadow[group][mask_at + 1], shadow[group][mask_at]};
+      error = u_fabric.expect_slice[256*group + k] ^ u_fabric.inject[256*group + k];
+      for (int j = 0; j < 32; j++) if (mask[j]) error[8*j +: 8] = 8'h00;
+      if (error === '0) begin
+        fail($sformatf("group %0d word %0d does not fail with a zero expected slice", group, k));
+        continue;
+      end
+      u_sink.expect_beat0[first] = {34'h0, 3'(group), frame[15:13], 8'(k), frame};
+      u_sink.expect_error[first] = error;
+      first++;
+      u_sink.expect_count[group]++;
+    end
+  endtask
+
   task automatic do_start_compare();
     logic [255:0] line;
     int           first;
@@ -650,6 +688,10 @@ module vihuela_tb;
     for (int g = 0; g < 8; g++) begin
       u_sink.expect_first[g] = first;
       u_sink.expect_count[g] = 0;
+      if (opt_every_slice_fails) begin
+        expect_every_slice(g, first);
+        continue;
+      end
       for (int r = 0; r < case_records; r++) begin
         line = case_lines[AT_RECORD + 2*r];
         group = int'(line[29:27]);
@@ -682,6 +724,21 @@ module vihuela_tb;
     u_source.start();
   endtask
 
+  // Paced input: no enabled group has more words in flight than its log
+  // holds, counting every word taken and not yet sent as a record, so no
+  // log can overflow whatever the output's pace.
+  always @(posedge core_clk) begin
+    int fewest;
+    if (opt_pace_by_records && u_source.running) begin
+      fewest = -1;
+      for (int g = 0; g < 8; g++)
+        if (session_enable[g] && (fewest < 0 || u_sink.received[g] < fewest)) fewest = u_sink.received[g];
+      u_source.beat_limit = (case_log_depth + fewest) / 2;
+    end else begin
+      u_source.beat_limit = -1;
+    end
+  end
+
   task automatic do_wait_phase(input int phase, input int limit, input string what);
     logic [15:0] status;
     for (int i = 0; i < limit; i++) begin
@@ -692,7 +749,7 @@ module vihuela_tb;
   endtask
 
   task automatic do_finish_compare();
-    u_source.wait_end(20000);
+    u_source.wait_end(opt_compare_limit);
     if (u_source.taken != 128)
       fail($sformatf("compare took %0d beats, not 128", u_source.taken));
     if (opt_compare_flag_error >= 0) flag_protocol_error = 1'b1;
@@ -1480,11 +1537,10 @@ module vihuela_tb;
   // slices. The session then repeats until COMPARE_COUNT saturates in
   // every tile (256 sessions of 256 slices).
   //
-  // RECORD_COUNT reaches 0x3000 here (48 records a session) but not its
-  // saturation. That needs 65,535 records of five beats, at least 327,675
-  // cycles of output at one beat a cycle, about 10 s of simulation by
-  // itself. OVERFLOW_COUNT would need more than 256 sessions of overflowing
-  // logs and is left unsaturated too.
+  // RECORD_COUNT reaches 0x3000 here (48 records a session). The
+  // record_count test takes it to its saturation with sessions that fail in
+  // every word. OVERFLOW_COUNT would need more than 256 sessions of
+  // overflowing logs and is left unsaturated.
   task automatic run_sram_faults();
     if (stuck_map == 8'h00) fail("the sram_faults run gives no stuck SRAM bit");
     reset_block(100.0, 100.0);
@@ -1499,6 +1555,106 @@ module vihuela_tb;
     session_prepare();
     session_load();
     repeat_session(case_sessions);
+  endtask
+
+  // Tile results after a number of sessions without a CLEAR, each with a
+  // record from every word
+  task automatic expect_every_slice_tiles(input int sessions);
+    logic [255:0] error;
+    logic [63:0]  signature;
+    logic [31:0]  sticky;
+    int           first;
+    for (int g = 0; g < 8; g++) begin
+      signature = '0;
+      sticky = '0;
+      first = u_sink.expect_first[g];
+      for (int n = 0; n < sessions; n++) begin
+        for (int k = 0; k < u_sink.expect_count[g]; k++) begin
+          error = u_sink.expect_error[first + k];
+          signature = {signature[62:0], signature[63] ^ signature[62] ^ signature[60] ^ signature[59]} ^
+                      error[63:0] ^ error[127:64] ^ error[191:128] ^ error[255:192];
+          if (n == 0) for (int j = 0; j < 32; j++) sticky[j] |= |error[8*j +: 8];
+        end
+      end
+      expect_tile_status[g] = {15'h0, sticky != 32'h0};
+      expect_overflow[g]    = 16'h0;
+      expect_signature[g]   = signature;
+      expect_sticky[g]      = sticky;
+      expect_compares[g]    = u_sink.expect_count[g] == 0 ? 16'h0 : 16'(sessions * 256);
+    end
+  endtask
+
+  // RECORD_COUNT through its saturation. The SRAMs are loaded with zeros,
+  // so every word of every enabled group fails, and a session of all eight
+  // groups sends 2,048 records. The input is paced by the records sent, so
+  // the logs stay full but never overflow with tready held high. The 32
+  // sessions of all groups pass 65,535 records, and one more of group 0
+  // alone adds 256 at an eighth of the cost.
+  int record_sessions = 32;
+
+  task automatic run_record_count();
+    longint sent;
+    int     session_records;
+    default_options();
+    reset_block(100.0, 100.0);
+    load_case("flood");
+    session_prepare();
+    opt_load_zeros = 1'b1;
+    session_load();
+    if (verbose) $display("record_count: loaded at %0.1f ns", $realtime);
+
+    opt_every_slice_fails = 1'b1;
+    opt_pace_by_records = 1'b1;
+    opt_compare_limit = 100000;
+    opt_skip_phase_read = 1'b1;
+    sent = 0;
+    for (int n = 0; n <= record_sessions; n++) begin
+      start_compare();
+      session_records = u_sink.expect_first[7] + u_sink.expect_count[7];
+
+      // group 0 alone in the next compare
+      if (n == record_sessions - 1) top_write(TOP_TILE_ENABLE, 16'h0001);
+
+      // the sink stops one record below the saturation and at it
+      if (sent < 65534 && sent + session_records >= 65535) begin
+        u_sink.hold_after = int'(65534 - sent);
+        wait (u_sink.hold_low);
+        expect_top(TOP_RECORD_COUNT, 16'hFFFE, 16'hFFFF, "RECORD_COUNT after 65,534 records");
+        u_sink.hold_after++;
+        u_sink.hold_low = 1'b0;
+        wait (u_sink.hold_low);
+        expect_top(TOP_RECORD_COUNT, 16'hFFFF, 16'hFFFF, "RECORD_COUNT after 65,535 records");
+        u_sink.hold_after = -1;
+        u_sink.hold_low = 1'b0;
+      end
+
+      finish_compare();
+      check_fabric();
+      check_latency();
+      check_sink();
+      sent += u_sink.total_received;
+      if (verbose)
+        $display("record_count: session %0d sent %0d records, first at edge %0d, the block idle at %0.1f ns", n,
+                 u_sink.total_received, u_sink.first_record_edge, $realtime);
+
+      if (n == record_sessions - 1) begin
+        expect_every_slice_tiles(record_sessions);
+        check_tiles(8'h00);
+        block_enable = 16'h0001;
+        session_enable = 8'h01;
+      end
+    end
+    default_options();
+
+    $display("FIGURE records_sent %0d", sent);
+    if (sent <= 65535)
+      fail($sformatf("%0d sessions sent %0d records, too few to saturate RECORD_COUNT", record_sessions + 1, sent));
+    expect_top(TOP_RECORD_COUNT, 16'hFFFF, 16'hFFFF, $sformatf("RECORD_COUNT after %0d records", sent));
+    expect_status(PHASE_IDLE, $sformatf("after %0d sessions", record_sessions + 1));
+
+    command(CMD_CLEAR);
+    expect_top(TOP_RECORD_COUNT, 16'h0, 16'hFFFF, "RECORD_COUNT after CLEAR");
+    expect_status(PHASE_IDLE, "after CLEAR");
   endtask
 
   task automatic run_resets(input bit random_start);
@@ -1913,21 +2069,8 @@ module vihuela_tb;
   // Main
   // ----------------------------------------------------------------------
 
-  initial begin
-    bit random_start;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
-    if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
-    verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    random_start = test == "random_start";
-    core_rst_n = random_start;
-    ring_rst_n = random_start;
-    forget_tiles();
-    default_options();
-    set_seeds();
-    read_stuck_bits();
-
-    case (test)
+  task automatic run_test(input string name);
+    case (name)
       "workload":     run_workload();
       "one_tile":     run_one_tile();
       "idle":         run_idle();
@@ -1940,8 +2083,40 @@ module vihuela_tb;
       "ring_writes":  run_ring_writes();
       "scan_mode":    run_scan_mode();
       "sram_faults":  run_sram_faults();
-      default:        fail($sformatf("no run named %s", test));
+      "record_count": run_record_count();
+      default:        fail($sformatf("no run named %s", name));
     endcase
+  endtask
+
+  initial begin
+    bit    random_start;
+    string names [$];
+    int    first;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    random_start = test == "random_start";
+    core_rst_n = random_start;
+    ring_rst_n = random_start;
+    forget_tiles();
+    default_options();
+    set_seeds();
+    read_stuck_bits();
+
+    // Tests named together, as in test=backpressure,record_count, run in
+    // one simulation, which keeps the bench within its twelve runs. A test
+    // that ends with errors ends the run.
+    first = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i < test.len() && test.getc(i) != ",") continue;
+      names.push_back(test.substr(first, i - 1));
+      first = i + 1;
+    end
+    foreach (names[n]) begin
+      if (total_errors() != 0) break;
+      run_test(names[n]);
+    end
 
     repeat (20) @(posedge core_clk);
     finish_run();
