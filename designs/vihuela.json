@@ -72,7 +72,7 @@
     "data": [
       "tests/cases/top"
     ],
-    "seconds": 15,
+    "seconds": 25,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=one_tile +seed=2",
@@ -81,7 +81,7 @@
       "+test=resets +seed=5",
       "+test=random_start +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=gaps +seed=7",
-      "+test=backpressure +seed=8",
+      "+test=backpressure,record_count +seed=8",
       "+test=two_groups +seed=9",
       "+test=ring_writes +seed=10",
       "+test=scan_mode +seed=11",
