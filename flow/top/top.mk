@@ -81,8 +81,9 @@ standin-top: $(TOP_STANDIN)/vihuela_tile.lef
 # ------------------------------------------------------------------------
 
 # The tile and the SRAM are macros by their Liberty, so only the top's own
-# RTL is read.
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_LEF)
+# RTL is read. The tile's slow view is an input too, since its arcs steer
+# the mapping of the paths through the tile.
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS)
 	@mkdir -p $(@D)
 	rm -rf $(TOP_BUILD)/synth_stages
 	TOP=$(TOP_DESIGN) RTL_FILES="$(TOP_RTL)" LIB_FILES="$(TOP_LIBS_SS)" SDC_FILE=$(TOP_SDC) \
