@@ -145,20 +145,28 @@ outside that budget.
 8 Hand-off views
 ================
 
-``make handoff`` writes the views in the following table to
-``build/handoff/vihuela/``.
+``make handoff`` builds both levels and writes the views in the following
+table to ``build/handoff/vihuela/``. The tile's views, named
+``vihuela_tile``, go to ``build/handoff/vihuela_tile/`` with the same content
+for the tile alone. Each folder holds a ``manifest.txt`` with the commit and
+the SHA-256 of every file.
 
-===========  ========================  ================================================
-View         File                      Content
-===========  ========================  ================================================
-GDS          ``vihuela.gds``           Layout with the tiles and SRAM macros merged in
-LEF          ``vihuela.lef``           Outline, pins, blockages and supply pins
-Liberty      ``vihuela.lib``           Timing model of the block's ports
-Netlist      ``vihuela.v``             Gate-level netlist, tiles included
-SPEF         ``vihuela.spef``          Extracted parasitics of the top
-SDC          ``vihuela.func.sdc``,     Constraints of the ``func`` and ``shift`` modes
+===========  ===============================  ================================================
+View         File                             Content
+===========  ===============================  ================================================
+GDS          ``vihuela.gds``                  Layout with the eight tiles merged in. The SRAMs
+                                              stay empty cells, since the kit ships no layout
+                                              of them.
+LEF          ``vihuela.lef``                  Outline, pins, blockages and supply pins
+Liberty      ``vihuela_SS.lib``,              Timing model of the block's ports at SS, TT and
+             ``vihuela_TT.lib``,              FF, each written in a session of its own
+             ``vihuela_FF.lib``
+Netlist      ``vihuela.v``                    Routed netlist of the top, with the tiles and
+                                              SRAMs as instances
+SPEF         ``vihuela.spef``                 Extracted parasitics of the top's own nets
+SDC          ``vihuela.func.sdc``,            Constraints of the ``func`` and ``shift`` modes
              ``vihuela.shift.sdc``
-===========  ========================  ================================================
+===========  ===============================  ================================================
 
 9 Status
 ========
