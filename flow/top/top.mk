@@ -17,12 +17,18 @@ TOP_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SD
 TOP_SRAM_LEF  = $(TOP_PLATFORM)/lef/fakeram7_256x256.lef
 TOP_SRAM_LIB  = $(TOP_PLATFORM)/lib/NLDM/fakeram7_256x256.lib
 
-# The tile's own views once they are built, else a stand-in of its ports
-# and planned outline.
-TILE_VIEWS    = build/vihuela_tile/views
-TOP_TILE_LEF  = $(firstword $(wildcard $(TILE_VIEWS)/vihuela_tile.lef) $(TOP_STANDIN)/vihuela_tile.lef)
-TOP_TILE_LIB  = $(if $(wildcard $(TILE_VIEWS)/vihuela_tile_SS.lib),$(TILE_VIEWS),$(TOP_STANDIN))/vihuela_tile_@CORNER@.lib
+# The tile's own views, which the tile's rules build first. With
+# TOP_TILE_SOURCE=standin the top takes a stand-in of the tile's ports and
+# planned outline instead, for a trial before the tile is routed. The choice
+# is never made by whether the views exist, since the stage rules below are
+# expanded when make reads them, before any view is built.
+TILE_VIEWS      = build/vihuela_tile/views
+TOP_TILE_SOURCE ?= views
+TOP_TILE_DIR    = $(if $(filter standin,$(TOP_TILE_SOURCE)),$(TOP_STANDIN),$(TILE_VIEWS))
+TOP_TILE_LEF    = $(TOP_TILE_DIR)/vihuela_tile.lef
+TOP_TILE_LIB    = $(TOP_TILE_DIR)/vihuela_tile_@CORNER@.lib
 TOP_TILE_LIB_SS = $(subst @CORNER@,SS,$(TOP_TILE_LIB))
+TOP_TILE_VIEWS  = $(TOP_TILE_LEF) $(foreach corner,SS TT FF,$(subst @CORNER@,$(corner),$(TOP_TILE_LIB)))
 
 top_libs = $(foreach vt,$(TOP_VTS), \
     $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
@@ -71,7 +77,8 @@ TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TOP_VT_TAGS="$(TOP_VTS)" TOP_BUILD=$(TOP_
 # Stand-in tile
 # ------------------------------------------------------------------------
 
-$(TOP_STANDIN)/vihuela_tile.lef $(TOP_STANDIN)/vihuela_tile_SS.lib: flow/top/tile_standin.py doc/interface.rst
+$(TOP_STANDIN)/vihuela_tile.lef $(foreach corner,SS TT FF,$(TOP_STANDIN)/vihuela_tile_$(corner).lib) &: \
+        flow/top/tile_standin.py doc/interface.rst
 	python3 flow/top/tile_standin.py --doc doc/interface.rst --out $(TOP_STANDIN)
 
 standin-top: $(TOP_STANDIN)/vihuela_tile.lef
@@ -83,7 +90,7 @@ standin-top: $(TOP_STANDIN)/vihuela_tile.lef
 # The tile and the SRAM are macros by their Liberty, so only the top's own
 # RTL is read. The tile's slow view is an input too, since its arcs steer
 # the mapping of the paths through the tile.
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS)
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_TILE_VIEWS)
 	@mkdir -p $(@D)
 	rm -rf $(TOP_BUILD)/synth_stages
 	TOP=$(TOP_DESIGN) RTL_FILES="$(TOP_RTL)" LIB_FILES="$(TOP_LIBS_SS)" SDC_FILE=$(TOP_SDC) \
@@ -155,7 +162,7 @@ TOP_ROUTING_ADJUSTMENT = 0.25
 TOP_FILL_CELLS = $(foreach vt,$(TOP_VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
-TOP_STAGE_FLOW = flow/top/open_stage.tcl flow/top/libraries.tcl $(TOP_PNR_HOOKS) $(TOP_SDC)
+TOP_STAGE_FLOW = flow/top/open_stage.tcl flow/top/libraries.tcl $(TOP_PNR_HOOKS) $(TOP_SDC) $(TOP_TILE_VIEWS)
 TOP_STAGE_ENV  = $(TOP_ENV) TOP_CORNERS="$(TOP_REPAIR_CORNERS)" TOP_CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
                  TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
                  TOP_ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
