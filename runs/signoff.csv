@@ -3,19 +3,20 @@ vihuela,bench_compare_bits_per_cycle,2048
 vihuela,bench_idle_end_ns,3372
 vihuela,bench_idle_start_ns,372
 vihuela,bench_load_cycles,4096
-vihuela,cell_area_um2,5496.88
+vihuela,bench_records_sent,65792
+vihuela,cell_area_um2,5565.22
 vihuela,core_area_um2,191038
 vihuela,die_area_um2,191038
 vihuela,excepted_endpoints,764
 vihuela,exceptions,13
-vihuela,hold_slack_ns,0.007639
+vihuela,hold_slack_ns,0.008952
 vihuela,max_delays_ns,1
 vihuela,period_ns,1
-vihuela,power_mw,56.8609
-vihuela,setup_slack_ns,0.001519
-vihuela,synth_cells,16755
-vihuela,timed_endpoints,43715
-vihuela,wire_length_um,911041
+vihuela,power_mw,56.3957
+vihuela,setup_slack_ns,0.023367
+vihuela,synth_cells,16771
+vihuela,timed_endpoints,43716
+vihuela,wire_length_um,925235
 vihuela_tile,bench_stim_latency_cycles,5
 vihuela_tile,cell_area_um2,5062.21
 vihuela_tile,core_area_um2,8467.63
