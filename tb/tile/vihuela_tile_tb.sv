@@ -10,15 +10,15 @@ module vihuela_tile_tb;
   // Sizes and case file format
   // ----------------------------------------------------------------------
 
-  localparam int LINE_BITS  = 384;
-  localparam int MAX_LINES  = 8192;
-  localparam int DEPTH      = 22;
-  localparam int SLOTS      = 32;
-  localparam int HISTORY    = 16;
-  localparam int BUSY_SLACK = 4;
-  localparam int LIVE_LAG   = 4;
-  localparam int DRAIN_WAIT = 8;
-  localparam int WAIT_LIMIT = 200000;
+  localparam int LINE_BITS   = 384;
+  localparam int MAX_LINES   = 8192;
+  localparam int DEPTH       = 22;
+  localparam int SLOTS       = 32;
+  localparam int HISTORY     = 16;
+  localparam int RACE_CYCLES = 4;
+  localparam int LIVE_LAG    = 4;
+  localparam int DRAIN_WAIT  = 8;
+  localparam int WAIT_LIMIT  = 200000;
 
   localparam logic [7:0] TAG_CONFIG     = 8'h01;
   localparam logic [7:0] TAG_WORD       = 8'h02;
@@ -309,6 +309,9 @@ module vihuela_tile_tb;
   logic [15:0]  prev_waddr;
   logic [15:0]  prev_raddr;
   int           last_compare;
+  int           last_word_t;
+  int           last_word_latency;
+  logic         busy_seen;
 
   // reset
   int           reset_left;
@@ -397,6 +400,7 @@ module vihuela_tile_tb;
     head_loaded   = 1'b0;
     gap_left      = 0;
     last_compare  = cyc;
+    last_word_t   = -1;
   endfunction
 
   function automatic void take_snapshot(int at);
@@ -426,13 +430,15 @@ module vihuela_tile_tb;
             if (sb_overflows < 16'hFFFF) sb_overflows++;
             last_full_fail = n + 1;
           end else begin
-            if (sb_log.size() == DEPTH - 1 && last_removal >= n + 1 - BUSY_SLACK)
+            if (sb_log.size() == DEPTH - 1 && last_removal >= n + 1 - RACE_CYCLES)
               bench_fault("a fail meets a fail log that has just freed its last entry");
             sb_log.push_back(record);
           end
         end
         flight[slot].valid = 1'b0;
-        last_compare = n + 1;
+        last_compare      = n + 1;
+        last_word_t       = flight[slot].t;
+        last_word_latency = flight[slot].latency;
       end
     end
   endfunction
@@ -537,18 +543,21 @@ module vihuela_tile_tb;
     end
   endfunction
 
-  // An entry leaves the log at the edge that takes its last beat or at the
-  // edge of a CLEAR, and busy must follow in the same edge. A compare's
-  // results may take up to BUSY_SLACK cycles after its sample edge.
+  // A word holds busy from the edge that samples it (t + 1) until the edge
+  // after its readback sample (t + 8 + READ_LATENCY), where busy must fall
+  // if nothing else is held. An entry leaves the log at the edge that takes
+  // its last beat or at the edge of a CLEAR, and busy must follow in the
+  // same edge.
   function automatic void check_busy(int n);
-    bit must_high = (sb_log.size() != 0);
-    bit must_low;
+    bit expected = (sb_log.size() != 0) || n <= last_compare;
     for (int slot = 0; slot < SLOTS; slot++)
-      if (flight[slot].valid && n >= flight[slot].t + 1 && n <= flight[slot].t + 6 + flight[slot].latency)
-        must_high = 1'b1;
-    must_low = !must_high && flights_held() == 0 && n >= last_compare + BUSY_SLACK;
-    if (must_high && busy !== 1'b1) fail("busy low while a word or an entry is held");
-    if (must_low && busy !== 1'b0) fail("busy high with no word and no entry");
+      if (flight[slot].valid && n >= flight[slot].t + 1) expected = 1'b1;
+    if (expected && busy !== 1'b1) fail("busy low while a word or an entry is held");
+    else if (!expected && busy !== 1'b0) begin
+      if (last_word_t < 0) fail("busy high with no word and no entry since the reset");
+      else fail($sformatf("busy not 0 at edge t + %0d of the last word (READ_LATENCY %0d, fall due at t + %0d, no entry held)",
+                          n - last_word_t, last_word_latency, 8 + last_word_latency));
+    end
   endfunction
 
   function automatic void check_register_output(int n);
@@ -563,10 +572,13 @@ module vihuela_tile_tb;
                            read_request.expected));
         REQ_CHECK:
           check_values[read_request.addr] = reg_rdata;
-        REQ_LIVE:
+        REQ_LIVE: begin
           if (!live_matches(read_request.addr, reg_rdata, n - 2))
             fail($sformatf("register 0x%02h read %h during traffic, no recent value matches",
                            read_request.addr, reg_rdata));
+          if (read_request.addr == STATUS && reg_rdata[1] !== busy_seen)
+            fail($sformatf("STATUS.BUSY %b during traffic, busy %b at the sample edge", reg_rdata[1], busy_seen));
+        end
         default: ;
       endcase
     end else if (held_valid && !(read_valid && read_cycle == n + 1) && reg_rdata !== held_rdata)
@@ -756,7 +768,7 @@ module vihuela_tile_tb;
       drained.push_back(sb_log.pop_front());
       sb_beat       = 0;
       last_removal  = n + 1;
-      if (last_full_fail >= n + 1 - BUSY_SLACK)
+      if (last_full_fail >= n + 1 - RACE_CYCLES)
         bench_fault("an entry leaves just as a fail finds the log full");
     end
   endfunction
@@ -783,6 +795,7 @@ module vihuela_tile_tb;
       check_drain(n);
       if (scan_out !== '0) fail("scan_out not 0");
     end
+    busy_seen = busy;
 
     if (reset_left > 0) begin
       rst = 1'b1;
@@ -838,7 +851,7 @@ module vihuela_tile_tb;
     end while (pending.size() != 0 || saturate_left != 0 || flights_held() != 0
                || requests.size() != 0 || effect_valid || read_valid
                || (drain && sb_log.size() != 0));
-    repeat (BUSY_SLACK + 2) tick();
+    repeat (RACE_CYCLES + 2) tick();
   endtask
 
   function automatic word_t word_from_line(logic [LINE_BITS-1:0] line);
@@ -1071,6 +1084,7 @@ module vihuela_tile_tb;
     last_full_fail     = -100;
     figure_t0          = -1;
     figure_latency     = -1;
+    busy_seen          = 1'b0;
     for (int k = 0; k < HISTORY; k++) snap_cycle[k] = -1;
     reset_state();
     drive_idle_stimulus();
