@@ -135,7 +135,10 @@ group field at 0, since the tile does not know its group.
 
 ``busy`` is 1 from the cycle after a valid word is sampled until the word's
 compare has finished, and while the fail log holds an entry. It is 0 only when
-the tile holds no word and no entry.
+the tile holds no word and no entry. The compare of a word presented in cycle
+*t* finishes at edge *t* + 8 + ``READ_LATENCY``, one edge after its readback is
+sampled, and ``busy`` falls at that edge when no later word and no entry is
+held.
 
 2.6 Reset
 ---------
