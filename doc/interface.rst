@@ -177,9 +177,12 @@ and its entry is then removed. ``LOG_COUNT`` counts the entries held,
 including one being drained. Addresses 0x0F and 0x20 to 0x3F read as 0.
 
 A write to ``CONTROL``, ``SEED`` or a mask while the tile is busy takes effect
-at its edge, so the slice at which it applies is free. The testbenches write
-them only while ``BUSY`` is 0. Reads are allowed at any time and return the
-value at their sample edge.
+at its edge, so the slice at which it applies is free. Raising
+``READ_LATENCY`` while words are in flight leaves every word compared exactly
+once. Lowering it while a word is in flight can skip that word's compare, so
+software must lower it only while ``BUSY`` is 0. Apart from such a raise, the
+testbenches write these registers only while ``BUSY`` is 0. Reads are allowed
+at any time and return the value at their sample edge.
 
 4 Tile function
 ===============
