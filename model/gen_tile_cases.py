@@ -40,6 +40,8 @@ TAG_WAIT = 0x0F       # 15:0 cycles
 TAG_WAIT_WORDS = 0x10  # 15:0 words sent
 TAG_END = 0x11
 TAG_CLEAR_LAST = 0x12  # CLEAR at the edge that takes the last beat of the oldest record
+TAG_RAISE = 0x13      # 15:0 CONTROL, 23:16 edge after the word, 31:24 word of those
+                      # that follow, 47:32 COMPARE_COUNT after them; a CLEAR ends it
 
 READY_LOW, READY_HIGH, READY_RANDOM = 0, 1, 2
 
@@ -93,10 +95,14 @@ class Case:
         self.emit(TAG_READY, mode | (percent << 8))
 
     # stimulus
-    def word(self, word, frame, index, first=False, gap=0, read_flip=0, expect_flip=0):
+    def word_line(self, word, frame, index, first, gap):
         golden = self.model.present(first, word, index)
         self.emit(TAG_WORD, golden | (word << 256) | (frame << 320) | (index << 336)
                   | (int(first) << 344) | (gap << 352))
+        return golden
+
+    def word(self, word, frame, index, first=False, gap=0, read_flip=0, expect_flip=0):
+        golden = self.word_line(word, frame, index, first, gap)
         if read_flip:
             self.emit(TAG_FLIP, read_flip | (1 << 256))
         if expect_flip:
@@ -200,6 +206,19 @@ class Case:
         self.emit(TAG_CLEAR_LAST)
         self.popped.append(self.model.pop_record())
         self.model.clear(in_progress=False)
+
+    def raise_latency(self, latency, edge, frames, at=0, gaps=None):
+        """A new session whose word `at` sees READ_LATENCY raised at edge t + edge."""
+        assert self.ready_mode == READY_LOW and not self.model.log and edge >= 2, self.name
+        gaps = gaps or [0] * len(frames)
+        control = (self.model.control & 0x3) | ((latency - 1) << 2)
+        self.model.write_in_flight(vm.CONTROL, control)
+        count = min(self.model.compare_count + len(frames), vm.SATURATE)
+        self.emit(TAG_RAISE, control | (edge << 16) | (at << 24) | (count << 32))
+        for k, frame in enumerate(frames):
+            self.word_line(self.rng.getrandbits(64), frame, k, k == 0, gaps[k])
+            self.model.count_compare()
+        self.model.clear()
 
     def reset(self, after_words, delay, length, ignored=True):
         self.emit(TAG_RESET, after_words | (delay << 16) | (length << 32) | (int(ignored) << 40))
@@ -594,8 +613,48 @@ def case_reset(seed):
     return case
 
 
+def case_raise(seed):
+    case = Case("raise", seed)
+    rng = case.rng
+    case.select(1)
+    case.ready(READY_LOW)
+    case.config(case.control(0, 1), rng.getrandbits(64))
+    frame = 0x0A00
+
+    # one word, raised at every edge of its flight
+    for old in (1, 2, 3):
+        for new in range(old + 1, 5):
+            for edge in range(2, 9 + old):
+                case.write(vm.CONTROL, case.control(0, old))
+                case.raise_latency(new, edge, based_frames(frame, 1))
+                frame += 1
+            case.check()
+
+    # three words back to back, raised under the first and under the last
+    for old, new in ((1, 2), (1, 4), (2, 3), (3, 4)):
+        for at, edge in ((0, 4), (0, 8), (0, 9), (2, 6), (2, 8), (2, 7 + old)):
+            case.write(vm.CONTROL, case.control(0, old))
+            case.raise_latency(new, edge, based_frames(frame, 3), at=at)
+            frame += 3
+        case.check()
+
+    # words with gaps, raised twice in a row
+    case.write(vm.CONTROL, case.control(0, 1))
+    case.raise_latency(2, 8, based_frames(frame, 4), at=1, gaps=[0, 2, 0, 1])
+    case.raise_latency(4, 5, based_frames(frame + 4, 4), at=2, gaps=[0, 1, 3, 0])
+    frame += 8
+    case.check()
+
+    # an ordinary session at the raised READ_LATENCY
+    case.ready(READY_HIGH)
+    flips = {k: (case.random_flip(), 0) for k in rng.sample(range(32), 3)}
+    case.session(based_frames(frame, 32), flips=flips)
+    case.settle()
+    return case
+
+
 CASES = [case_workload, case_walking, case_masks, case_overflow, case_signature,
-         case_registers, case_bubbles, case_latency, case_reset]
+         case_registers, case_bubbles, case_latency, case_reset, case_raise]
 
 
 def write_all(directory, seed=1, verbose=False):

@@ -156,6 +156,7 @@ class TileModel:
         self.sticky = 0
         self.compare_count = 0
         self.overflow_count = 0
+        self.results_known = True
 
     @property
     def source(self):
@@ -182,7 +183,20 @@ class TileModel:
             lane = 16 * high
             self.masks[ftype] = (self.masks[ftype] & ~(REG_MASK << lane)) | (data << lane)
 
+    def write_in_flight(self, addr, data):
+        """A write while words are in flight.  Only a raise of READ_LATENCY
+        with SOURCE unchanged keeps every compare, and the slice at which it
+        applies is free."""
+        addr &= 0x3F
+        data &= 0xF
+        if addr != CONTROL or (data & 0x3) != self.source \
+                or ((data >> 2) & 0x3) + 1 <= self.read_latency:
+            raise ValueError(f"write of {data:#x} to register {addr:#04x} in flight is not "
+                             "a raise of READ_LATENCY")
+        self.control = data
+
     def status(self):
+        self.require_results()
         # OVERFLOWED is taken as OVERFLOW_COUNT not 0, so CLEAR clears it
         value = 1 if self.sticky else 0
         value |= (1 << 1) if (self.busy or self.log) else 0
@@ -190,8 +204,14 @@ class TileModel:
         value |= (1 << 8) if self.overflow_count else 0
         return value
 
+    def require_results(self):
+        if not self.results_known:
+            raise ValueError("slice results are free after a raise in flight until a CLEAR")
+
     def read(self, addr):
         addr &= 0x3F
+        if addr in (STATUS, OVERFLOW_COUNT, STICKY0, STICKY1) or SIGNATURE0 <= addr < SIGNATURE0 + 4:
+            self.require_results()
         if addr == CONTROL:
             return self.control
         if addr == STATUS:
@@ -241,6 +261,11 @@ class TileModel:
             else:
                 self.overflow_count = min(self.overflow_count + 1, SATURATE)
         return error
+
+    def count_compare(self):
+        """A compare whose slice result is free: only COMPARE_COUNT is known."""
+        self.compare_count = min(self.compare_count + 1, SATURATE)
+        self.results_known = False
 
     # fail drain
     def peek_record(self):

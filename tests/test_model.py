@@ -152,6 +152,30 @@ def test_registers():
     assert tile.read(0x20) == 0
 
 
+def refused(call, *args):
+    try:
+        call(*args)
+    except ValueError:
+        return True
+    return False
+
+
+def test_raise_in_flight():
+    tile = vm.TileModel()
+    tile.write(vm.CONTROL, 0x1)
+    assert refused(tile.write_in_flight, vm.CONTROL, 0x1)
+    assert refused(tile.write_in_flight, vm.CONTROL, 0x6)
+    assert refused(tile.write_in_flight, vm.SEED0, 0x5)
+    tile.write_in_flight(vm.CONTROL, 0x5)
+    assert tile.read_latency == 2
+    assert refused(tile.write_in_flight, vm.CONTROL, 0x1)
+    tile.count_compare()
+    assert tile.read(vm.COMPARE_COUNT) == 1
+    assert refused(tile.read, vm.SIGNATURE0)
+    tile.write(vm.COMMAND, 1)
+    assert tile.read(vm.STATUS) == 0
+
+
 # top streams and BIST
 def test_load_and_compare_beats():
     expected = [[(g << 250) | (s << 128) | s for s in range(256)] for g in range(8)]
