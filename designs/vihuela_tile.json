@@ -47,7 +47,8 @@
       "+test=registers +seed=6",
       "+test=bubbles +seed=7",
       "+test=latency +seed=8",
-      "+test=reset +seed=9"
+      "+test=reset +seed=9",
+      "+test=raise +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

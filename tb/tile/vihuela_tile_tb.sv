@@ -38,6 +38,7 @@ module vihuela_tile_tb;
   localparam logic [7:0] TAG_WAIT_WORDS = 8'h10;
   localparam logic [7:0] TAG_END        = 8'h11;
   localparam logic [7:0] TAG_CLEAR_LAST = 8'h12;
+  localparam logic [7:0] TAG_RAISE      = 8'h13;
 
   // register map
   localparam logic [5:0] CONTROL        = 6'h00;
@@ -212,6 +213,7 @@ module vihuela_tile_tb;
     bit           valid;
     int           t;
     int           latency;
+    int           late;
     logic [15:0]  frame;
     logic [7:0]   index;
     logic [255:0] golden;
@@ -236,6 +238,7 @@ module vihuela_tile_tb;
     logic [5:0]  addr;
     logic [15:0] data;
     logic [15:0] expected;
+    bit          in_flight;
   } request_t;
 
   logic [LINE_BITS-1:0] lines [MAX_LINES];
@@ -283,6 +286,7 @@ module vihuela_tile_tb;
   int           effect_cycle;
   logic [5:0]   effect_addr;
   logic [15:0]  effect_data;
+  bit           effect_in_flight;
   bit           read_valid;
   int           read_cycle;
   request_t     read_request;
@@ -312,6 +316,15 @@ module vihuela_tile_tb;
   int           last_word_t;
   int           last_word_latency;
   logic         busy_seen;
+
+  // READ_LATENCY raised in flight
+  bit           raise_armed;
+  int           raise_base;
+  int           raise_word;
+  int           raise_edge;
+  int           raise_t;
+  logic [15:0]  raise_control;
+  bit           results_free;
 
   // reset
   int           reset_left;
@@ -389,6 +402,8 @@ module vihuela_tile_tb;
     ring_seeded   = 1'b0;
     effect_valid  = 1'b0;
     read_valid    = 1'b0;
+    raise_armed   = 1'b0;
+    results_free  = 1'b0;
     held_valid    = 1'b1;
     held_rdata    = '0;
     prev_valid    = 1'b0;
@@ -418,7 +433,18 @@ module vihuela_tile_tb;
     logic [319:0] record;
     logic [2:0]   ftype;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (flight[slot].valid && flight[slot].t + 6 + flight[slot].latency == n) begin
+      if (flight[slot].valid && flight[slot].t + 6 + flight[slot].late == n) begin
+        // A word that saw READ_LATENCY raised may be sampled at any edge up
+        // to its new one, so only its count is known.
+        if (results_free) begin
+          if (sb_compares < 16'hFFFF) sb_compares++;
+          flight[slot].valid = 1'b0;
+          if (last_compare < flight[slot].t + 7 + flight[slot].latency)
+            last_compare = flight[slot].t + 7 + flight[slot].latency;
+          last_word_t       = flight[slot].t;
+          last_word_latency = flight[slot].late;
+          continue;
+        end
         ftype = flight[slot].frame[15:13];
         error = (frame_rdata ^ flight[slot].expected) & ~byte_mask(r_mask[ftype]);
         sb_signature = ring_step(sb_signature) ^ fold(error);
@@ -443,13 +469,21 @@ module vihuela_tile_tb;
     end
   endfunction
 
-  function automatic void apply_write(int n, logic [5:0] addr, logic [15:0] data);
+  function automatic void apply_write(int n, logic [5:0] addr, logic [15:0] data, bit in_flight);
     bit configures = (addr == CONTROL) || (addr >= SEED0 && addr < SEED0 + 4)
                   || (addr >= MASK_BASE && addr < MASK_BASE + 16);
-    if ((configures || (addr == COMMAND && data[0])) && (flights_held() != 0))
-      bench_fault($sformatf("register 0x%02h written while words are in flight", addr));
-    if (configures && sb_log.size() != 0)
-      bench_fault($sformatf("register 0x%02h written while the tile is busy", addr));
+    if (in_flight) begin
+      if (addr != CONTROL || data[1:0] != r_control[1:0] || data[3:2] <= r_control[3:2])
+        bench_fault($sformatf("CONTROL %h written in flight over %h, not a raise of READ_LATENCY",
+                              data[3:0], r_control));
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (flight[slot].valid) flight[slot].late = int'(data[3:2]) + 1;
+    end else begin
+      if ((configures || (addr == COMMAND && data[0])) && (flights_held() != 0))
+        bench_fault($sformatf("register 0x%02h written while words are in flight", addr));
+      if (configures && sb_log.size() != 0)
+        bench_fault($sformatf("register 0x%02h written while the tile is busy", addr));
+    end
     if (addr == CONTROL) r_control = data[3:0];
     else if (addr == COMMAND && data[0]) begin
       // Only a record with a beat already taken is in progress. One whose
@@ -460,6 +494,7 @@ module vihuela_tile_tb;
         sb_log.delete();
       end
       sb_clear_counters();
+      results_free = 1'b0;
       clear_edge = n;
       if (last_start == n) bench_fault("a first beat is taken at the edge of a CLEAR");
     end
@@ -551,9 +586,11 @@ module vihuela_tile_tb;
   function automatic void check_busy(int n);
     bit expected = (sb_log.size() != 0) || n <= last_compare;
     for (int slot = 0; slot < SLOTS; slot++)
-      if (flight[slot].valid && n >= flight[slot].t + 1) expected = 1'b1;
+      if (flight[slot].valid && n >= flight[slot].t + 1 && n <= flight[slot].t + 7 + flight[slot].latency)
+        expected = 1'b1;
     if (expected && busy !== 1'b1) fail("busy low while a word or an entry is held");
-    else if (!expected && busy !== 1'b0) begin
+    // with free slice results the log may hold entries that the bench cannot see
+    else if (!expected && busy !== 1'b0 && !results_free) begin
       if (last_word_t < 0) fail("busy high with no word and no entry since the reset");
       else fail($sformatf("busy not 0 at edge t + %0d of the last word (READ_LATENCY %0d, fall due at t + %0d, no entry held)",
                           n - last_word_t, last_word_latency, 8 + last_word_latency));
@@ -587,6 +624,13 @@ module vihuela_tile_tb;
 
   function automatic void check_drain(int n);
     logic [63:0] beat;
+    if (results_free) begin
+      prev_valid = (drain_valid === 1'b1);
+      prev_data  = drain_data;
+      prev_last  = drain_last;
+      starve     = 0;
+      return;
+    end
     // only a CLEAR may withdraw a beat that was offered and not taken
     if (prev_valid && !prev_ready && n != clear_edge) begin
       if (drain_valid !== 1'b1 || drain_data !== prev_data || drain_last !== prev_last)
@@ -643,6 +687,7 @@ module vihuela_tile_tb;
     flight[slot].valid     = 1'b1;
     flight[slot].t         = n;
     flight[slot].latency   = int'(r_control[3:2]) + 1;
+    flight[slot].late      = flight[slot].latency;
     flight[slot].frame     = word.frame;
     flight[slot].index     = word.index;
     flight[slot].golden    = word.has_golden ? word.golden : slice;
@@ -658,6 +703,7 @@ module vihuela_tile_tb;
     stim_word  = word.word;
     stim_frame = word.frame;
     stim_index = word.index;
+    if (raise_armed && raise_t < 0 && words_sent == raise_base + raise_word) raise_t = n;
     words_sent++;
   endfunction
 
@@ -717,9 +763,8 @@ module vihuela_tile_tb;
     reg_write = 1'($urandom);
     reg_addr  = 6'($urandom);
     reg_wdata = 16'($urandom);
-    if (n - last_request < 3) return;
     if (rst) begin
-      if (n == ignored_request_cycle) begin
+      if (n == ignored_request_cycle && n - last_request >= 3) begin
         reg_req   = 1'b1;
         reg_write = 1'b1;
         reg_addr  = SEED0;
@@ -728,6 +773,23 @@ module vihuela_tile_tb;
       end
       return;
     end
+    if (raise_armed && raise_t >= 0 && n == raise_t + raise_edge - 2) begin
+      if (n - last_request < 3 || effect_valid || read_valid)
+        bench_fault("register port not free for the raise of READ_LATENCY");
+      raise_armed      = 1'b0;
+      reg_req          = 1'b1;
+      reg_write        = 1'b1;
+      reg_addr         = CONTROL;
+      reg_wdata        = raise_control;
+      last_request     = n;
+      effect_valid     = 1'b1;
+      effect_cycle     = n + 2;
+      effect_addr      = CONTROL;
+      effect_data      = raise_control;
+      effect_in_flight = 1'b1;
+      return;
+    end
+    if (n - last_request < 3) return;
     if (requests.size() == 0) return;
     request   = requests.pop_front();
     reg_req   = 1'b1;
@@ -736,10 +798,11 @@ module vihuela_tile_tb;
     reg_wdata = request.data;
     last_request = n;
     if (request.kind == REQ_WRITE) begin
-      effect_valid = 1'b1;
-      effect_cycle = n + 2;
-      effect_addr  = request.addr;
-      effect_data  = request.data;
+      effect_valid     = 1'b1;
+      effect_cycle     = n + 2;
+      effect_addr      = request.addr;
+      effect_data      = request.data;
+      effect_in_flight = 1'b0;
     end else begin
       read_valid   = 1'b1;
       read_cycle   = n + 2;
@@ -784,7 +847,7 @@ module vihuela_tile_tb;
     if (reset_edge) reset_state();
     if (effect_valid && effect_cycle == n) begin
       effect_valid = 1'b0;
-      apply_write(n, effect_addr, effect_data);
+      apply_write(n, effect_addr, effect_data, effect_in_flight);
     end
 
     if (reset_edge) check_reset_outputs();
@@ -885,7 +948,8 @@ module vihuela_tile_tb;
     request.kind     = kind;
     request.addr     = addr;
     request.data     = data;
-    request.expected = expected;
+    request.expected  = expected;
+    request.in_flight = 1'b0;
     requests.push_back(request);
   endfunction
 
@@ -984,6 +1048,57 @@ module vihuela_tile_tb;
     wait_until_requests_done("CLEAR at a last beat");
   endtask
 
+  // The CONTROL write of the line is presented in cycle t + edge - 2 of the
+  // chosen word, so it takes effect at edge t + edge. Slice results of the
+  // step are free, and a CLEAR ends it.
+  task automatic do_raise(logic [LINE_BITS-1:0] line, inout int index);
+    int          start;
+    int          old_latency = int'(r_control[3:2]) + 1;
+    logic [15:0] status;
+
+    if (flights_held() != 0 || pending.size() != 0 || saturate_left != 0 || sb_log.size() != 0)
+      bench_fault("a raise of READ_LATENCY starts with words or entries held");
+    if (ready_mode != READY_LOW || drain_budget != 0)
+      bench_fault("a raise of READ_LATENCY needs ready held low");
+    if (int'(line[23:16]) < 2) bench_fault("a raise of READ_LATENCY before its word is presented");
+    wait_until_requests_done("register port before a raise");
+
+    raise_control = line[15:0];
+    raise_edge    = int'(line[23:16]);
+    raise_word    = int'(line[31:24]);
+    raise_base    = words_sent;
+    raise_t       = -1;
+    raise_armed   = 1'b1;
+    results_free  = 1'b1;
+    while (lines[index + 1][383:376] == TAG_WORD) index = queue_word(index + 1);
+
+    start = cyc;
+    do begin
+      tick();
+      if (cyc - start > WAIT_LIMIT) $fatal(1, "BENCH FAIL watchdog: raise of READ_LATENCY");
+    end while (pending.size() != 0 || flights_held() != 0 || effect_valid);
+    if (raise_armed) bench_fault("the raise of READ_LATENCY was never written");
+    repeat (RACE_CYCLES) tick();
+
+    // count and CONTROL
+    queue_request(REQ_CHECK, COMPARE_COUNT, '0, '0);
+    queue_request(REQ_READ, CONTROL, '0, raise_control);
+    queue_request(REQ_CHECK, STATUS, '0, '0);
+    wait_until_requests_done("reads after a raise");
+    if (check_values[COMPARE_COUNT] !== line[47:32])
+      fail($sformatf("READ_LATENCY %0d raised to %0d at edge t + %0d of word %0d: COMPARE_COUNT %0d, model %0d",
+                     old_latency, int'(raise_control[3:2]) + 1, raise_edge, raise_word,
+                     check_values[COMPARE_COUNT], line[47:32]));
+    if (16'(sb_compares) !== line[47:32])
+      bench_fault($sformatf("scoreboard counts %0d compares after a raise, model %0d", sb_compares, line[47:32]));
+    status = check_values[STATUS];
+    if (status[1] !== (status[7:2] != 0) || status[15:9] !== '0)
+      fail($sformatf("STATUS %h after a raise of READ_LATENCY: BUSY does not follow LOG_COUNT", status));
+
+    queue_request(REQ_WRITE, COMMAND, 16'h0001, '0);
+    wait_until_requests_done("CLEAR after a raise");
+  endtask
+
   task automatic run_case();
     logic [LINE_BITS-1:0] line;
     int index = 0;
@@ -1036,6 +1151,7 @@ module vihuela_tile_tb;
         end
         TAG_LIVE: queue_request(REQ_LIVE, line[21:16], '0, '0);
         TAG_CLEAR_LAST: do_clear_at_last_beat();
+        TAG_RAISE: do_raise(line, index);
         TAG_WAIT: repeat (int'(line[15:0])) tick();
         TAG_WAIT_WORDS: begin
           start = words_sent + int'(line[15:0]);
