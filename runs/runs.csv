@@ -36,3 +36,7 @@ vihuela_top_routed_cts,787880f,top,cts,-1.9,-12.3,6.4,,,5160.0,57610
 vihuela_top_routed_groute,787880f,top,groute,2.5,0.0,9.4,0,,5789.8,65848
 vihuela_top_routed_final,787880f,top,route,20.5,0.0,10.3,0,0,5986.1,68572
 vihuela_top_signoff_final_layout,787880f,top,signoff,1.5,0.0,7.6,0,0,5496.9,
+vihuela_top_clean_standin,187d03b,top,route,-182.7,-4122.0,,0,0,6112.7,69772
+vihuela_top_clean_final,9590543,top,route,17.3,0.0,9.2,0,0,6054.4,69379
+vihuela_top_signoff_clean_partial,9590543,top,signoff,23.4,0.0,9.0,0,,5565.2,
+vihuela_top_signoff,230b4c0,top,signoff,23.4,0.0,9.0,0,0,5565.2,

@@ -45,10 +45,11 @@ Target                 Time         Netlists
 The tile's three targets took 1.2 to 1.4 s each on place.v. The test of
 the faulty cases (section 5) took 3.1 s.
 
-The six targets were run again by ``make netlist-checks`` at commit e079e41,
-on the final routed top build/vihuela/final.v (written 2026-12-25 23:27:10)
-with the tile's final.v in each tile. The six took 23 s together and passed,
-with the figures given below for the top's final.v.
+The six targets were run again by ``make netlist-checks`` as a step of ``make
+signoff`` in a clean checkout of commit 230b4c0, on the final routed top
+build/vihuela/final.v (written 2026-12-26 01:05:52) with the tile's final.v in
+each tile. All six passed, with the figures given below for the top's
+final.v.
 
 2 Scan shift
 ============
@@ -140,7 +141,7 @@ Netlist                    Gated flops         Share       SLVT instances      S
 Tile final.v               9,251 of 9,251      100.0%      0 of 25,073         0.0%      Pass
 Tile place.v               9,251 of 9,251      100.0%      0 of 21,092         0.0%      Pass
 Top placed.v               4,785 of 4,853      98.6%       0 of 38,456         0.0%      Pass
-Top final.v                4,785 of 4,853      98.6%       0 of 51,779         0.0%      Pass
+Top final.v                4,785 of 4,853      98.6%       0 of 52,586         0.0%      Pass
 =========================  ==================  ==========  ==================  ========  ======
 
 The limits are at least 92% gated and at most 35% SLVT. The top's 68 ungated

@@ -9,23 +9,23 @@ Block run: flat timing across the hierarchy
 1 Run
 =====
 
-The final routed top ``vihuela`` was timed flat with its eight routed tiles
-by ``make flat-timing`` at 4 threads (commit e079e41). The layouts are listed
-in the following table. Both were extracted by the router, the top over its
-own nets up to the tile pins and the tile once, read under each of the eight
-instances.
+The routed top ``vihuela`` was timed flat with its eight routed tiles by
+``make signoff``, which ran ``make flat-timing`` at 4 threads after both
+levels' whole sign-off runs, in a clean checkout of commit 230b4c0. The
+layouts are listed in the following table. Both were extracted by the
+router, the top over its own nets up to the tile pins and the tile once, read
+under each of the eight instances.
 
 =====  ==================================  ===================  ============  ====================================
 Level  Database                            Written              SHA-256       Netlist
 =====  ==================================  ===================  ============  ====================================
-Top    build/vihuela/final.odb             2026-12-25 23:27:10  fd4464309d58  written from the database
-Tile   build/vihuela_tile/final.odb        2026-12-25 20:36:29  8eb950d5901c  build/vihuela_tile/final.v
+Top    build/vihuela/final.odb             2026-12-26 01:05:52  2865839fd518  written from the database
+Tile   build/vihuela_tile/final.odb        2026-12-26 00:43:41  8eb950d5901c  build/vihuela_tile/final.v
 =====  ==================================  ===================  ============  ====================================
 
-The extraction of the top and the four sessions (func and shift, each at SS
-and FF) took 47 s in all. Every cell has a timing view, and every driver with
-a load has extracted wires. The 1,296 unused carry outputs of the tiles'
-adders are left out of that count, since their nets have no load.
+Every cell has a timing view, and every driver with a load has extracted
+wires. The 1,296 unused carry outputs of the tiles' adders are left out of
+that count, since their nets have no load.
 
 2 Slack
 =======
@@ -36,15 +36,18 @@ table, in ps.
 =====  ======  =========  =========  ========  ========
 Mode   Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =====  ======  =========  =========  ========  ========
-func   SS      +10.4      0          +22.1     0
-func   FF      +218.2     0          +5.6      0
-shift  SS      +263.0     0          +22.1     0
-shift  FF      +975.0     0          +5.6      0
+func   SS      +17.3      0          +22.1     0
+func   FF      +244.8     0          +5.6      0
+shift  SS      +223.1     0          +22.1     0
+shift  FF      +975.8     0          +5.6      0
 =====  ======  =========  =========  ========  ========
 
 Both modes pass at both corners, and the check passes::
 
     PASS flat timing
+
+The worst hold slack at FF, +5.6 ps, lies inside a tile, on a fail-log entry
+register, 0.8 ps above the tile's own figure of +4.8 ps.
 
 3 Expected read bus
 ===================
@@ -59,20 +62,20 @@ trees.
 =====  =======  =======  ============  ============  ===========  ===========
 Group  Lead SS  Lead FF  Bus setup SS  Bus setup FF  Bus hold SS  Bus hold FF
 =====  =======  =======  ============  ============  ===========  ===========
-0      -95.0    -31.3    +390.4        +570.3        +279.2       +217.9
-1      -61.7    -19.2    +425.0        +586.3        +252.5       +209.2
-2      -79.0    -32.1    +405.4        +571.0        +264.2       +218.9
-3      -71.9    -32.2    +387.7        +554.7        +231.0       +205.4
-4      -62.6    -20.3    +421.6        +584.3        +248.6       +208.1
-5      -79.3    -20.8    +368.2        +560.4        +225.3       +186.4
-6      -80.6    -29.0    +404.3        +568.6        +267.0       +215.5
-7      -96.6    -40.4    +388.5        +564.1        +280.5       +226.2
+0      -99.7    -42.0    +385.0        +558.5        +286.7       +228.9
+1      -125.8   -70.8    +358.1        +531.8        +310.8       +255.4
+2      -77.5    -33.3    +406.1        +570.1        +267.0       +221.9
+3      -60.4    -21.0    +392.2        +564.6        +221.8       +193.7
+4      -74.2    -35.3    +403.5        +564.5        +252.5       +217.5
+5      -54.5    -16.3    +404.7        +572.7        +222.3       +192.9
+6      -88.9    -23.8    +371.3        +564.4        +252.4       +199.0
+7      -103.8   -38.6    +380.1        +563.3        +290.9       +225.9
 =====  =======  =======  ============  ============  ===========  ===========
 
-The SRAM clock lags the registers in every group, by 62 to 97 ps at SS and
-19 to 41 ps at FF, so it stays inside the 150 ps of lead permitted at SS and
+The SRAM clock lags the registers in every group, by 55 to 126 ps at SS and
+16 to 71 ps at FF, so it stays inside the 150 ps of lead permitted at SS and
 the 101 ps at FF. The lag costs the bus setup slack, which still holds at
-least 368 ps.
+least 358 ps.
 
 4 First routed top
 ==================
@@ -108,14 +111,20 @@ following table, in ps.
 
 ================================  ================  ===============  ===============
 Figure                            First top,        First top,       Final top,
-                                  global routes     routed           routed
+                                  global routes     routed           clean build
 ================================  ================  ===============  ===============
-Setup WNS, func SS                -29.1             +16.0            +10.4
+Setup WNS, func SS                -29.1             +16.0            +17.3
 Hold WNS, func SS / FF            -4.9 / -6.7       +22.1 / +5.6     +22.1 / +5.6
-Setup WNS, shift SS               -491.6            -414.9           +263.0
+Setup WNS, shift SS               -491.6            -414.9           +223.1
 Hold WNS, shift SS / FF           -274.1 / -166.6   -229.3 / -123.9  +22.1 / +5.6
-Largest lead, SS / FF             -67.2 / -23.5     -55.1 / -3.4     -61.7 / -19.2
+Largest lead, SS / FF             -67.2 / -23.5     -55.1 / -3.4     -54.5 / -16.3
 ================================  ================  ===============  ===============
+
+An intermediate layout of commit e079e41 (build/vihuela/final.odb of
+2026-12-25 23:27:10), whose top netlist had been synthesized on an older
+tile view, also passed (func SS setup +10.4 ps, shift SS setup +263.0 ps,
+hold at FF +5.6 ps). A clean build does not reproduce it, so its figures are
+not carried further.
 
 On the first routed top, the tile's wires were also taken once from the SPEF
 of its whole sign-off run in place of the router's extraction. Setup at func
@@ -130,5 +139,4 @@ of the trees at the corner. The early and late derates between the two clock
 paths are judged by the hold check of the same paths, which passes on all
 2,048 bits. The SRAM's clock-to-output comes from its typical-only view, with
 the 10% derates of the constraints at every corner, so the bus figures are
-estimates. The worst hold slack at FF, +5.6 ps, lies inside a tile, 0.8 ps
-above the tile's own figure of +4.8 ps.
+estimates.

@@ -10,11 +10,12 @@ Block run: power ratios of the idle, one-tile and full-load runs
 =====
 
 The power ratios of the specification, section 8, were measured by
-``make power-ratios`` at 4 threads (commit e079e41) on the same layouts as the
-flat timing run: the final routed top build/vihuela/final.odb of 23:27:10
-(SHA-256 fd4464309d58) and the routed tile build/vihuela_tile/final.odb of
-20:36:29 (8eb950d5901c, netlist build/vihuela_tile/final.v). Both levels'
-wires were extracted by the router. The whole run took 4 min 10 s.
+``make power-ratios`` at 4 threads, as the last step of ``make signoff`` in a
+clean checkout of commit 230b4c0, on the same layouts as the flat timing run:
+the routed top build/vihuela/final.odb of 2026-12-26 01:05:52 (SHA-256
+2865839fd518) and the routed tile build/vihuela_tile/final.odb of 00:43:41
+(8eb950d5901c, netlist build/vihuela_tile/final.v). Both levels' wires were
+extracted by the router.
 
 Each run of the top testbench first ran on the RTL, where a wrapper of the
 bench found its window. It then ran on the flat netlists from unknowns with
@@ -33,7 +34,7 @@ Idle          ``+test=idle +seed=3``      372 to 3,372        3,000   None
 
 Power was then found at TT with the functional constraints, the clocks
 propagated and every pin of the block taking its activity from the dump
-(1,015,848 pins, none left out).
+(1,017,499 pins, none left out).
 
 2 Power
 =======
@@ -46,9 +47,9 @@ table, in mW.
 ============  ==========  =============  =====  =====  =====  ======  =============
 Workload      Sequential  Combinational  Clock  Cells  SRAMs  Total   SRAMs reading
 ============  ==========  =============  =====  =====  =====  ======  =============
-Full load     30.47       26.58          14.10  71.15  63.77  134.92  7.97
-One tile      5.10        10.62          3.37   19.09  11.47  30.56   1.00
-Idle          0.07        0.03           1.50   1.60   4.00   5.60    0.00
+Full load     30.48       26.40          14.16  71.04  63.77  134.81  7.97
+One tile      5.10        10.10          3.38   18.58  11.47  30.05   1.00
+Idle          0.06        0.04           1.52   1.62   4.00   5.62    0.00
 ============  ==========  =============  =====  =====  =====  ======  =============
 
 The SRAM clocks show 255 of the 256 reads of a compare window, because one
@@ -58,32 +59,33 @@ table.
 =============================================  =======  =====  ======
 Ratio                                          Value    Limit  Result
 =============================================  =======  =====  ======
-Idle standard cells over full-load cells       2.2%     15%    Pass
-One tile over full load, SRAMs included        22.6%    25%    Pass
+Idle standard cells over full-load cells       2.3%     15%    Pass
+One tile over full load, SRAMs included        22.3%    25%    Pass
 =============================================  =======  =====  ======
 
 In the terms of the specification, section 8.1, the one-tile cells take
-19.09 mW against an allowance of 0.25 x 71.15 + 4.5 = 22.29 mW, which leaves
-3.2 mW. Idle power is almost all in the clock tree up to the closed gates.
+18.58 mW against an allowance of 0.25 x 71.04 + 4.5 = 22.26 mW, which leaves
+3.7 mW. Idle power is almost all in the clock tree up to the closed gates.
 
 3 Earlier layouts
 =================
 
 The check also ran on the first top's global routes of 21:31:14 with
-estimated wires, and on the first routed top of 21:39:28 (SHA-256
-35529c40197a, commit 9ab1283). The figures of the three runs are listed in
-the following table.
+estimated wires, on the first routed top of 21:39:28 (SHA-256 35529c40197a,
+commit 9ab1283), and on an intermediate layout of commit e079e41 (SHA-256
+fd4464309d58) whose netlist had been synthesized on an older tile view. The
+figures of the four runs are listed in the following table.
 
-=======================  =============  ==============  ==============
-Figure                   First top,     First top,      Final top,
-                         global routes  routed          routed
-=======================  =============  ==============  ==============
-Full-load cells, mW      71.12          71.01           71.15
-One-tile cells, mW       18.95          18.87           19.09
-Idle cells, mW           1.71           1.59            1.60
-Idle ratio               2.4%           2.2%            2.2%
-One-tile ratio           22.5%          22.5%           22.6%
-=======================  =============  ==============  ==============
+=======================  =============  ==============  ==============  ==============
+Figure                   First top,     First top,      Intermediate,   Final top,
+                         global routes  routed          routed          clean build
+=======================  =============  ==============  ==============  ==============
+Full-load cells, mW      71.12          71.01           71.15           71.04
+One-tile cells, mW       18.95          18.87           19.09           18.58
+Idle cells, mW           1.71           1.59            1.60            1.62
+Idle ratio               2.4%           2.2%            2.2%            2.3%
+One-tile ratio           22.5%          22.5%           22.6%           22.3%
+=======================  =============  ==============  ==============  ==============
 
 4 Not checked
 =============
