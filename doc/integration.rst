@@ -171,5 +171,5 @@ SDC          ``vihuela.func.sdc``,            Constraints of the ``func`` and ``
 9 Status
 ========
 
-The block is not yet signed off. The README gives its current sign-off status
-with every open miss and its figure.
+Both levels have passed their whole sign-off runs. The README gives the
+status, the runs behind it and the weaknesses that remain.
