@@ -515,6 +515,23 @@ padded or cut to meet a count. The block is then 8 x 23,000 + 25,000 =
 209,000 instances and eight macros, about 210,000. runs/ records the counts of
 the first synthesis and the first placement.
 
+The counts of the routed layouts, built from a clean checkout at commit
+230b4c0 (run vihuela_top_signoff), are listed in the following table, with
+fill and decap cells left out.
+
+===========  ======  ========================  ==================
+Level        Flops   Cells after synthesis     Routed instances
+===========  ======  ========================  ==================
+Tile         9,251   18,395                    26,153
+Top's own    4,853   16,771                    69,379
+Block        78,861  Not counted               278,603
+===========  ======  ========================  ==================
+
+The tile exceeds its estimate through the 560 clock buffers and 3,570 hold
+cells that its tree and hold repair add after placement (section 2.1). The top exceeds its estimate mainly through 19,740
+hold buffers, on the SRAM inputs at every corner and on the ring nodes'
+crossings in shift, and through 16,777 tap cells over its die.
+
 10 Expected read bus timing
 ===========================
 
