@@ -48,3 +48,25 @@ The hold margin of +4.8 ps at FF is thin, and flat timing across the
 hierarchy may read 4 to 6 ps worse than the tile alone. The utilization of
 60.2% counts the clock tree, repair buffers and taps over the core, which the
 floorplan sized at 52.2% of the scan-inserted netlist.
+
+Later runs
+==========
+
+The same routed tile, rebuilt byte for byte by a clean checkout, passed the
+whole run twice more. The first was the tile's part of ``make signoff`` at
+commit 230b4c0 (``SIGNOFF PASS vihuela_tile: 27 passed``, with ``lock`` not
+applicable in that checkout). The second ran at commit 969adc0, after the
+testbench gained an exact check of the fall of ``busy`` and the ``raise`` run,
+which raises READ_LATENCY with words in flight::
+
+    PASS  bench        13 of 13 items passed, 224 s
+    PASS  gatesim      20 of 20 items passed, 402 s
+    PASS  mutants      2 of 2 items passed, 446 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS vihuela_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its mutant check caught 30 of 30 drawn mutants and 20 of 20 control mutants.
+The mutant that had survived every earlier run, a stuck bit in the delay
+line's stage compare that shows only when READ_LATENCY is raised at the
+readback edge of a READ_LATENCY-1 word, is caught by the ``raise`` run. The
+layout figures are those of the table above.
