@@ -41,3 +41,4 @@ vihuela_top_clean_final,9590543,top,route,17.3,0.0,9.2,0,0,6054.4,69379
 vihuela_top_signoff_clean_partial,9590543,top,signoff,23.4,0.0,9.0,0,,5565.2,
 vihuela_top_signoff,230b4c0,top,signoff,23.4,0.0,9.0,0,0,5565.2,
 vihuela_tile_signoff_final_bench,969adc0,tile,signoff,193.4,0.0,4.8,0,0,5062.2,25073
+vihuela_top_signoff_final_bench,969adc0,top,signoff,23.4,0.0,9.0,0,0,5565.2,

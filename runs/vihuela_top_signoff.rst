@@ -112,3 +112,21 @@ edge of a reset, and the sequencer clears ``bist_start`` at the first of
 them, so after the second edge the flag is 0 with or without its reset. A
 reset of the minimum length has far more edges, so no test can see the
 mutant.
+
+5 Final testbenches
+===================
+
+The tile's testbench changed after these runs (commits d008dd6 to 969adc0).
+The tile was therefore run whole again at commit 969adc0 (run
+vihuela_tile_signoff), and the top was run whole on the same layout with
+that run's report as its tile report (``-D tile_report=``). The top's run
+took 39 min and ended as follows::
+
+    PASS  gatesim      24 of 24 items passed, 975 s
+    PASS  mutants      2 of 2 items passed, 1921 s
+    PASS  drc          3 of 3 items passed, 2320 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS vihuela: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of section 3.
