@@ -18,11 +18,8 @@ partial sign-off run on it failed ``slack`` with 81 endpoints::
     to group[0].u_tile/rst; 81 of 17146 endpoints miss, by 2.562 ns in all
 
 The logs of its clock tree, routing and final stages showed that they had
-read the tile's stand-in views::
-
-    read build/vihuela/standin/vihuela_tile_SS.lib generated-by: unknown
-
-The top's stage rules are expanded when make reads the makefiles, and the
+read the tile's stand-in Liberty views, build/vihuela/standin/vihuela_tile_SS.lib
+and its FF twin, in place of the routed tile's. The top's stage rules are expanded when make reads the makefiles, and the
 tile's views were then chosen by whether their files existed. In a clean
 build they did not exist yet, so the top's tree was balanced to the
 stand-in's latencies and its repairs timed by the stand-in's arcs. The
