@@ -104,3 +104,8 @@ min    = 2048
 [[goal]]
 figure = "bench_load_cycles"
 max    = 4096
+
+# die at RTL freeze: 1,133.892 x 168.480 um, from the tile row, channels, SRAM band and strips
+[[goal]]
+figure = "die_area_um2"
+max    = 191040

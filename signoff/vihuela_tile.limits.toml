@@ -42,3 +42,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_stim_latency_cycles"
 max    = 5
+
+# outline at RTL freeze: 133.38 x 66.69 um, 2:1 at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 8896
