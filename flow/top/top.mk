@@ -190,6 +190,13 @@ $(TOP_BUILD)/$(1)_%.rpt: $(TOP_BUILD)/$(1).odb flow/top/report.tcl $(TOP_STAGE_F
 	@echo "$(1) $$*: $$$$(paste -sd ' ' $$@)"
 endef
 
+# hold cells of a stage by endpoint group
+$(TOP_BUILD)/hold_cells_%.rpt: $(TOP_BUILD)/%.odb flow/top/hold_cells.tcl $(TOP_STAGE_FLOW)
+	@$(TOP_ENV) STAGE_IN=$< TOP_REPORT=$@ \
+	    $(PNR_RUN) -log $(TOP_BUILD)/hold_cells_$*.log flow/top/hold_cells.tcl > /dev/null || \
+	    { grep -E 'ERROR|Error' $(TOP_BUILD)/hold_cells_$*.log | tail -n 5; exit 1; }
+	@echo "$* hold cells: $$(paste -sd ' ' $@)"
+
 $(eval $(call top_report,cts,placement))
 $(eval $(call top_report,global_route,global_routing))
 $(eval $(call top_report,final,extracted))
@@ -210,8 +217,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/top/merge_gds.py $(TOP_TILE_
 	    { tail -n 5 $(TOP_BUILD)/gds.log; exit 1; }
 	@tail -n 1 $(TOP_BUILD)/gds.log
 
-cts-top:    $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts_SS.rpt $(TOP_BUILD)/cts_FF.rpt
-groute-top: $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/global_route_SS.rpt $(TOP_BUILD)/global_route_FF.rpt
+cts-top:    $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts_SS.rpt $(TOP_BUILD)/cts_FF.rpt $(TOP_BUILD)/hold_cells_cts.rpt
+groute-top: $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/global_route_SS.rpt $(TOP_BUILD)/global_route_FF.rpt \
+            $(TOP_BUILD)/hold_cells_global_route.rpt
 gds-top:    $(TOP_BUILD)/final.gds
 route-top:  $(TOP_BUILD)/final.gds $(foreach corner,SS TT FF,$(TOP_BUILD)/final_$(corner).rpt)
 
