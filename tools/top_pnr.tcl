@@ -15,11 +15,24 @@ proc top_clock_tree {root buffers max_skew} {
     clock_tree_synthesis -root_buf $root -buf_list $buffers -max_skew $max_skew
 }
 
+# a tree on the named nets alone, the rest of the clock network kept
+proc top_clock_tree_nets {nets root buffers max_skew} {
+    clock_tree_synthesis -clk_nets $nets -root_buf $root -buf_list $buffers -max_skew $max_skew
+}
+
+# laypnr's hold repair also pads ends that meet the margin narrowly. At the
+# top's global route that took 8,201 cells for 26 ends that missed, most of
+# them on frame write ports with 11 ps in hand, so only the ends that miss
+# the margin are padded.
+proc top_hold_repair {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
 # repair on extracted wires, with the new cells routed in each round
 proc top_routed_repair {rules setup_margin hold_margin route_options} {
     set_extraction_rules_file $rules
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -route_args $route_options
+        -route_args $route_options -hold_args {-hold_missed_only}
 }
 
 proc top_extract {rules} {
