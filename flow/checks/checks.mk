@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------
-# checks.mk    Scan shift, reset and count checks on netlists
+# checks.mk    Scan shift, reset, count and BIST checks on netlists
 # ------------------------------------------------------------------------
 # Included at the end of the Makefile, after the tile's and the top's rules.
 
@@ -7,7 +7,8 @@ include tools/sim_netlist.mk
 
 CHECKS_BUILD ?= $(BUILD)/netlist_checks
 
-.PHONY: scan-shift-tile scan-shift-top xprop-tile xprop-top counts-tile counts-top netlist-checks
+.PHONY: scan-shift-tile scan-shift-top xprop-tile xprop-top counts-tile counts-top netlist-checks \
+        bist-netlist
 
 # ------------------------------------------------------------------------
 # Netlists and chain lists
@@ -153,4 +154,46 @@ counts-top:
 	@test -n "$(CHECKS_TOP_NETLIST)" || { echo "no top netlist in $(TOP_BUILD): make place-top"; exit 1; }
 	$(call count_run,$(CHECKS_BUILD)/counts_top,$(CHECKS_TOP_NETLIST),$(CHECKS_TOP_MODULE),$(COUNT_LEFS) $(TOP_TILE_LEF) $(TOP_SRAM_LEF))
 
-netlist-checks: scan-shift-tile xprop-tile counts-tile scan-shift-top xprop-top counts-top
+# ------------------------------------------------------------------------
+# March BIST over the ring
+# ------------------------------------------------------------------------
+
+# The BIST runs on the final netlists of both levels rather than on the
+# newest stage. Both resets are low for 100 ns, and the bench's ring master
+# then starts the BIST with CLEAR, polls STATUS and reads BIST_FAIL_MAP.
+BIST_TOP_NETLIST  ?= $(TOP_BUILD)/final.v
+BIST_TILE_NETLIST ?= $(TILE)/final.v
+BIST_CORE_CLOCK = core_clk=1
+BIST_RING_CLOCK = ring_clk=10
+BIST_HOLD       = scan_clk=0 scan_mode=0 scan_en=0 s_axis_tvalid=0 m_axis_tready=1 ring_in_valid=0
+BIST_PULSE      = core_rst_n=0:100 ring_rst_n=0:100
+
+# The clean case must pass in every group. Each other case draws one stuck
+# bit from the seed, in a low or a high group, and exactly that group must
+# fail. BIST_EXPECT names the failing groups in place of the drawn one, to
+# see the check fail.
+BIST_SEED       ?= 2607
+BIST_CASES       = clean low high
+BIST_DRAW_clean  =
+BIST_DRAW_low    = --draw 0 1 2 3
+BIST_DRAW_high   = --draw 4 5 6 7
+BIST_TARGETS     = $(addprefix bist-netlist-,$(BIST_CASES))
+
+.PHONY: $(BIST_TARGETS)
+
+$(BIST_TARGETS): bist-netlist-%:
+	@test -f "$(BIST_TILE_NETLIST)" || { echo "no tile netlist $(BIST_TILE_NETLIST): make route-tile"; exit 1; }
+	@test -f "$(BIST_TOP_NETLIST)" || { echo "no final top netlist $(BIST_TOP_NETLIST): make route-top"; exit 1; }
+	@echo "BIST case $* on $(BIST_TOP_NETLIST) with $(BIST_TILE_NETLIST) in each tile, seed $(BIST_SEED)"
+	@mkdir -p $(CHECKS_BUILD)/bist_$*
+	@python3 flow/checks/bist_netlist.py prepare --out $(CHECKS_BUILD)/bist_$* \
+	    --netlist $(BIST_TOP_NETLIST) $(BIST_TILE_NETLIST) --top $(CHECKS_TOP_MODULE) \
+	    --core-clock $(BIST_CORE_CLOCK) --ring-clock $(BIST_RING_CLOCK) --hold $(BIST_HOLD) \
+	    --pulse $(BIST_PULSE) --case $* --seed $(BIST_SEED) $(BIST_DRAW_$*) \
+	    $(if $(BIST_EXPECT),--expect-groups $(BIST_EXPECT)) $(CHECKS_CELLS) --extra-files $(CHECKS_SRAM_MODEL)
+	@$(call sim_netlist_plusargs,$(CHECKS_BUILD)/bist_$*,bist_bench)
+	@python3 flow/checks/bist_netlist.py judge --out $(CHECKS_BUILD)/bist_$* | tee $(CHECKS_BUILD)/bist_$*/result.txt
+
+bist-netlist: $(BIST_TARGETS)
+
+netlist-checks: scan-shift-tile xprop-tile counts-tile scan-shift-top xprop-top counts-top bist-netlist
