@@ -9,167 +9,418 @@ Vihuela-DFT integration notes
 1 Block
 =======
 
-Vihuela-DFT is delivered as one hard block, ``vihuela``, of about 1,040 x
-160 um. Its south edge abuts the embedded FPGA array, with the frame pins of
-column group *g* directly below tile *g*, and its north edge faces the SoC's
-network and test logic. All signal pins are on these two edges. Ports,
-registers and timing are given in the Vihuela-DFT interface description,
-which these notes cite by section.
+Vihuela-DFT is the production-test path of the embedded FPGA array of the
+SmartNIC SoC. It is delivered as one hard block, ``vihuela``, in ASAP7 at
+1.0 GHz. The block holds eight hardened tiles ``vihuela_tile``, one for each
+column group of the array, eight ``fakeram7_256x256`` SRAMs and its own logic.
+The die is 1,133.892 x 168.480 um (run vihuela_top_routed) and each tile
+133.38 x 66.69 um (run vihuela_tile_routed). The south edge abuts the array,
+with the 546 frame pins of column group *g* directly below tile *g*. The north
+edge carries the 660 stream, ring, scan, clock and reset pins (specification,
+section 5.2). Every signal pin is on M5 on one of these two edges. Both levels
+passed their whole sign-off runs in both modes (runs vihuela_tile_signoff and
+vihuela_top_signoff).
 
-2 Clocks and resets
-===================
+Ports, registers, timing and protocols are given in the Vihuela-DFT interface
+description, which is the contract for both levels and which these notes cite
+by section. The SoC connects to the interfaces in the following table.
 
-The SoC supplies the clocks and resets in the following table.
+=======================  =====================================  ==========  =======================
+Interface                Ports                                  Clock       Interface description
+=======================  =====================================  ==========  =======================
+Input stream             ``s_axis_*``                           core_clk    Sections 5 and 6
+Output stream            ``m_axis_*``                           core_clk    Sections 5 and 7
+Fabric frame interface   ``fabric_*``                           core_clk    Sections 2.1, 2.2 and 5
+Register ring            ``ring_in_*``, ``ring_out_*``          ring_clk    Sections 8 and 9
+Scan                     ``scan_in``, ``scan_out``,             scan_clk    Sections 5 and 13
+                         ``scan_en``, ``scan_mode``
+Clocks and resets        ``core_clk``, ``ring_clk``,            --          Sections 12 and 13
+                         ``scan_clk``, ``core_rst_n``,
+                         ``ring_rst_n``
+=======================  =====================================  ==========  =======================
 
-================  =================================  ===============================
-Port              Supply                             Minimum reset length
-================  =================================  ===============================
-``core_clk``      1.0 GHz
-``ring_clk``      100 MHz, asynchronous to
-                  ``core_clk``
-``scan_clk``      100 MHz, needed only in ``shift``
-``core_rst_n``    Active low, asynchronous           60 ns (6 ``ring_clk`` periods)
-``ring_rst_n``    Active low, asynchronous           40 ns (4 ``ring_clk`` periods)
-================  =================================  ===============================
+Note that each word writes its frame at one edge and reads the same frame at
+the next, so the fabric must forward a frame written at one edge to a read
+sampled at the following edge.
 
-Each reset is synchronized inside the block on assertion as well as release,
-so ``core_clk`` and ``ring_clk`` must both run while either reset is low. The
-core reset is counted in ring periods because the ring side of every node must
-see it and withdraw an access in flight before the core logic starts again.
-The two resets can be asserted and released in any order. At power-up both
-must be held for at least their minimum lengths with the clocks running
-(interface description, section 12).
-
-3 Register ring master
-======================
-
-The block is configured and started over the register ring. Frames of a
-header and a data beat enter on ``ring_in_data`` with ``ring_in_valid``, pass
-nine nodes and leave on ``ring_out_data`` eight ``ring_clk`` cycles after they
-entered, with the addressed node's status in the header (interface
-description, section 8). The master must:
-
-* start every access with a read or write request whose status is ``NEW``,
-  then poll the same node until a poll answers ``DONE`` or ``DROPPED``,
-* send the request again later when it returns ``BUSY``, since the node still
-  holds an earlier access or an uncollected result,
-* treat ``DROPPED`` as an access that changed nothing because its target was
-  in reset, wait for the reset to end and program the target again, since the
-  reset has cleared its registers,
-* treat ``NO_RESULT`` as a node that holds no access, which follows a ring
-  reset that lost the result,
-* treat a frame that returns with status ``NEW`` as addressed to no node.
-
-An accepted access ends within 8 ``ring_clk`` cycles unless a reset
-intervenes. After a ring reset the first valid beat must be a header, and a
-header is served from edge *D* + 2 on (interface description, section 12.2).
-A ring reset loses the result of an access in flight, although the access may
-still have been performed once, so the master should read the register back
-where the outcome matters.
-
-A session is run with the commands and status of the top's control registers
-(interface description, sections 6 and 9). The tiles' ``CONTROL``, seed and
-mask registers should be written only while the tile's ``BUSY`` is 0.
-
-4 Fabric frame interface
-========================
-
-The fabric must follow the timing in the following table at the south pins of
-each column group (interface description, sections 2.1, 2.2 and 5).
-
-=============================  =================================================================
-Item                           Obligation of the fabric
-=============================  =================================================================
-Write                          Sample ``fabric_wdata`` and ``fabric_waddr`` at the edge that
-                               samples ``fabric_we`` at 1
-Read                           Sample ``fabric_raddr`` at the edge that samples ``fabric_re`` at
-                               1, and return ``fabric_rdata`` *RL* cycles later, stable across
-                               the edge that samples it
-Read latency *RL*              1 to 4 cycles, written by the ring master into the ``CONTROL``
-                               register of each tile to match its group
-Read after write               A read of a frame one cycle after its write returns the new data
-Timing budget                  Up to 400 ps of the cycle in the fabric on each side, with 4 fF
-                               of load on each pin
-=============================  =================================================================
-
-Each word writes its frame in one cycle and reads the same frame in the next,
-so the fabric must forward a frame written at one edge to a read sampled at
-the following edge. The strobes are 0 while no word is in flight, from edge
-*A* + 4 of a core reset on (interface description, section 12.1), and while
-``scan_mode`` is 1.
-
-5 Streams
-=========
-
-The input stream source must mark beat 0 of a load or a compare with
-``s_axis_tuser`` and its last beat with ``s_axis_tlast`` (beat 4,095 of a
-load, beat 127 of a compare), and send exactly that many beats in the order of
-the interface description, section 6. A wrong mark sets ``PROTOCOL_ERROR``,
-but the beat is still used by its position. The source may pause at any time
-by holding ``s_axis_tvalid`` at 0, which delays a compare without changing its
-result. ``s_axis_tready`` opens only after a ``LOAD`` or ``COMPARE`` command.
-
-The output stream carries fail records of five beats, with ``m_axis_tlast`` on
-the fifth. The sink may apply back-pressure, but the compare does not wait for
-it. A tile whose fail log is full counts further fails in its
-``OVERFLOW_COUNT`` instead of logging them, so the sink should take records as
-they come to keep every one.
-
-Both streams are timed with 500 ps of the cycle outside the block and 10 fF of
-load on each pin.
-
-6 Scan
-======
-
-The block has 210 scan chains on ``scan_in[209:0]`` and ``scan_out[209:0]``,
-which are mapped to the tiles and the top in the interface description,
-section 5. A chain holds at most 400 flops, so a load takes at most 400 shift
-cycles (4 us).
-``scan_mode`` is static. It must be held at 1 for the whole of a scan test and
-at 0 in functional operation. ``scan_en`` and the chains are timed with 4 ns of
-the 10 ns ``scan_clk`` period outside the block. While ``scan_mode`` is 1 the
-block holds its resets inactive and keeps ``fabric_we``, ``fabric_re``,
-``m_axis_tvalid``, ``s_axis_tready`` and ``ring_out_valid`` at 0, so the
-fabric and the SoC see no transfer.
-
-7 Power supply
-==============
-
-The block takes VDD and VSS from a bump array at 48 um pitch over its whole
-area, with VDD and VSS in a checkerboard on M9. M8 and M9 carry power only,
-and the SoC must not route signals over the block on them. The block is
-designed for a static drop of at most 3% of the supply at 1.25 times full-load
-power, from the bumps to the cells. Any drop in the package and bumps is
-outside that budget.
-
-8 Hand-off views
+2 Hand-off views
 ================
 
-``make handoff`` builds both levels and writes the views in the following
-table to ``build/handoff/vihuela/``. The tile's views, named
-``vihuela_tile``, go to ``build/handoff/vihuela_tile/`` with the same content
-for the tile alone. Each folder holds a ``manifest.txt`` with the commit and
-the SHA-256 of every file.
+``make handoff`` builds both levels from the repository and copies their views
+into ``build/handoff/vihuela/`` and ``build/handoff/vihuela_tile/``, under
+the names in the following table. The views delivered today were built at
+commit 230b4c0 (run vihuela_top_signoff).
 
-===========  ===============================  ================================================
-View         File                             Content
-===========  ===============================  ================================================
-GDS          ``vihuela.gds``                  Layout with the eight tiles merged in. The SRAMs
-                                              stay empty cells, since the kit ships no layout
-                                              of them.
-LEF          ``vihuela.lef``                  Outline, pins, blockages and supply pins
-Liberty      ``vihuela_SS.lib``,              Timing model of the block's ports at SS, TT and
-             ``vihuela_TT.lib``,              FF, each written in a session of its own
-             ``vihuela_FF.lib``
-Netlist      ``vihuela.v``                    Routed netlist of the top, with the tiles and
-                                              SRAMs as instances
-SPEF         ``vihuela.spef``                 Extracted parasitics of the top's own nets
-SDC          ``vihuela.func.sdc``,            Constraints of the ``func`` and ``shift`` modes
-             ``vihuela.shift.sdc``
-===========  ===============================  ================================================
+===========  =========================================  ===============================================
+View         Top                                        Tile
+===========  =========================================  ===============================================
+GDS          ``vihuela.gds``                            ``vihuela_tile.gds``
+LEF          ``vihuela.lef``                            ``vihuela_tile.lef``
+Liberty      ``vihuela_SS.lib``, ``vihuela_TT.lib``,    ``vihuela_tile_SS.lib``, ``vihuela_tile_TT.lib``,
+             ``vihuela_FF.lib``                         ``vihuela_tile_FF.lib``
+Netlist      ``vihuela.v``                              ``vihuela_tile.v``
+SPEF         ``vihuela.spef``                           ``vihuela_tile.spef``
+SDC          ``vihuela.func.sdc``,                      ``vihuela_tile.func.sdc``,
+             ``vihuela.shift.sdc``                      ``vihuela_tile.shift.sdc``
+Manifest     ``manifest.txt``                           ``manifest.txt``
+===========  =========================================  ===============================================
 
-9 Status
+Each view is made as the following table describes.
+
+===========  ===========================================================================
+View         Origin
+===========  ===========================================================================
+GDS          The routed and filled layout, streamed with the kit's cell layouts. The
+             top's GDS also merges the tile's GDS under its own cell names. The kit
+             ships no layout of ``fakeram7_256x256``, so the SRAMs are left as empty
+             cells, black boxes to DRC and LVS.
+LEF          Abstract of the routed layout, with the outline, the signal pins on M5,
+             obstructions on every layer and the supply pins (section 6).
+Liberty      Each corner written in a session of its own, from the routed layout with
+             extracted wires and propagated clocks, and from a copy of the functional
+             constraints without ``set_driving_cell``. The clock tree paths of each
+             view therefore give the level's own insertion delay. The tile's copy also
+             leaves ``scan_en`` free, so that its view has the arcs of ``scan_out``.
+             The top's view keeps ``scan_mode`` and ``scan_en`` at 0 and models
+             ``func`` alone. Its session reads the functional constraints before
+             the copy (section 10).
+Netlist      The routed netlist. The top's holds the tiles and SRAMs as instances.
+SPEF         Extracted by the router from the routed layout with the platform's rules
+             (``rcx_patterns.rules``), one extraction for every corner. The top's
+             holds its own nets up to the pins of the tiles and SRAMs, with coupling
+             capacitance, and is written in the session of the SS view. The tile's is
+             written with a netlist that must equal the routed one.
+SDC          The constraint files of the repository as they are (section 5).
+Manifest     The commit of the build and the SHA-256 of every file of the folder.
+===========  ===========================================================================
+
+The Liberty corners are those of the kit's libraries, listed in the following
+table. Setup is signed off at SS and hold at SS and FF.
+
+======  =======  ===========
+Corner  Supply   Temperature
+======  =======  ===========
+SS      0.63 V   100 C
+TT      0.70 V   25 C
+FF      0.77 V   0 C
+======  =======  ===========
+
+Timing across the hierarchy reads the top's netlist and SPEF with the tile's
+netlist and SPEF under each of the eight tile instances, as run
+vihuela_flat_timing does.
+
+3 Clocks and modes
+==================
+
+The SoC supplies the three clocks in the following table. Each has 30 ps of
+setup and 8 ps of hold uncertainty. Every cell and net delay is derated by 5%
+early and late, and the SRAM's cell delays by 10%, since its view is typical
+only.
+
+============  ==========  ==========================================  ======================================
+Clock         Period      Relation                                    Use
+============  ==========  ==========================================  ======================================
+``core_clk``  1,000 ps    --                                          Streams, fabric, tiles, SRAMs and the
+                                                                      top's core logic, in ``func``
+``ring_clk``  10,000 ps   Asynchronous to ``core_clk``                Ring side of the nine ring nodes, in
+                                                                      ``func``
+``scan_clk``  10,000 ps   --                                          Both clock roots, in ``shift``
+============  ==========  ==========================================  ======================================
+
+A clock mux at each of the two clock roots selects ``scan_clk`` while
+``scan_mode`` is 1, so in ``shift`` both domains and the tiles run on
+``scan_clk`` (interface description, section 13). Each mux is an AND-OR gate
+with no glitch protection, so ``scan_mode`` must change only while all three
+clocks are stopped. It is held at 0 in functional operation, where ``scan_en``
+must be 0 as well.
+
+``core_clk`` and ``ring_clk`` meet only in the ring nodes' handshakes and the
+reset synchronizers. Those paths are bounded to 1 ns of maximum delay and have
+no hold check in ``func``.
+
+The port budgets of section 5 count from the mean clock arrival at the top's
+own registers, which lies one insertion delay after the clock pin. The Liberty
+views give that delay at each corner as the clock tree paths of ``core_clk``
+and ``ring_clk``. The SoC's tree should therefore be balanced to it, in the
+same way as the top balances its own tree to the tiles' registers and not to
+their clock pins.
+
+4 Resets
 ========
 
-Both levels have passed their whole sign-off runs. The README gives the
-status, the runs behind it and the weaknesses that remain.
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous. Each is
+synchronized inside the block on assertion as well as on release, so
+``core_clk`` and ``ring_clk`` must both run while either reset is low
+(specification, section 4.3). The minimum lengths are 6 ``ring_clk`` periods
+(60 ns) for ``core_rst_n`` and 4 ``ring_clk`` periods (40 ns) for
+``ring_rst_n`` (interface description, sections 12.1 and 12.2). The two
+resets can be asserted and released in any order, and with both released
+after their minimum lengths the block is in its reset state (interface
+description, section 12.3). At power-up both are held low for at least their
+minimum lengths with both clocks running.
+
+Each reset alone acts as in the following table, where *A* and *C* are the
+first edges that sample the reset at 0 and *B* and *D* the first that sample
+it at 1 again, on its own clock.
+
+=================  ================================================  ============================================
+Item               ``core_rst_n``                                    ``ring_rst_n``
+=================  ================================================  ============================================
+Ports closed       ``s_axis_tready`` and ``m_axis_tvalid`` at 0      ``ring_out_valid`` at 0 from just after
+                   from just after *A* + 1                           *C* + 1
+Logic reset        Top's core logic at *A* + 2, tiles at *A* + 4,    Ring logic at *C* + 2
+                   frame strobes at 0 after it
+Access in flight   ``DROPPED``, never performed                      Performed at most once, result lost
+Lost               Phase, registers, ``LOADED``, logs and results    Frames in the ring, uncollected results and
+                                                                     beats sampled from *C* + 1 on
+Kept               Ring logic and frames in the ring                 Core logic, sessions and registers
+Running again      Top from *B* + 2, tiles from *B* + 4, each ring   Ring logic from *D* + 2, where a header is
+                   node within 4 ``ring_clk`` cycles of its          served
+                   target's release
+=================  ================================================  ============================================
+
+While ``scan_mode`` is 1 the block holds both resets inactive. A scan test
+therefore leaves the flops with its last pattern, and both resets must be
+applied with ``scan_mode`` at 0 before functional use.
+
+5 Port budgets
+==============
+
+Every input, the clock ports included, is assumed to be driven by
+``BUFx2_ASAP7_75t_R``. The budgets of the top are listed in the following
+table in ps, for each mode. Each counts from the mean clock arrival of its
+clock at the top's own registers, which the constraints take as the clock
+pin of the register nearest that mean (``at_mean_arrival``). An input maximum
+is the latest and an input minimum the earliest change at the pin after that
+arrival. An output maximum is the part of the period that the SoC's side takes
+after the pin, and an output minimum of 0 leaves the SoC's side no hold time
+at the pin.
+
+=====  ====================================  ==========  =========  =========  ====
+Mode   Ports                                 Counts      Input      Output     Load
+                                             from        max, min   max, min   fF
+=====  ====================================  ==========  =========  =========  ====
+func   ``s_axis_*``, ``m_axis_*``            core_clk    500, 0     500, 0     10
+func   ``fabric_*``                          core_clk    400, 0     400, 0     4
+func   ``ring_in_*``, ``ring_out_*``         ring_clk    5,000, 0   5,000, 0   10
+func   ``scan_in``, ``scan_out`` bits 0      core_clk    500, 0     500, 0     10
+       to 207
+func   ``scan_in``, ``scan_out`` bits 208    ring_clk    500, 0     500, 0     10
+       and 209
+func   ``scan_mode``, ``scan_en``            --          Held at 0  --         --
+shift  ``scan_en``, ``scan_in``,             scan_clk    4,000, 0   4,000, 0   10
+       ``scan_out`` and every functional
+       port
+shift  ``scan_mode``                         --          Held at 1  --         --
+both   ``core_rst_n``, ``ring_rst_n``        --          1,000 ps   --         --
+                                                         maximum
+                                                         delay, no
+                                                         hold
+=====  ====================================  ==========  =========  =========  ====
+
+In ``func`` ``scan_in`` reaches the first flop of each of the top's own
+chains, while ``scan_out`` stays at 0 behind its gate. The resets have no
+clock and are bounded only from the pin to the first stage of their
+synchronizers. The spread of the top's port registers around the mean arrival
+is given in section 9.
+
+6 Power supply
+==============
+
+The block has one supply domain, with the nets VDD and VSS. The tile's supply
+pins are M6 straps. The top straps M7 onto them and, through M5 and M6 straps
+over the macros, onto the SRAMs' M4 rails, with a mesh of M8 and M9 above
+(specification, section 6). M8 and M9 carry power only, and the SoC must route
+no signal over the block on them. The M9 straps run north to south, 1.6 um
+wide, with VSS at *x* = 2 + 8\ *k* um and VDD at *x* = 6 + 8\ *k* um, as the
+feed points of signoff/vihuela.power.toml show.
+
+The supply comes from a bump array at 48 um pitch over the whole die, VDD and
+VSS in a checkerboard. flow/top/bumps.py generates signoff/vihuela.power.toml
+from the grid of the placed top, and sign-off takes its feed points as voltage
+sources on M9. The plan is given in the following table (run
+vihuela_top_routed, section 2).
+
+==================  =========================================================
+Item                Value
+==================  =========================================================
+Pitch and pad       48 um, 16 um pads
+Array               24 columns by 4 rows, centred on the die
+First bump          Centre at (14.946, 12.240) um, VDD
+Nets                VDD where column plus row is even, VSS where it is odd,
+                    counted from 0 at the southwest corner
+Bumps               48 VDD and 48 VSS
+Feed points         Three on each of the two straps of its net under a pad,
+                    6 um apart, 288 for each net
+==================  =========================================================
+
+The LEF gives VDD and VSS as pins at the east and west edges alone (on M1, M2,
+M6 and M8), and lists the M9 straps as obstructions (section 10). The bumps
+must therefore be placed from the GDS or from this plan.
+
+The block is designed for a static drop of at most 3% of the supply at 1.25
+times full-load power, from the bumps to the cells. That is 2.4% at full load,
+split into 0.6% for the tile and 1.8% for the top (specification, section 6).
+Any drop in the package and bumps is outside that budget. The measured drops
+are given in section 9.
+
+7 Scan
+======
+
+The block has 210 scan chains on ``scan_in[209:0]`` and ``scan_out[209:0]``.
+Every flop is a scan flop except the reset and crossing synchronizers, and no
+chain mixes ``core_clk`` and ``ring_clk`` flops. Each scan flop inverts, so a
+chain of odd length returns its input inverted. The chains are listed in the
+following table, from the chain lists of the scan stitch of each level (runs
+vihuela_checks_netlist and vihuela_top_scan).
+
+=============================  ======  ==========  =====  ========
+Scan bits                      Chains  Clock       Flops  Polarity
+=============================  ======  ==========  =====  ========
+24\ *g* to 24\ *g* + 22        8 x 23  core_clk    386    Upright
+(tile *g*)
+24\ *g* + 23 (tile *g*)        8 x 1   core_clk    373    Inverted
+192 to 206 (top)               15      core_clk    265    Inverted
+207 (top)                      1       core_clk    253    Inverted
+208 (top)                      1       ring_clk    284    Upright
+209 (top)                      1       ring_clk    283    Inverted
+=============================  ======  ==========  =====  ========
+
+A scan test holds ``scan_mode`` at 1 from start to end and clocks
+``scan_clk`` at 100 MHz at most. ``core_clk`` and ``ring_clk`` are not used
+and can stay low. The block holds its resets inactive and keeps
+``fabric_we``, ``fabric_re``, ``m_axis_tvalid``, ``s_axis_tready`` and
+``ring_out_valid`` at 0, so the fabric and the SoC see no transfer. Each
+rising edge of ``scan_clk`` with ``scan_en`` at 1 shifts every chain by one
+flop, and an edge with ``scan_en`` at 0 captures. ``scan_en`` is timed as an
+ordinary input with the 4 ns budgets of section 5, so shift and capture both
+run at 10 ns. Every ``scan_out`` is 0 while ``scan_en`` is 0, so the outputs
+are compared only in shift cycles. The longest chain has 386 flops, so a load
+takes 386 shift cycles, 3.86 us at 100 MHz.
+
+A chain is flushed by shifting a pattern in with ``scan_en`` at 1 and
+comparing ``scan_out`` with it, delayed by the chain's length and inverted
+where the table says so, from the chain's length on. The netlist check loads
+each of the 210 chains with a random pattern of 804 bits, twice the longest
+chain plus 32, in 804 cycles of ``scan_clk``, and every chain returns it (run
+vihuela_checks_netlist).
+
+8 SRAM model
+============
+
+Each group has one ``fakeram7_256x256`` of 256 words of 256 bits, clocked only
+in cycles with an access (interface description, section 11). The kit gives
+the macro a LEF, a Liberty view at the typical corner alone and behavioural
+models, and no layout. The block models it as the following table gives.
+
+==========  =========================================================================
+Aspect      Model
+==========  =========================================================================
+Timing      The typical view at every corner, with 10% early and late derates, so
+            its clock-to-output of 218 ps counts as 196 to 240 ps. At FF the
+            earliest is scaled to 147 ps by the kit's FF-to-TT delay ratio
+            (Vihuela-DFT tile timing constraints, section 4).
+Read bus    Straight from the SRAM into the tile's expected input register, with no
+            register at the top. The SRAM clock may lead that register by at most
+            150 ps at SS and TT and 101 ps at FF.
+Layout      An empty cell in the top's GDS, a black box to DRC and LVS
+Power       8 mW when it reads in every cycle and 0.5 mW when disabled, in proportion
+            to the cycles in which its clock toggles, for IR and the power ratios
+Simulation  The behavioural model of the testbenches
+==========  =========================================================================
+
+Every figure that rests on this model is an estimate. They are the read bus
+slacks and the leads permitted to the SRAM clock, the top's power, the
+full-load and one-tile power with the one-tile ratio, and the top's static
+drop, each marked in section 9. The SoC's own SRAM views must replace the
+model, and those figures must then be measured again.
+
+9 Sign-off figures
+==================
+
+The figures of today's layouts are listed in the following table with the run
+that gave each. The top's clock tree and hold cells, the power windows and the
+SRAM power model are being reworked, so the figures of timing, instances, power
+and drop will change. Figures marked (E) rest on the SRAM model of section 8 or
+on its typical view.
+
+=============================================  ==========================================  ======================
+Figure                                         Value                                       Run
+=============================================  ==========================================  ======================
+Setup slack, ``func``, SS                      Top +23.4 ps, tile +193.4 ps                vihuela_top_signoff,
+                                                                                           vihuela_tile_signoff
+Hold slack, both modes, FF                     Top +9.0 ps, tile +4.8 ps                   vihuela_top_signoff,
+                                                                                           vihuela_tile_signoff
+Setup slack, ``shift``, SS                     Top +955.1 ps, tile +1,293 ps               vihuela_top_signoff,
+                                                                                           vihuela_tile_signoff
+Flat setup slack, SS, ``func`` and ``shift``   +17.3 ps and +223.1 ps                      vihuela_flat_timing
+Flat hold slack, FF                            +5.6 ps, inside a tile                      vihuela_flat_timing
+Port register spread, ``core_clk``, SS         24.9 ps                                     vihuela_top_signoff
+Clock-pin slew, TT                             Top 25.2 ps, tile 27.1 ps                   vihuela_top_signoff,
+                                                                                           vihuela_tile_signoff
+SRAM clock lead over the tile's registers      Lags of 55 to 126 ps at SS and 16 to 71 ps  vihuela_flat_timing
+                                               at FF
+Read bus slack, worst (E)                      Setup +358.1 ps at SS, hold +192.9 ps at    vihuela_flat_timing
+                                               FF
+Routed instances, fill aside                   Top 69,379, tile 26,153, block 278,603      vihuela_top_signoff,
+                                                                                           vihuela_tile_routed
+Power of the workload run, TT                  Top 56.4 mW (E), tile 6.15 mW               vihuela_top_signoff,
+                                                                                           vihuela_tile_signoff
+Full-load power in a compare (E)               134.81 mW, of which SRAMs 63.77 mW          vihuela_power_ratios
+Idle cells over full-load cells                2.3% (limit 15%)                            vihuela_power_ratios
+One tile over full load (E)                    22.3% (limit 25%)                           vihuela_power_ratios
+Static drop at full load                       Top 0.50% (VDD) and 0.44% (VSS) (E),        vihuela_top_signoff,
+                                               tile 0.31%                                  vihuela_tile_signoff
+=============================================  ==========================================  ======================
+
+The top's drop of run vihuela_top_signoff counted the SRAMs at the figures of
+their Liberty view, not at the model of section 8.
+
+10 Misses and weaknesses
+========================
+
+signoff/pending lists no open item. The misses and weaknesses that remain
+are the following.
+
+* The SRAM has a typical view only and no layout, so every figure that rests
+  on it is an estimate and the SRAMs are black boxes to DRC and LVS.
+* Sign-off's DRC ran on 388 of the top's 1,938 windows, and 296,843 markers
+  in 17 rules that stock blocks of the kit also break were not judged (run
+  vihuela_top_signoff).
+* The tile's hold margin at FF is thin, +4.8 ps alone and +5.6 ps in flat
+  timing, and so is the top's setup margin at SS, +23.4 ps (section 9).
+* The block holds 278,603 routed instances against the plan's 210,000. The
+  top holds 69,379 against 25,000, among them 19,740 hold buffers, 16,777 taps
+  and 15,190 repair, port and scan buffers (run vihuela_top_signoff).
+* The tiles' registers are clocked after the top's mean, by about 50 ps at SS
+  and 35 ps at FF, which costs the fabric paths margin and fills the south
+  port strip with hold cells (run vihuela_top_routed, section 8).
+* One control mutant of the top survives, the BIST checker's ``started`` flag
+  left out of reset. The sequencer clears the signal it reloads in the first
+  cycle of reset, so no test at the ports can see it (run
+  vihuela_top_signoff).
+* Lowering ``READ_LATENCY`` while a word is in flight can skip that word's
+  compare, so software must lower it only while ``BUSY`` is 0 (interface
+  description, section 3).
+* The top's ``RECORD_COUNT`` saturation is tested inside the back-pressure
+  run, since the sign-off command accepts at most 12 bench runs.
+* Sign-off gave the antenna and fault checks as not applicable to either
+  level, so neither was judged (runs vihuela_tile_signoff and
+  vihuela_top_signoff).
+* The top's Liberty views model ``func`` alone. ``shift`` must be timed on the
+  netlist and SPEF with the shift constraints.
+* The session that writes the top's Liberty views reads the functional
+  constraints before their copy without ``set_driving_cell``, and the SDC
+  written in that session still drives every input, ``core_clk`` included,
+  with ``BUFx2_ASAP7_75t_R``. Whether the top's views count that driver has
+  not been checked. The tile's views read the copy alone.
+* The LEF gives the supply pins only at the die's east and west edges and
+  lists the M9 straps that the bumps land on as obstructions (section 6).
+* The SDC files take ``at_mean_arrival`` from the sign-off command's own Tcl
+  procedures, which are not among the hand-off views. A tool without them must
+  be given the reference clock pin of each clock in its place.
+* The scan chain lists are not among the hand-off views. The chains were
+  shifted in simulation without cell delays and with no capture cycle, and no
+  test pattern has been run (run vihuela_checks_netlist).
+* Power comes from zero-delay activity, so glitch power is left out (run
+  vihuela_power_ratios).
