@@ -42,3 +42,4 @@ vihuela_top_signoff_clean_partial,9590543,top,signoff,23.4,0.0,9.0,0,,5565.2,
 vihuela_top_signoff,230b4c0,top,signoff,23.4,0.0,9.0,0,0,5565.2,
 vihuela_tile_signoff_final_bench,969adc0,tile,signoff,193.4,0.0,4.8,0,0,5062.2,25073
 vihuela_top_signoff_final_bench,969adc0,top,signoff,23.4,0.0,9.0,0,0,5565.2,
+vihuela_bist_netlist,d8919b7,top,route,,,,,,,
