@@ -17,10 +17,26 @@ tile_views  = "build/vihuela_tile/views"
 tile_gds    = "build/vihuela_tile/vihuela_tile.gds"
 tile_report = "build/signoff_tile_whole/report.json"
 
+# Power and IR drop are taken over the full-load compare of the workload run.
+# The one-tile and idle reports name another run and its window.
+power_run   = "test=workload,seed=1"
+power_from  = "compare_start_ns"
+power_to    = "compare_end_ns"
+
 [files]
 synth = "build/vihuela/synth.v"
 def   = "build/vihuela/final.def"
 gds   = "build/vihuela/final.gds"
+
+# ------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------
+
+# The supply bumps are in signoff/vihuela.power.toml.
+[power]
+workload = "$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
 
 # ------------------------------------------------------------------------
 # Macros

@@ -12,6 +12,16 @@ def   = "build/vihuela_tile/final.def"
 gds   = "build/vihuela_tile/vihuela_tile.gds"
 
 # ------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------
+
+# Power and IR drop over the longest burst of the workload run, 512 random
+# words in a row, each decompressed, written and compared.
+[power]
+from_ns = "compare_start_ns"
+to_ns   = "compare_end_ns"
+
+# ------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------
 

@@ -337,6 +337,13 @@ module vihuela_tile_tb;
   logic [255:0] figure_golden;
   int           figure_latency;
 
+  // longest burst of back-to-back frame writes, for the power window
+  int           burst_length;
+  realtime      burst_from_ns;
+  int           window_length;
+  realtime      window_from_ns;
+  realtime      window_to_ns;
+
   // ----------------------------------------------------------------------
   // Reporting
   // ----------------------------------------------------------------------
@@ -567,6 +574,19 @@ module vihuela_tile_tb;
     prev_wdata = frame_wdata;
     prev_waddr = frame_waddr;
     prev_raddr = frame_raddr;
+
+    // Checked at the falling edge, so the burst runs from the rising edge
+    // before its first write to the one after its last. The first of two
+    // equal bursts is kept.
+    if (frame_we === 1'b1) begin
+      if (burst_length == 0) burst_from_ns = $realtime - period_ns / 2.0;
+      burst_length++;
+      if (burst_length > window_length) begin
+        window_length  = burst_length;
+        window_from_ns = burst_from_ns;
+        window_to_ns   = $realtime + period_ns / 2.0;
+      end
+    end else burst_length = 0;
 
     if (figure_t0 >= 0 && figure_latency < 0) begin
       if (frame_we === 1'b1 && frame_waddr === figure_frame && frame_wdata === figure_golden)
@@ -1200,6 +1220,8 @@ module vihuela_tile_tb;
     last_full_fail     = -100;
     figure_t0          = -1;
     figure_latency     = -1;
+    burst_length       = 0;
+    window_length      = 0;
     busy_seen          = 1'b0;
     for (int k = 0; k < HISTORY; k++) snap_cycle[k] = -1;
     reset_state();
@@ -1227,6 +1249,10 @@ module vihuela_tile_tb;
     if (figure_latency < 0) fail("no word reached frame_wdata");
     else $display("FIGURE stim_latency_cycles %0d", figure_latency);
     if (figure_latency >= 0 && figure_latency != 5) fail($sformatf("stimulus latency %0d cycles", figure_latency));
+    if (window_length > 0) begin
+      $display("FIGURE compare_start_ns %0.1f", window_from_ns);
+      $display("FIGURE compare_end_ns %0.1f", window_to_ns);
+    end
     $display("%s: %0d words, %0d cycles, %0d errors", test_name, words_sent, cyc, errors);
     if (errors != 0) begin
       report_repeats();

@@ -1364,9 +1364,31 @@ module vihuela_tb;
     u_sink.seed(seed_value);
   endtask
 
+  // Compare window of a session, from the edge that raises the first frame
+  // write strobe to the edge that ends the last. The power runs take it
+  // from the two FIGURE lines.
+  realtime strobes_from_ns = -1.0;
+  realtime strobes_to_ns   = -1.0;
+
+  always @(negedge core_clk)
+    if ((|fabric_we) === 1'b1) begin
+      if (strobes_from_ns < 0.0) strobes_from_ns = $realtime - period_ns / 2.0;
+      strobes_to_ns = $realtime + period_ns / 2.0;
+    end
+
+  task automatic report_compare_window();
+    if (strobes_from_ns < 0.0) begin
+      fail("no frame write strobe marks the compare window");
+      return;
+    end
+    $display("FIGURE compare_start_ns %0.1f", strobes_from_ns);
+    $display("FIGURE compare_end_ns %0.1f", strobes_to_ns);
+  endtask
+
   task automatic run_workload();
     reset_block(100.0, 100.0);
     run_session("full");
+    report_compare_window();
     if (u_sink.first_record_edge < 0 || u_sink.first_record_edge > u_fabric.write_edge[256*5 + 255])
       fail("the record of word 0 does not leave during the compare");
     $display("FIGURE compare_bits_per_cycle %0d", compare_bits_per_cycle);
@@ -1380,6 +1402,7 @@ module vihuela_tb;
   task automatic run_one_tile();
     reset_block(100.0, 100.0);
     run_session("one");
+    report_compare_window();
   endtask
 
   // every output of the block, for the idle check
