@@ -5,45 +5,80 @@
 source flow/top/open_stage.tcl
 
 # ------------------------------------------------------------------------
-# SRAM clocks off the tree
+# Clock muxes
 # ------------------------------------------------------------------------
 
-# The tree builder would balance the SRAMs as macros of their own, far
-# ahead of the registers, and their read data would then fail hold at the
-# tiles. Their clock pins are taken off while the tree is built and hang on
-# their gates' outputs on the register tree afterwards.
-set sram_clocks {}
+# The smallest mux drove the tree roots with a slew of 140 ps at SS, and
+# every register's latency and its derate grew with it. The tree builder
+# sizes the cells of the clock network too, so the muxes are held.
+foreach name {u_core_clock.u_mux u_ring_clock.u_mux} {
+    set mux [$block findInst $name]
+    if {$mux eq "NULL"} {
+        error "cts: no clock mux $name"
+    }
+    $mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
+    set_dont_touch [get_cells $name]
+}
+
+# ------------------------------------------------------------------------
+# Register tree
+# ------------------------------------------------------------------------
+
+# The tiles get a tree of their own below, so their clock pins are taken
+# off while the registers' tree is built. The SRAMs stay on it behind their
+# clock gates, so the builder balances each SRAM's clock pin with the
+# registers that launch into it.
+set tile_clocks {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_256x256"} {
+    if {[[$inst getMaster] getName] ne "vihuela_tile"} {
         continue
     }
     set pin [$inst findITerm clk]
-    lappend sram_clocks $pin [$pin getNet]
+    lappend tile_clocks $pin
     $pin disconnect
 }
 
-# ------------------------------------------------------------------------
-# Tree
-# ------------------------------------------------------------------------
-
-# The tiles' timing views carry their insertion delay as clock tree paths,
-# so the tree meets the tiles' registers and not their clock pins.
+set tree_root    BUFx12f_ASAP7_75t_L
+set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 estimate_parasitics -placement
-top_clock_tree BUFx12f_ASAP7_75t_R {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    $::env(TOP_CTS_MAX_SKEW)
+top_clock_tree $tree_root $tree_buffers $::env(TOP_CTS_MAX_SKEW)
 report_cts
 
-foreach {pin net} $sram_clocks {
-    $pin connect $net
+# ------------------------------------------------------------------------
+# Tile tree
+# ------------------------------------------------------------------------
+
+# The eight tiles' clock pins share one tree from the core clock mux, built
+# to a tight skew, since each tile's fabric paths are timed against the
+# same budgets.
+set core_root [[[$block findInst u_core_clock.u_mux] findITerm Y] getNet]
+foreach pin $tile_clocks {
+    $pin connect $core_root
 }
+set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == vihuela_tile" *] -filter "name == clk"]
+insert_buffer -load_pins $tile_pins -buffer_cell $tree_root -buffer_name tile_clock_root \
+    -net_name tile_clock
+top_clock_tree_nets [get_nets tile_clock*] $tree_root $tree_buffers 5
 
 # ------------------------------------------------------------------------
-# Port budgets against the tree, and repair
+# Port budgets against the tree
 # ------------------------------------------------------------------------
 
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------
+# Register tree delayed to the tiles
+# ------------------------------------------------------------------------
+
+# The tiles' registers sit some 265 ps (SS) below their clock pins, so the
+# top's registers come early and the fabric read bits, whose budget counts
+# from the mean of the top's registers, miss hold at the tiles. Buffers
+# ahead of the register tree delay it until the frame write ports, which
+# lose what the read bits gain, are about to fall under 12 ps of hold. The
+# global route stage takes the last steps on its own wires.
+delay_register_tree 12 placement
 
 # ------------------------------------------------------------------------
 # Ring tree delayed to the core tree
@@ -76,6 +111,7 @@ if {$ring_mux eq "NULL"} {
 }
 set gap [expr {[mean_register_arrival core_clk] - [mean_register_arrival ring_clk]}]
 puts [format "cts: ring tree %.1f ps ahead of the core tree" $gap]
+unset_dont_touch [get_cells u_ring_clock.u_mux]
 for {set stage 0} {$gap > 15 && $stage < 16} {incr stage} {
     set root [[$ring_mux findITerm Y] getNet]
     set delay [insert_buffer -net [$root getName] -buffer_cell BUFx4f_ASAP7_75t_R \
@@ -85,13 +121,16 @@ for {set stage 0} {$gap > 15 && $stage < 16} {incr stage} {
     set gap [expr {[mean_register_arrival core_clk] - [mean_register_arrival ring_clk]}]
 }
 puts [format "cts: %d delay buffers, ring tree %.1f ps ahead" $stage $gap]
+set_dont_touch [get_cells u_ring_clock.u_mux]
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# Hold waits for the global route stage, which sets the last register tree
+# delays on routed wires first. Cells padded here on placement estimates
+# would stay for a balance that routing then moves.
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-repair_hold $::env(TOP_HOLD_MARGIN)
 detailed_placement
 check_placement
 

@@ -22,6 +22,7 @@ report_worst_slack -min -digits 1
 # ------------------------------------------------------------------------
 
 global_route -start_incremental
+delay_register_tree 6 global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 repair_hold $::env(TOP_HOLD_MARGIN)

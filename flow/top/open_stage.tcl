@@ -66,7 +66,7 @@ top_repair_settings
 # thousands of hold fixes at the tiles' frame inputs take far fewer cells.
 proc repair_hold {margin} {
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin $margin
+    top_hold_repair $margin
     set_dont_use $::dont_use
 }
 
@@ -85,3 +85,58 @@ set_placement_padding -masters $delay_cells -left 1 -right 1
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------
+# Register tree delayed to the tiles
+# ------------------------------------------------------------------------
+
+proc worst_hold {pins} {
+    set slack 1e9
+    foreach corner $::corners {
+        set paths [find_timing_paths -path_delay min -corner $corner -to $pins -group_path_count 1]
+        set slack [expr {min($slack, [get_property [lindex $paths 0] slack])}]
+    }
+    return $slack
+}
+
+# Adds buffers between the core clock mux and the register tree while the
+# frame write ports keep the given hold slack after the next one, on
+# placement or global routing parasitics. Each buffer moves the write ports
+# by some 10 ps, and the last step predicts the next. The read bits bind at
+# SS and the write ports at FF, so the buffers are RVT, whose delay grows
+# more from FF to SS (1.87 times) than the LVT tile tree's (1.73 times).
+proc delay_register_tree {keep parasitics} {
+    set block [ord::get_db_block]
+    set read_pins [get_pins -of_objects [get_cells -filter "ref_name == vihuela_tile" *] -filter "name =~ frame_rdata*"]
+    set write_ports [get_ports {fabric_wdata* fabric_waddr* fabric_we* fabric_raddr* fabric_re*}]
+    set root_net [[[$block findInst u_core_clock.u_mux] findITerm Y] getNet]
+    set first [llength [get_cells -quiet register_clock_delay_*]]
+    set step 10.0
+    set last_write ""
+    for {set stage $first} {$stage < $first + 30} {incr stage} {
+        set read  [worst_hold $read_pins]
+        set write [worst_hold $write_ports]
+        puts [format "register tree: %d delays, hold %.1f ps at the read bits, %.1f ps at the write ports" \
+            $stage $read $write]
+        if {$last_write ne ""} {
+            set step [expr {$last_write - $write}]
+        }
+        if {$write - $step < $keep} {
+            break
+        }
+        set last_write $write
+        set root ""
+        foreach term [$root_net getITerms] {
+            if {[$term isInputSignal] && ![string match tile_clock_root* [[$term getInst] getName]]} {
+                set root [get_cells [[$term getInst] getName]]
+            }
+        }
+        unset_dont_touch $root
+        set delay [insert_buffer -load_pins [get_pins -of_objects $root -filter "direction == input"] \
+            -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name register_clock_delay_$stage \
+            -net_name register_clock_delay_$stage]
+        set_dont_touch $root
+        set_dont_touch $delay
+        estimate_parasitics -$parasitics
+    }
+}

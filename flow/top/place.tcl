@@ -26,12 +26,13 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 # these buffers out again, since the ports are constant or untimed in this
 # mode, so they are kept.
 set block [ord::get_db_block]
-foreach name {scan_mode scan_en core_clk ring_clk scan_clk} {
+foreach {name cell} {scan_mode BUFx2_ASAP7_75t_R scan_en BUFx2_ASAP7_75t_R core_clk BUFx6f_ASAP7_75t_L
+                     ring_clk BUFx6f_ASAP7_75t_L scan_clk BUFx6f_ASAP7_75t_L} {
     set net [$block findNet $name]
     if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
         continue
     }
-    set buffer [insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R \
+    set buffer [insert_buffer -net $name -buffer_cell $cell \
         -buffer_name port_buffer_$name -net_name ${name}_buffered]
     set_dont_touch $buffer
 }
