@@ -2,7 +2,7 @@
 # vihuela.toml    Sign-off configuration of the top level
 # ------------------------------------------------------------------------
 
-include  = ["signoff/vihuela.limits.toml", "signoff/vihuela.power.toml"]
+include  = ["signoff/vihuela.limits.toml", "signoff/vihuela.power.toml", "$macros"]
 design   = "$design"
 
 # The top's DEF holds some 400,000 instances with its fillers, so every
@@ -22,6 +22,11 @@ tile_report = "build/signoff_tile_whole/report.json"
 power_run   = "test=workload,seed=1"
 power_from  = "compare_start_ns"
 power_to    = "compare_end_ns"
+
+# Power of the SRAMs and tiles, with every SRAM reading. The idle report takes
+# signoff/vihuela.macros_idle.toml, and the one-tile report keeps this one,
+# which overstates the seven idle groups.
+macros      = "signoff/vihuela.macros_full.toml"
 
 [files]
 synth = "build/vihuela/synth.v"
