@@ -209,3 +209,49 @@ power-ratios: $(foreach workload,$(POWER_WORKLOADS),$(POWER_OUT)/$(workload).jso
 	    --idle $(POWER_OUT)/idle --sram-mw $(POWER_SRAM_MW) --idle-limit $(POWER_IDLE_LIMIT) \
 	    --one-limit $(POWER_ONE_LIMIT) $(if $(CHECK_SOURCE),--source $(CHECK_SOURCE)) \
 	    --commit $(CHECK_COMMIT) --summary $(POWER_OUT)/summary.txt
+
+# ------------------------------------------------------------------------
+# Power reports
+# ------------------------------------------------------------------------
+
+# Sign-off's power and IR steps over the window of each workload, one folder
+# each. The top's runs count every tile with the tile's full-load report.
+REPORTS_OUT    ?= $(BUILD)/power_reports
+REPORTS_JOBS   ?= 4
+REPORTS_SCALE  ?= 1.25
+REPORTS_BUDGET ?= 3
+REPORTS_TILE    = full
+REPORTS_TOP     = full one_tile idle
+REPORTS_RUNS    = $(addprefix tile_,$(REPORTS_TILE)) $(addprefix top_,$(REPORTS_TOP))
+
+# The tile's report must hold its GDS, which LVS reads, for the top to
+# take its power.
+REPORT_ARGS_tile_full    = signoff/$(DESIGN).toml --only power,ir,lvs
+REPORT_ARGS_top          = signoff/$(TOP_DESIGN).toml --only power,ir -D tile_report=$(REPORTS_OUT)/tile_full/report.json
+
+# The one-tile run keeps every SRAM at the reading figure, since one figure
+# serves all eight.
+REPORT_MACROS_full       = signoff/$(TOP_DESIGN).macros_full.toml
+REPORT_MACROS_one_tile   = signoff/$(TOP_DESIGN).macros_full.toml
+REPORT_MACROS_idle       = signoff/$(TOP_DESIGN).macros_idle.toml
+REPORT_ARGS_top_full     = $(REPORT_ARGS_top) -D macros=$(REPORT_MACROS_full)
+REPORT_ARGS_top_one_tile = $(REPORT_ARGS_top) -D macros=$(REPORT_MACROS_one_tile) -D power_run=test=one_tile,seed=2
+REPORT_ARGS_top_idle     = $(REPORT_ARGS_top) -D macros=$(REPORT_MACROS_idle) -D power_run=test=idle,seed=3 \
+                           -D power_from=idle_start_ns -D power_to=idle_end_ns
+
+$(foreach run,$(filter top_%,$(REPORTS_RUNS)),$(eval $(REPORTS_OUT)/$(run)/report.json: $(REPORTS_OUT)/tile_full/report.json))
+
+# A run that fails its limits still leaves its report, which the tables
+# judge, so the rule goes on.
+$(REPORTS_OUT)/%/report.json: FORCE
+	@mkdir -p $(REPORTS_OUT)
+	@echo "power and IR: $*"
+	@start=$$(date +%s); \
+	signoff run $(REPORT_ARGS_$*) -j $(REPORTS_JOBS) --out $(REPORTS_OUT)/$* > $(REPORTS_OUT)/$*.log 2>&1; \
+	echo "$* took $$(( $$(date +%s) - start )) s: $$(tail -n 1 $(REPORTS_OUT)/$*.log)" | tee $(REPORTS_OUT)/$*.time
+
+.PHONY: power-reports
+power-reports: $(foreach run,$(REPORTS_RUNS),$(REPORTS_OUT)/$(run)/report.json)
+	@python3 flow/signoff_checks/power_reports.py --reports $(REPORTS_OUT) --tile $(REPORTS_TILE) \
+	    --top $(REPORTS_TOP) --macros $(foreach workload,$(REPORTS_TOP),$(workload)=$(REPORT_MACROS_$(workload))) \
+	    --scale $(REPORTS_SCALE) --budget $(REPORTS_BUDGET) --summary $(REPORTS_OUT)/summary.txt
