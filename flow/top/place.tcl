@@ -72,6 +72,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Each group's two credit flops and their clock gate go beside the tile's
+# drain_ready pin, as the collector intends. The placer drew them to the
+# queues at the centre, and drain_ready then crossed up to 500 um of the die
+# within the tile's input budget, which set the top's setup slack once the
+# register tree was delayed to the tiles.
+foreach inst [$block getInsts] {
+    if {![regexp {^u_collector\.queue\\?\[(\d+)\\?\]\.(credits|u_credit_gate)} [$inst getName] -> group]} {
+        continue
+    }
+    set tile [$block findInst "group\[$group\].u_tile"]
+    set pin [[$tile findITerm drain_ready] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 + [incr moved($group)] * 2 * $micron}]
+    $inst setLocation $x [expr {[[$tile getBBox] yMax] + $micron}]
+    puts "place: [$inst getName] beside group $group's drain_ready"
+}
+
 # ------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------
