@@ -75,9 +75,9 @@ estimate_parasitics -placement
 # The tiles' registers sit some 265 ps (SS) below their clock pins, so the
 # top's registers come early and the fabric read bits, whose budget counts
 # from the mean of the top's registers, miss hold at the tiles. Buffers
-# ahead of the register tree delay it until the frame write ports, which
-# lose what the read bits gain, are about to fall under 12 ps of hold. The
-# global route stage takes the last steps on its own wires.
+# ahead of the register tree delay it towards them, while the frame write
+# ports, which lose what the read bits gain, keep 12 ps of hold. The global
+# route stage takes the last steps on its own wires.
 delay_register_tree 12 placement
 
 # ------------------------------------------------------------------------

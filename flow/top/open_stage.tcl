@@ -17,20 +17,26 @@ if {![info exists ::clock_tree_built]} {
 # hold. scan_en changes from the mean clock arrival on, and its paths
 # through the tiles to the scan_out ports have 2 ns of the 10 ns shift
 # period once both 4 ns port budgets are taken. The flow mirrors that with
-# a 7.5 ns input budget over ten core_clk cycles. Its ring_clk ends and the
-# tiles' own scan_en pins are left to shift alone: the first would read
-# against a 1 ns window, and hold delay at the second lands on the paths to
-# scan_out. The tree itself is built on the functional constraints alone,
-# since the builder otherwise pulled the core tree 110 ps earlier at SS and
-# left the tiles' fabric paths short of setup. Reports and views keep the
-# constraints as read.
+# a 7.5 ns input budget over ten core_clk cycles. Its ring_clk ends are
+# timed for hold alone, since for setup they would read against a 1 ns
+# window, and the tiles' own scan_en pins are left to shift, since hold
+# delay there lands on the paths to scan_out. The tree itself is built on
+# the functional constraints alone, since the builder otherwise pulled the
+# core tree 110 ps earlier at SS and left the tiles' fabric paths short of
+# setup. Reports keep the constraints as read, and the views take their own.
 proc read_constraints {} {
     if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
+    if {[info exists ::env(TOP_VIEW_SDC)]} {
+        read_sdc $::env(TOP_VIEW_SDC)
+        set_propagated_clock [all_clocks]
+        return
+    }
     read_sdc constraints/vihuela.func.sdc
     if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
+        frame_output_hold
     }
     if {[info exists ::env(TOP_KEEP_CASES)]} {
         return
@@ -44,16 +50,50 @@ proc read_constraints {} {
         set_input_delay {*}[at_mean_arrival core_clk] -max 7500 $scan_enable
         set_multicycle_path 10 -setup -from $scan_enable -to [get_clocks core_clk]
         set_multicycle_path 9  -hold  -from $scan_enable -to [get_clocks core_clk]
-        set_false_path -from $scan_enable -to [get_clocks ring_clk]
+        set_false_path -setup -from $scan_enable -to [get_clocks ring_clk]
         set_false_path -hold -from $scan_enable -to [get_pins -of_objects [get_cells -filter "ref_name == vihuela_tile" *] -filter "name == scan_en"]
     }
 }
 
-read_constraints
+# early and late clock arrival at a pin, rising edge, at one corner
+proc clock_arrival {pin corner} {
+    set scene [expr {[llength $::corners] > 1 ? [list -scene $corner] : {}}]
+    with_output_to_variable text {report_arrival {*}$scene -digits 4 $pin}
+    if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    list $early $late
+}
+
+# Sign-off's timer checks an output's hold against the reference register's
+# early clock arrival, where the router's timer takes its late arrival, less
+# what the common clock path gives back. On the frame outputs that put the
+# flow 45 to 52 ps (FF) short of sign-off, and its hold repair padded ports
+# that sign-off passes. Their clock leaves the registers' at the core clock
+# mux, so the flow's hold budget for them gives back the reference
+# register's spread beyond the mux, at the corner where it is least, on
+# placement wires.
+proc frame_output_hold {} {
+    estimate_parasitics -placement
+    set reference [lindex [at_mean_arrival core_clk] end]
+    set mux [get_pins u_core_clock.u_mux/Y]
+    set credit 1e9
+    foreach corner $::corners {
+        lassign [clock_arrival $reference $corner] early late
+        lassign [clock_arrival $mux $corner] mux_early mux_late
+        set credit [expr {min($credit, ($late - $early) - ($mux_late - $mux_early))}]
+    }
+    puts [format "frame outputs: %.1f ps of hold given back against [get_full_name $reference]" $credit]
+    set_output_delay {*}[at_mean_arrival core_clk] -min $credit \
+        [get_ports {fabric_wdata* fabric_waddr* fabric_we* fabric_raddr* fabric_re*}]
+}
+
 source $platform/setRC.tcl
 
 # The platform takes clock wires at 51 ohm/um, but the tree runs on M5.
 set_wire_rc -clock -layer M5
+
+read_constraints
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_dont_use $dont_use
@@ -90,41 +130,45 @@ set micron [$block getDbUnitsPerMicron]
 # Register tree delayed to the tiles
 # ------------------------------------------------------------------------
 
-proc worst_hold {pins} {
+proc group_slack {pins kind corners} {
     set slack 1e9
-    foreach corner $::corners {
-        set paths [find_timing_paths -path_delay min -corner $corner -to $pins -group_path_count 1]
+    foreach corner $corners {
+        set paths [find_timing_paths -path_delay $kind -corner $corner -to $pins -group_path_count 1]
         set slack [expr {min($slack, [get_property [lindex $paths 0] slack])}]
     }
     return $slack
 }
 
-# Adds buffers between the core clock mux and the register tree while the
-# frame write ports keep the given hold slack after the next one, on
-# placement or global routing parasitics. Each buffer moves the write ports
-# by some 10 ps, and the last step predicts the next. The read bits bind at
-# SS and the write ports at FF, so the buffers are RVT, whose delay grows
-# more from FF to SS (1.87 times) than the LVT tile tree's (1.73 times).
+# Adds buffers between the core clock mux and the register tree until the
+# read bits miss hold by 5 ps at most, or until the next buffer would take
+# the frame write ports under the given hold slack. Each buffer also costs
+# the top's paths into the tiles some 23 ps of setup at SS, so a read bit
+# that still misses takes a small delay cell of its own instead. Slacks are
+# read on placement or global routing parasitics, and each step is
+# predicted from the last. The read bits bind at SS and the write ports at
+# FF, so the buffers are RVT, whose delay grows more from FF to SS (1.87
+# times) than the LVT tile tree's (1.73 times).
 proc delay_register_tree {keep parasitics} {
     set block [ord::get_db_block]
-    set read_pins [get_pins -of_objects [get_cells -filter "ref_name == vihuela_tile" *] -filter "name =~ frame_rdata*"]
+    set tiles [get_cells -filter "ref_name == vihuela_tile" *]
+    set read_pins [get_pins -of_objects $tiles -filter "name =~ frame_rdata*"]
     set write_ports [get_ports {fabric_wdata* fabric_waddr* fabric_we* fabric_raddr* fabric_re*}]
     set root_net [[[$block findInst u_core_clock.u_mux] findITerm Y] getNet]
     set first [llength [get_cells -quiet register_clock_delay_*]]
     set step 10.0
-    set last_write ""
+    set last ""
     for {set stage $first} {$stage < $first + 30} {incr stage} {
-        set read  [worst_hold $read_pins]
-        set write [worst_hold $write_ports]
+        set read  [group_slack $read_pins min $::corners]
+        set write [group_slack $write_ports min $::corners]
         puts [format "register tree: %d delays, hold %.1f ps at the read bits, %.1f ps at the write ports" \
             $stage $read $write]
-        if {$last_write ne ""} {
-            set step [expr {$last_write - $write}]
+        if {$last ne ""} {
+            set step [expr {max(5.0, $last - $write)}]
         }
-        if {$write - $step < $keep} {
+        if {$read >= -5 || $write - $step < $keep} {
             break
         }
-        set last_write $write
+        set last $write
         set root ""
         foreach term [$root_net getITerms] {
             if {[$term isInputSignal] && ![string match tile_clock_root* [[$term getInst] getName]]} {

@@ -3,14 +3,13 @@
 # ------------------------------------------------------------------------
 
 # The clocks are propagated through the tree, so that the timing view
-# gives the top's own insertion delay as its clock tree path.
+# gives the top's own insertion delay as its clock tree path. The session
+# reads the views' constraints alone, without set_driving_cell, so that no
+# arc counts the clock port's driver.
 set ::clock_tree_built 1
 set ::env(TOP_KEEP_CASES) 1
 source flow/top/open_stage.tcl
 
-# no driving cell, so that no arc counts the clock port's driver
-read_sdc $::env(TOP_VIEW_SDC)
-set_propagated_clock [all_clocks]
 
 top_extract $platform/rcx_patterns.rules
 
