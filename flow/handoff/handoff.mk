@@ -69,8 +69,8 @@ handoff: $(call handoff_sources,$(HANDOFF_TILE) $(HANDOFF_TOP))
 
 # Every level is built to GDS and its views, each level gets a whole run of
 # the sign-off command, the tile first since the top's run reads its report,
-# and then the project's own checks run on the final netlists. The first
-# failure stops the target.
+# and then the project's own checks run on the final netlists, and the power
+# and IR reports of the three workloads. The first failure stops the target.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_TILE_OUT = $(BUILD)/signoff_tile_whole
 SIGNOFF_TOP_OUT  = $(BUILD)/signoff_top_whole
@@ -81,3 +81,4 @@ signoff: handoff
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP_DESIGN).toml --out $(SIGNOFF_TOP_OUT) \
 	    -D tile_report=$(SIGNOFF_TILE_OUT)/report.json
 	$(MAKE) netlist-checks flat-timing power-ratios
+	$(MAKE) -j 3 power-reports
