@@ -213,10 +213,17 @@ A ``clock_mux`` at each of the two clock roots selects ``scan_clk`` while
 ``scan_mode`` is 1. The tile's ``clk`` port therefore carries ``core_clk`` in
 ``func`` and ``scan_clk`` in ``shift``.
 
-The top's clock tree is balanced to the arrival at the tiles' registers, which
-includes the insertion delay of each tile from its timing view, and not to the
-tiles' clock pins. The SRAM clock pins are connected to that tree after it is
-built, within the lead of section 10.
+The top's own registers and the SRAMs share one register tree. Each SRAM's
+clock pin hangs behind its clock gate on that tree, so it is balanced with the
+registers that launch into it, and it lags the tile's registers, well inside
+the lead limit of section 10. The eight tiles' clock pins have a tree of their
+own from the core clock mux, balanced to 5 ps. A tile's registers lie some
+265 ps (SS) below its clock pin, so RVT buffers between the mux and the
+register tree delay the top's registers towards them, until the fabric read
+bits miss hold by 5 ps at most while the frame write ports keep their hold.
+The credit flops that drive each tile's ``drain_ready`` sit beside the tile,
+so that their paths keep the setup that the delayed register tree takes from
+them (run vihuela_top_hold_closure).
 
 The only crossings between ``core_clk`` and ``ring_clk`` are in the ring nodes
 and the reset synchronizers. A node carries an access with a request and an
@@ -524,22 +531,22 @@ padded or cut to meet a count. The block is then 8 x 23,000 + 25,000 =
 209,000 instances and eight macros, about 210,000. runs/ records the counts of
 the first synthesis and the first placement.
 
-The counts of the routed layouts, built from a clean checkout at commit
-230b4c0 (run vihuela_top_signoff), are listed in the following table, with
-fill and decap cells left out.
+The counts of the routed layouts are listed in the following table, with fill
+and decap cells left out (runs vihuela_tile_routed and
+vihuela_top_hold_closure).
 
 ===========  ======  ========================  ==================
 Level        Flops   Cells after synthesis     Routed instances
 ===========  ======  ========================  ==================
 Tile         9,251   18,395                    26,153
-Top's own    4,853   16,771                    69,379
-Block        78,861  Not counted               278,603
+Top's own    4,853   16,771                    53,521
+Block        78,861  Not counted               262,745
 ===========  ======  ========================  ==================
 
 The tile exceeds its estimate through the 560 clock buffers and 3,570 hold
-cells that its tree and hold repair add after placement (section 2.1). The top exceeds its estimate mainly through 19,740
-hold buffers, on the SRAM inputs at every corner and on the ring nodes'
-crossings in shift, and through 16,777 tap cells over its die.
+cells that its tree and hold repair add after placement (section 2.1). The top
+exceeds its estimate mainly through the 16,727 tap cells over its die and its
+2,480 hold cells, of which 850 lie on the fabric read bits.
 
 10 Expected read bus timing
 ===========================
@@ -565,8 +572,8 @@ path and the register's setup time, plus any lead of the SRAM clock.
 
 For hold, the lead of the SRAM clock is the critical figure, because the macro's
 clock-to-output is all the hold margin the path has. The SRAM clock pins are
-therefore connected after the register tree is built (section 4.1). The hold
-budget takes the clock-to-output as 196 ps, 10% below the typical figure and so
+therefore balanced with the top's registers on the register tree, and not with
+the tiles' clock pins (section 4.1). The hold budget takes the clock-to-output as 196 ps, 10% below the typical figure and so
 more pessimistic than the 5% OCV of sign-off. A lead of 150 ps then leaves
 196 - 150 - 8 = 38 ps for the register's hold time. If the pins
 were balanced to the tiles' clock pins instead, the tiles' own insertion delay
