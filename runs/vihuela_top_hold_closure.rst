@@ -2,9 +2,9 @@
 .. vihuela_top_hold_closure.rst    Hold cells of the top, fixed in its clock plan
 .. ------------------------------------------------------------------------
 
-==========================================
+===========================================
 Top run: hold cells fixed in the clock plan
-==========================================
+===========================================
 
 1 Run
 =====
