@@ -572,19 +572,19 @@ them to 0, matches the stitched netlists there. In ``func`` ``scan_mode`` and
 The following table gives the outcome wherever two requests can meet on one
 address or resource.
 
-=============================================  ==============================================================
-Case                                           Outcome
-=============================================  ==============================================================
-Ring write to a tile register during compare   Takes effect at its edge; the slice at which it applies is free
-Ring read of a tile register during compare    Returns the value at its sample edge
-Command during load, compare, drain or BIST    Not accepted; sets ``COMMAND_ERROR``
-``TILE_ENABLE`` or ``FRAME_BASE`` in a compare Applies to the next compare
-Drain during compare                           Records leave as they are logged; the compare never waits
-Output back-pressure                           The fail logs fill, then ``OVERFLOW_COUNT`` counts
-Tile ``CLEAR`` during a drain                  The record in progress finishes, the rest are removed
-Two groups fail on one frame and slice         Two records, told apart by their group field
-Frame read and write in one cycle              Never to one frame within a session
-Two requests to one ring node                  The second is ``BUSY`` until the first is polled
-Core reset during a ring access                ``DROPPED``, never performed twice
-Ring reset during a ring access                Performed at most once, result lost
-=============================================  ==============================================================
+===============================================  ==============================================================
+Case                                             Outcome
+===============================================  ==============================================================
+Ring write to a tile register during compare     Takes effect at its edge; the slice at which it applies is free
+Ring read of a tile register during compare      Returns the value at its sample edge
+Command during load, compare, drain or BIST      Not accepted; sets ``COMMAND_ERROR``
+``TILE_ENABLE`` or ``FRAME_BASE`` in a compare   Applies to the next compare
+Drain during compare                             Records leave as they are logged; the compare never waits
+Output back-pressure                             The fail logs fill, then ``OVERFLOW_COUNT`` counts
+Tile ``CLEAR`` during a drain                    The record in progress finishes, the rest are removed
+Two groups fail on one frame and slice           Two records, told apart by their group field
+Frame read and write in one cycle                Never to one frame within a session
+Two requests to one ring node                    The second is ``BUSY`` until the first is polled
+Core reset during a ring access                  ``DROPPED``, never performed twice
+Ring reset during a ring access                  Performed at most once, result lost
+===============================================  ==============================================================

@@ -24,22 +24,22 @@ was then recorded. This run took 13 minutes and ended as follows.
 
 Its main figures are listed in the following table.
 
-===============================  =============  ==============================
-Figure                           Value          Bar
-===============================  =============  ==============================
-Setup slack, func, SS            +193.4 ps      not negative
-Hold slack, func and shift, FF   +4.8 ps        not negative
-Setup slack, shift, SS           +1,293 ps      not negative
-Clock skew / latency             18.5 / 275 ps  --
-Clock-pin slew, TT               27.1 ps        at most 60 ps
-Port register spread             9.7 ps         at most 30 ps
-Power (workload run)             6.15 mW        --
-Static IR drop                   0.31% (2.2 mV) at most 0.6%
-Lines / branches covered         100% / 100%    at least 90%
-Mutants caught                   96.7% / 100%   at least 85% / 70%
-Router violations, DRC           0, 0           0
-Placed cells, utilization        25,073, 60.2%  --
-===============================  =============  ==============================
+===============================  ===============  ==============================
+Figure                           Value            Bar
+===============================  ===============  ==============================
+Setup slack, func, SS            +193.4 ps        not negative
+Hold slack, func and shift, FF   +4.8 ps          not negative
+Setup slack, shift, SS           +1,293 ps        not negative
+Clock skew / latency             18.5 / 275 ps    --
+Clock-pin slew, TT               27.1 ps          at most 60 ps
+Port register spread             9.7 ps           at most 30 ps
+Power (workload run)             6.15 mW          --
+Static IR drop                   0.31% (2.2 mV)   at most 0.6%
+Lines / branches covered         100% / 100%      at least 90%
+Mutants caught                   96.7% / 100%     at least 85% / 70%
+Router violations, DRC           0, 0             0
+Placed cells, utilization        25,073, 60.2%    --
+===============================  ===============  ==============================
 
 The DRC count leaves out 22,147 markers of rules that stock blocks of the kit
 also break, as the sign-off command does for ASAP7.

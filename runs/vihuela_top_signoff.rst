@@ -2,9 +2,9 @@
 .. vihuela_top_signoff.rst    Clean build and whole sign-off of both levels
 .. ------------------------------------------------------------------------
 
-=================================================
+==================================================
 Block run: clean build and whole sign-off, passing
-=================================================
+==================================================
 
 1 Clean build
 =============
