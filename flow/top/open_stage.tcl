@@ -71,8 +71,9 @@ proc clock_arrival {pin corner} {
 # flow 45 to 52 ps (FF) short of sign-off, and its hold repair padded ports
 # that sign-off passes. Their clock leaves the registers' at the core clock
 # mux, so the flow's hold budget for them gives back the reference
-# register's spread beyond the mux, at the corner where it is least, on
-# placement wires.
+# register's spread beyond the mux, at the corner where it is least, less
+# 5 ps. The spread is read on placement wires and at the flow's own
+# reference register, which differ from sign-off's by up to 3 and 4 ps.
 proc frame_output_hold {} {
     estimate_parasitics -placement
     set reference [lindex [at_mean_arrival core_clk] end]
@@ -83,6 +84,7 @@ proc frame_output_hold {} {
         lassign [clock_arrival $mux $corner] mux_early mux_late
         set credit [expr {min($credit, ($late - $early) - ($mux_late - $mux_early))}]
     }
+    set credit [expr {$credit - 5}]
     puts [format "frame outputs: %.1f ps of hold given back against [get_full_name $reference]" $credit]
     set_output_delay {*}[at_mean_arrival core_clk] -min $credit \
         [get_ports {fabric_wdata* fabric_waddr* fabric_we* fabric_raddr* fabric_re*}]
@@ -145,9 +147,8 @@ proc group_slack {pins kind corners} {
 # the top's paths into the tiles some 23 ps of setup at SS, so a read bit
 # that still misses takes a small delay cell of its own instead. Slacks are
 # read on placement or global routing parasitics, and each step is
-# predicted from the last. The read bits bind at SS and the write ports at
-# FF, so the buffers are RVT, whose delay grows more from FF to SS (1.87
-# times) than the LVT tile tree's (1.73 times).
+# predicted from the last. The buffers are RVT: with LVT ones the tree took
+# nine and left 17.7 ps of setup at SS, against eight and 32.2 ps.
 proc delay_register_tree {keep parasitics} {
     set block [ord::get_db_block]
     set tiles [get_cells -filter "ref_name == vihuela_tile" *]
