@@ -93,12 +93,11 @@ their fixes are listed in the following table.
        insertion delay becomes lead, and hold fails by 25 to 180 ps on all
        2,048 read bus bits, with 4,000 to 12,000 buffers to repair it.
      - High
-     - The top's tree is balanced to the tiles' register arrival, the SRAM
-       clock pins are connected after it is built, and the SRAM clock may lead
-       by at most 150 ps at SS.
+     - The SRAM clock pins are balanced with the top's registers on the
+       register tree, not with the tiles' clock pins, and the SRAM clock may
+       lead by at most 150 ps at SS (specification, section 4.1).
      - Flat timing across the hierarchy at SS and FF (run
-       vihuela_flat_timing): every SRAM clock lags its tile's registers, by
-       55 to 95 ps at SS
+       vihuela_flat_timing), on the layout of the current clock plan
    * - S1
      - The frame read back for each word was undefined, so a compare could
        check a frame that the session had not written.
@@ -126,8 +125,8 @@ their fixes are listed in the following table.
        FF-to-typical delay ratio, the timing constraints derive the permitted
        lead from it, and hold delay is added on the bus where needed.
      - Flat timing across the hierarchy at FF (run vihuela_flat_timing): the
-       SRAM clocks lag their tiles' registers by 3 to 41 ps at FF, within the
-       derived 101 ps, and the read bus keeps 170 ps of hold slack
+       SRAM clocks must lead their tiles' registers by no more than the
+       derived 101 ps
    * - S4
      - Scan shifting toggled the frame strobes and the stream handshakes,
        writing frames into the fabric and offering transfers to the SoC.
@@ -160,3 +159,49 @@ macro's 157 ps minimum period, the five-stage stimulus path, the tile's sums,
 outlines and pin pitches, the chain lengths, the clock-gating share and the IR
 split, and found them sound. The result of each covering run is recorded in
 runs/.
+
+When the top's clock plan was changed to cut its hold cells (run
+vihuela_top_hold_closure), the new plan was reviewed in the same way by an
+engineer who had no part in the change, and the three cases of the following
+table came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The flow's hold credit on the frame outputs was read on placement
+       wires and against the flow's own reference register, and came out up
+       to 6.7 ps above what sign-off gives at FF. A write port that the flow
+       left at its 5 ps margin could read -1.7 ps in sign-off.
+     - Medium
+     - The credit keeps 5 ps in hand. On the layout of the change the write
+       ports keep +40 ps in sign-off, so the same layout resulted.
+     - Whole sign-off of the top, output hold at every corner
+   * - C2
+     - The tile's port budgets count from the tile's own mean clock arrival,
+       which the top was to balance its registers to. The new tree clocks
+       the top's registers 69, 39 and 22 ps (SS, TT, FF) after the tiles'
+       registers. A tile re-implemented within its budgets could then miss
+       hold on ``drain_data`` at FF by up to 31 ps, and ``drain_ready``
+       meets setup only through the tile's own slack.
+     - Medium
+     - None yet. The top's sign-off times the real tile through its views,
+       and flat timing across both levels checks the paths, but the tile's
+       budgets do not bound them. The budgets stay as derived until the tile
+       is implemented again, and the miss is listed in the README.
+     - Top sign-off and flat timing on the current views
+   * - C3
+     - The register tree's delays were made RVT because the read bits were
+       to bind at SS, but read as sign-off reads them both sides bind at FF,
+       so LVT delays would cost less setup at SS for the same step.
+     - Low
+     - LVT delays were tried: the tree took nine and left 17.7 ps of setup at
+       SS (a scan port path) and 3,179 hold cells, against eight, 32.2 ps and
+       2,480 with RVT. The delays stay RVT, for that measured reason.
+     - Run vihuela_top_hold_closure, section 4
