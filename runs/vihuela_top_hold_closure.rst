@@ -15,8 +15,9 @@ fixes into the clock tree stage of the top's flow. Each idea was judged at the
 clock tree and global route stages from the table of hold cells by endpoint
 group that ``make cts-top`` and ``make groute-top`` now write
 (flow/top/hold_cells.tcl), with the stage's setup and hold slack and the SRAM
-clock lead at SS and FF. The final flow is that of commit 7454e6d, run with
+clock lead at SS and FF. The final flow is that of commit f4d365d, run with
 ``make route-top`` at 4 threads from the floorplan, in about 3 minutes to GDS.
+Its layout is byte for byte that of commit 7454e6d.
 
 A hold cell is any cell that hold repair inserted and any of the kit's delay
 cells (``HB1xp67`` to ``HB4xp67``), port buffers that repair resized to a delay
@@ -148,6 +149,7 @@ Frame outputs' hold read as sign-off reads it,        --          1,436         
 register tree delayed until the read bits meet hold
 Same, stopped 5 ps short of the read bits             --          --            1,784
 Credit flops beside their tiles (commit 7454e6d)      --          1,615         2,480
+Same with LVT register tree delays                    --          2,133         3,179
 ====================================================  ==========  ============  =======
 
 In the router's own reading of the frame outputs, the window that the read
@@ -163,6 +165,11 @@ tile tree (it met the window at the clock tree stage but missed the write
 ports by 4 ps at global route), an RVT register tree (it needed no delays but
 missed setup by 15.5 ps at global route), and the ring clock mux fed from the
 core register tree in shift, which took only 55 cells off the crossings.
+LVT delays on the register tree, suggested by the review of the new plan
+since both sides now bind at FF, took nine delays and left 17.7 ps of setup at
+SS on a scan port path, so the delays stay RVT. The same review found the
+flow's credit on the frame outputs up to 6.7 ps above sign-off's, so the
+credit now keeps 5 ps in hand; the layout did not change.
 
 5 Before and after
 ==================
@@ -210,5 +217,7 @@ was not changed, and its spread (243 to 285 ps at SS in its view) is the
 largest term of the read bits' window. The crossings between the ring and
 core trees in shift keep 736 cells, since the two trees share only the clock
 port and the muxes. The frame outputs' hold budget in the flow rests on
-sign-off's reading of an output's hold against its reference register, and
-the flow's hold slack at FF (+1.3 ps) is thin against sign-off's.
+sign-off's reading of an output's hold against its reference register. The
+top's registers are now clocked 22 to 69 ps (FF to SS) after the tiles'
+registers, so the tile's port budgets, which count from the tile's own mean,
+no longer bound the paths across its boundary (design review, case C2).
