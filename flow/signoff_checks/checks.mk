@@ -255,3 +255,6 @@ power-reports: $(foreach run,$(REPORTS_RUNS),$(REPORTS_OUT)/$(run)/report.json)
 	@python3 flow/signoff_checks/power_reports.py --reports $(REPORTS_OUT) --tile $(REPORTS_TILE) \
 	    --top $(REPORTS_TOP) --macros $(foreach workload,$(REPORTS_TOP),$(workload)=$(REPORT_MACROS_$(workload))) \
 	    --scale $(REPORTS_SCALE) --budget $(REPORTS_BUDGET) --summary $(REPORTS_OUT)/summary.txt
+	@python3 flow/signoff_checks/ir_map.py --ir $(REPORTS_OUT)/top_full/ir --supply 0.7 \
+	    --die $$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(BUILD)/vihuela/final.def | awk '{print $$1 / 1000, $$2 / 1000}') \
+	    --top 1.8 --out $(REPORTS_OUT)/top_full_ir.png
