@@ -141,14 +141,50 @@ proc group_slack {pins kind corners} {
     return $slack
 }
 
+# The tile's clock tree path from its timing view at one corner, min or
+# max, at the clock pin's slew.
+proc tile_tree_path {corner kind slew} {
+    set handle [open [string map [list @CORNER@ $corner] $::env(TILE_LIB)]]
+    set text [read $handle]
+    close $handle
+    regexp {lu_table_template\(template_6\)\s*\{[^\}]*index_1\("([^"]*)"\)} $text -> index
+    set start [string first "pin(\"clk\")" $text]
+    set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+    regexp -start $at {values\("([^"]*)"\)} $text -> values
+    set index [split $index ,]
+    set values [split $values ,]
+    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+# How far the tiles' registers, on average, come after the top's own
+# registers at one corner: each tile's clock pin plus the mean of its view's
+# tree paths, against the mean that the port budgets count from.
+proc register_offset {corner} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == vihuela_tile" *] -filter "name == clk"] {
+        lassign [clock_arrival $pin $corner] early late
+        set slew [get_property $pin slew_max]
+        set path [expr {([tile_tree_path $corner min $slew] + [tile_tree_path $corner max $slew]) / 2}]
+        set total [expr {$total + ($early + $late) / 2 + $path}]
+        incr count
+    }
+    expr {$total / $count - [mean_clock_arrival core_clk $corner]}
+}
+
 # Adds buffers between the core clock mux and the register tree until the
-# read bits miss hold by 5 ps at most, or until the next buffer would take
-# the frame write ports under the given hold slack. Each buffer also costs
-# the top's paths into the tiles some 23 ps of setup at SS, so a read bit
-# that still misses takes a small delay cell of its own instead. Slacks are
-# read on placement or global routing parasitics, and each step is
-# predicted from the last. The buffers are RVT: with LVT ones the tree took
-# nine and left 17.7 ps of setup at SS, against eight and 32.2 ps.
+# mean of the top's registers meets the tiles' registers at FF, where hold
+# binds, so that the port budgets count from the registers that take the
+# fabric bits, whether the block is timed with its tiles as views or flat. It stops early if the next buffer would take the
+# frame write ports under the given hold slack. Slacks are read on placement
+# or global routing parasitics, and each step is predicted from the last.
+# The buffers are RVT: with LVT ones the tree took more of them and left
+# less setup at SS.
 proc delay_register_tree {keep parasitics} {
     set block [ord::get_db_block]
     set tiles [get_cells -filter "ref_name == vihuela_tile" *]
@@ -157,19 +193,24 @@ proc delay_register_tree {keep parasitics} {
     set root_net [[[$block findInst u_core_clock.u_mux] findITerm Y] getNet]
     set first [llength [get_cells -quiet register_clock_delay_*]]
     set step 10.0
+    set write_step 10.0
     set last ""
     for {set stage $first} {$stage < $first + 30} {incr stage} {
+        set fast [register_offset FF]
+        set slow [register_offset SS]
+        set offset $fast
         set read  [group_slack $read_pins min $::corners]
         set write [group_slack $write_ports min $::corners]
-        puts [format "register tree: %d delays, hold %.1f ps at the read bits, %.1f ps at the write ports" \
-            $stage $read $write]
+        puts [format "register tree: %d delays, tiles' registers %.1f ps (FF) and %.1f ps (SS) after the top's,\
+            hold %.1f ps at the read bits, %.1f ps at the write ports" $stage $fast $slow $read $write]
         if {$last ne ""} {
-            set step [expr {max(5.0, $last - $write)}]
+            set step [expr {max(2.0, [lindex $last 0] - $offset)}]
+            set write_step [expr {max(2.0, [lindex $last 1] - $write)}]
         }
-        if {$read >= -5 || $write - $step < $keep} {
+        if {$offset < $step / 2 || $write - $write_step < $keep} {
             break
         }
-        set last $write
+        set last [list $offset $write]
         set root ""
         foreach term [$root_net getITerms] {
             if {[$term isInputSignal] && ![string match tile_clock_root* [[$term getInst] getName]]} {
