@@ -18,8 +18,8 @@ sign-off configuration reads both, each in its own mode.
 Every port budget counts from the mean clock arrival at the tile's registers
 (``at_mean_arrival``), where the top was to balance its own registers. Before
 the clock tree is built the budgets count from the ideal clock edge. The top's
-present tree clocks its registers 69, 39 and 22 ps (SS, TT, FF) after the
-tiles' registers, which the budgets below do not allow for (design review,
+present tree clocks its registers 7 ps (FF) and 36 ps (SS) after the tiles'
+registers, which the budgets below do not allow for at SS (design review,
 case C2). The top's sign-off and flat timing check the real paths. The top's
 figures that the budgets rest on are those of its limits and of the
 specification: 400 ps at the fabric ports, 500 ps at its other functional

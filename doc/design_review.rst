@@ -185,17 +185,17 @@ table came out of it.
      - Whole sign-off of the top, output hold at every corner
    * - C2
      - The tile's port budgets count from the tile's own mean clock arrival,
-       which the top was to balance its registers to. The new tree clocks
-       the top's registers 69, 39 and 22 ps (SS, TT, FF) after the tiles'
-       registers. A tile re-implemented within its budgets could then miss
-       hold on ``drain_data`` at FF by up to 31 ps, and ``drain_ready``
-       meets setup only through the tile's own slack.
+       which the top was to balance its registers to. The first tree of the
+       change clocked the top's registers 69, 39 and 22 ps (SS, TT, FF) after
+       the tiles' registers. A tile re-implemented within its budgets could
+       then miss hold on ``drain_data`` at FF by up to 31 ps, and
+       ``drain_ready`` met setup only through the tile's own slack.
      - Medium
-     - None yet. The top's sign-off times the real tile through its views,
-       and flat timing across both levels checks the paths, but the tile's
-       budgets do not bound them. The budgets stay as derived until the tile
-       is implemented again, and the miss is listed in the README.
-     - Top sign-off and flat timing on the current views
+     - The register tree is now delayed only until the top's registers meet
+       the tiles' registers at FF. They come 7 ps (FF) and 36 ps (SS) after
+       them at global route, which the tile's budgets still do not allow for
+       at SS, and the miss is listed in the README.
+     - Top sign-off and flat timing across both levels
    * - C3
      - The register tree's delays were made RVT because the read bits were
        to bind at SS, but read as sign-off reads them both sides bind at FF,

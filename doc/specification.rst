@@ -215,15 +215,14 @@ A ``clock_mux`` at each of the two clock roots selects ``scan_clk`` while
 
 The top's own registers and the SRAMs share one register tree. Each SRAM's
 clock pin hangs behind its clock gate on that tree, so it is balanced with the
-registers that launch into it, and it lags the tile's registers, well inside
-the lead limit of section 10. The eight tiles' clock pins have a tree of their
-own from the core clock mux, balanced to 5 ps. A tile's registers lie some
-265 ps (SS) below its clock pin, so RVT buffers between the mux and the
-register tree delay the top's registers towards them, until the fabric read
-bits miss hold by 5 ps at most while the frame write ports keep their hold.
-The credit flops that drive each tile's ``drain_ready`` sit beside the tile,
-so that their paths keep the setup that the delayed register tree takes from
-them (run vihuela_top_hold_closure).
+registers that launch into it, well inside the lead limit of section 10. The
+eight tiles' clock pins have a tree of their own from the core clock mux,
+balanced to 5 ps. A tile's registers lie some 265 ps (SS) below its clock pin,
+so RVT buffers between the mux and the register tree delay the top's registers
+until their mean meets the tiles' registers at FF. The port budgets then count
+from the registers that take the fabric bits, whether the block is timed with
+its tiles as views or flat. The credit flops that drive each tile's
+``drain_ready`` sit beside the tile (run vihuela_top_hold_closure).
 
 The only crossings between ``core_clk`` and ``ring_clk`` are in the ring nodes
 and the reset synchronizers. A node carries an access with a request and an
@@ -539,14 +538,14 @@ vihuela_top_hold_closure).
 Level        Flops   Cells after synthesis     Routed instances
 ===========  ======  ========================  ==================
 Tile         9,251   18,395                    26,153
-Top's own    4,853   16,771                    53,521
-Block        78,861  Not counted               262,745
+Top's own    4,853   16,771                    52,792
+Block        78,861  Not counted               262,016
 ===========  ======  ========================  ==================
 
 The tile exceeds its estimate through the 560 clock buffers and 3,570 hold
 cells that its tree and hold repair add after placement (section 2.1). The top
 exceeds its estimate mainly through the 16,727 tap cells over its die and its
-2,480 hold cells, of which 850 lie on the fabric read bits.
+3,478 hold cells, of which 2,052 lie on the fabric read bits.
 
 10 Expected read bus timing
 ===========================

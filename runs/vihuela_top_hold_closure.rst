@@ -15,9 +15,8 @@ fixes into the clock tree stage of the top's flow. Each idea was judged at the
 clock tree and global route stages from the table of hold cells by endpoint
 group that ``make cts-top`` and ``make groute-top`` now write
 (flow/top/hold_cells.tcl), with the stage's setup and hold slack and the SRAM
-clock lead at SS and FF. The final flow is that of commit f4d365d, run with
+clock lead at SS and FF. The final flow is that of commit 48aaa3e, run with
 ``make route-top`` at 4 threads from the floorplan, in about 3 minutes to GDS.
-Its layout is byte for byte that of commit 7454e6d.
 
 A hold cell is any cell that hold repair inserted and any of the kit's delay
 cells (``HB1xp67`` to ``HB4xp67``), port buffers that repair resized to a delay
@@ -110,11 +109,15 @@ The clock tree stage now builds the clocks as follows.
   register's spread of clock arrival beyond the core clock mux (38 to 51 ps,
   taken at the corner where it is least), so that the flow reads their hold as
   sign-off does.
-- The register tree is delayed until the read bits miss hold by 5 ps at most,
-  or until the next buffer would take the frame write ports under 12 ps of hold
-  (clock tree stage) or 6 ps (global route). A read bit that still misses takes
-  a small delay cell of its own, which costs less setup than another buffer on
-  the whole register tree.
+- The register tree is delayed until the mean of the top's registers meets
+  the tiles' registers at FF (each tile's clock pin plus the mean of its
+  view's tree paths), on placement wires at the clock tree stage and again on
+  routed wires at global route, unless the next buffer would take the frame
+  write ports under 12 ps (clock tree stage) or 6 ps (global route) of hold.
+  Each read bit then takes one delay cell.
+- The setup margin of the repairs is 40 ps, since hold repair may spend setup
+  down to it, and with 20 ps it had put two delay cells on the shared net of
+  a BIST pattern select that fans out to 256 SRAM data pins.
 - Hold is repaired first at global route, after the last delay is set, and
   the router's hold repair pads only the ends that miss the margin, at global
   route and on extracted wires.
@@ -150,6 +153,9 @@ register tree delayed until the read bits meet hold
 Same, stopped 5 ps short of the read bits             --          --            1,784
 Credit flops beside their tiles (commit 7454e6d)      --          1,615         2,480
 Same with LVT register tree delays                    --          2,133         3,179
+Top's registers meet the tiles' registers at FF       --          3,408         3,479
+Same on the average of FF and SS                      --          --            4,397
+At FF, setup margin 40 ps (commit 48aaa3e)            --          3,400         3,478
 ====================================================  ==========  ============  =======
 
 In the router's own reading of the frame outputs, the window that the read
@@ -165,6 +171,17 @@ tile tree (it met the window at the clock tree stage but missed the write
 ports by 4 ps at global route), an RVT register tree (it needed no delays but
 missed setup by 15.5 ps at global route), and the ring clock mux fed from the
 core register tree in shift, which took only 55 cells off the crossings.
+The layout of commit 7454e6d (2,480 hold cells, +32.2 ps of setup) passed
+sign-off's slack, clock and electrical checks, but failed the project's own
+flat timing across both levels, by -12.8 ps of hold at FF and -29.8 ps at SS
+on the fabric read bits. Read flat, the mean that the port budgets count from
+takes in the tiles' 74,000 registers, and the tiles' registers then came 22
+to 69 ps (FF to SS) before the top's. The read bits' hold cells had been sized
+against the later mean of the top's own registers. The register tree is
+therefore delayed only until the two means meet at FF, which leaves the read
+bits one delay cell each, and flat and hierarchical timing then agree. Meeting
+them on the average of FF and SS gave 4,397 hold cells, and meeting them at FF
+with a setup margin of 20 ps left +21.1 ps of setup at SS.
 LVT delays on the register tree, suggested by the review of the new plan
 since both sides now bind at FF, took nine delays and left 17.7 ps of setup at
 SS on a scan port path, so the delays stay RVT. The same review found the
@@ -178,46 +195,42 @@ The figures of the final stage, on extracted wires in the flow's own timing,
 are listed in the following table.
 
 ====================================  ======================  ======================
-Figure                                Commit 230b4c0          Commit 7454e6d
+Figure                                Commit 230b4c0          Commit 48aaa3e
 ====================================  ======================  ======================
-Hold cells                            19,740                  2,480
-Fabric read bits                      6,269                   850
-SRAM input pins                       2,664                   31
-Ring and core crossings               1,285                   736
-Other tile inputs                     224                     3
+Hold cells                            19,740                  3,478
+Fabric read bits                      6,269                   2,052
+SRAM input pins                       2,664                   27
+Ring and core crossings               1,285                   667
+Other tile inputs                     224                     12
 Output ports                          6,402                   0
-Rest                                  2,896                   860
-Instances (taps, no fill)             69,379                  53,521
+Rest                                  2,896                   720
+Instances (taps, no fill)             69,379                  52,792
 Tap cells                             16,777                  16,727
-Setup slack at SS                     +17.3 ps                +32.2 ps
-Hold slack at SS                      +29.8 ps                +12.0 ps
-Hold slack at FF                      +9.2 ps                 +1.3 ps
-SRAM clock lead at SS (limit 150)     -135.7 to -64.5 ps      -83.8 to -58.4 ps
-SRAM clock lead at FF (limit 101)     -78.4 to -24.2 ps       -36.5 to -14.8 ps
-Read bus hold at SS and FF            +221.7 and +192.9 ps    +206.2 and +177.4 ps
-Mean register latency at SS           785.0 ps                723.7 ps
-Register clock skew at SS             58.5 ps                 50.1 ps
-Clock pin slew at TT                  25.2 ps (sign-off)      28.7 ps
+Setup slack at SS                     +17.3 ps                +51.4 ps
+Hold slack at SS                      +29.8 ps                +11.6 ps
+Hold slack at FF                      +9.2 ps                 +0.5 ps
+SRAM clock lead at SS (limit 150)     -135.7 to -64.5 ps      -33.3 to -12.3 ps
+SRAM clock lead at FF (limit 101)     -78.4 to -24.2 ps       -8.9 to +9.6 ps
+Read bus hold at SS and FF            +221.7 and +192.9 ps    +167.3 and +156.0 ps
+Mean register latency at SS           785.0 ps                680.7 ps
+Register clock skew at SS             58.5 ps                 44.6 ps
+Clock pin slew at TT                  25.2 ps (sign-off)      28.3 ps
 ====================================  ======================  ======================
 
-A negative lead is a lag, which costs the read bus nothing. The SRAM clocks
-now lag their tiles' registers because they follow the delayed register tree,
-with which they are balanced, and the address and data pins that those
-registers drive need 31 hold cells in all. With the block's eight routed
-tiles of 26,153 instances, the block holds 262,745 instances against 278,603
-before.
+A negative lead is a lag. The SRAM clocks are balanced with the registers that
+launch into them, and their address and data pins need 27 hold cells in all.
+At global route the top's registers came 7.4 ps (FF) and 35.9 ps (SS) after
+the tiles' registers. With the block's eight routed tiles of 26,153 instances,
+the block holds 262,016 instances against 278,603 before.
 
 6 Not checked
 =============
 
-The fabric read bits meet hold at global route with 4.2 ps, just under the
-flow's margin of 5 ps, so 850 of them took a delay cell once routed, and
-another placement can move that figure by some hundreds. The tile's own tree
-was not changed, and its spread (243 to 285 ps at SS in its view) is the
-largest term of the read bits' window. The crossings between the ring and
-core trees in shift keep 736 cells, since the two trees share only the clock
-port and the muxes. The frame outputs' hold budget in the flow rests on
-sign-off's reading of an output's hold against its reference register. The
-top's registers are now clocked 22 to 69 ps (FF to SS) after the tiles'
-registers, so the tile's port budgets, which count from the tile's own mean,
-no longer bound the paths across its boundary (design review, case C2).
+Each fabric read bit keeps one delay cell (2,052 in all), since the window
+that the read bits and the write ports share is narrower than the spread of
+the two clock trees and the tile's own tree (243 to 285 ps at SS in its view).
+The crossings between the ring and core trees in shift keep 667 cells, since
+the two trees share only the clock port and the muxes. The flow's hold slack
+at FF is +0.5 ps, which rests on the flow's extraction agreeing with
+sign-off's. The top's registers come 36 ps after the tiles' registers at SS,
+which the tile's port budgets do not allow for (design review, case C2).
