@@ -1,22 +1,24 @@
 name,figure,value
 vihuela,bench_compare_bits_per_cycle,2048
+vihuela,bench_compare_end_ns,9203.5
+vihuela,bench_compare_start_ns,8947.5
 vihuela,bench_idle_end_ns,3372
 vihuela,bench_idle_start_ns,372
 vihuela,bench_load_cycles,4096
 vihuela,bench_records_sent,65792
-vihuela,cell_area_um2,5565.22
-vihuela,core_area_um2,191038
+vihuela,cell_area_um2,4370.94
+vihuela,core_area_um2,190426
 vihuela,die_area_um2,191038
 vihuela,excepted_endpoints,764
 vihuela,exceptions,13
-vihuela,hold_slack_ns,0.008952
+vihuela,hold_slack_ns,0.003633
 vihuela,max_delays_ns,1
 vihuela,period_ns,1
-vihuela,power_mw,56.3957
-vihuela,setup_slack_ns,0.023367
+vihuela,power_mw,134.234
+vihuela,setup_slack_ns,0.049328
 vihuela,synth_cells,16771
 vihuela,timed_endpoints,43716
-vihuela,wire_length_um,925235
+vihuela,wire_length_um,906789
 vihuela_tile,bench_compare_end_ns,584.5
 vihuela_tile,bench_compare_start_ns,72.5
 vihuela_tile,bench_stim_latency_cycles,5
