@@ -18,8 +18,8 @@ The die is 1,133.892 x 168.480 um (run vihuela_top_routed) and each tile
 with the 546 frame pins of column group *g* directly below tile *g*. The north
 edge carries the 660 stream, ring, scan, clock and reset pins (specification,
 section 5.2). Every signal pin is on M5 on one of these two edges. Both levels
-passed their whole sign-off runs in both modes (runs vihuela_tile_signoff and
-vihuela_top_signoff).
+passed their whole sign-off runs in both modes in the release run of commit
+8ffb504 (run vihuela_release).
 
 Ports, registers, timing and protocols are given in the Vihuela-DFT interface
 description, which is the contract for both levels and which these notes cite
@@ -48,8 +48,8 @@ sampled at the following edge.
 
 ``make handoff`` builds both levels from the repository and copies their views
 into ``build/handoff/vihuela/`` and ``build/handoff/vihuela_tile/``, under
-the names in the following table. The views delivered today were built at
-commit 230b4c0 (run vihuela_top_signoff).
+the names in the following table. The views of release 1.0 were built at
+commit 8ffb504 (run vihuela_release).
 
 ===========  =========================================  ===============================================
 View         Top                                        Tile
@@ -82,8 +82,7 @@ Liberty      Each corner written in a session of its own, from the routed layout
              view therefore give the level's own insertion delay. The tile's copy also
              leaves ``scan_en`` free, so that its view has the arcs of ``scan_out``.
              The top's view keeps ``scan_mode`` and ``scan_en`` at 0 and models
-             ``func`` alone. Its session reads the functional constraints before
-             the copy (section 10).
+             ``func`` alone. Its session reads the copy alone.
 Netlist      The routed netlist. The top's holds the tiles and SRAMs as instances.
 SPEF         Extracted by the router from the routed layout with the platform's rules
              (``rcx_patterns.rules``), one extraction for every corner. The top's
@@ -338,43 +337,33 @@ model, and those figures must then be measured again.
 9 Sign-off figures
 ==================
 
-The figures of today's layouts are listed in the following table with the run
-that gave each. The top's clock tree and hold cells, the power windows and the
-SRAM power model are being reworked, so the figures of timing, instances, power
-and drop will change. Figures marked (E) rest on the SRAM model of section 8 or
+The figures of the release layouts are listed in the following table with the
+run that gave each. Figures marked (E) rest on the SRAM model of section 8 or
 on its typical view.
 
 =============================================  ==========================================  ======================
 Figure                                         Value                                       Run
 =============================================  ==========================================  ======================
-Setup slack, ``func``, SS                      Top +23.4 ps, tile +193.4 ps                vihuela_top_signoff,
-                                                                                           vihuela_tile_signoff
-Hold slack, both modes, FF                     Top +9.0 ps, tile +4.8 ps                   vihuela_top_signoff,
-                                                                                           vihuela_tile_signoff
-Setup slack, ``shift``, SS                     Top +955.1 ps, tile +1,293 ps               vihuela_top_signoff,
-                                                                                           vihuela_tile_signoff
-Flat setup slack, SS, ``func`` and ``shift``   +17.3 ps and +223.1 ps                      vihuela_flat_timing
-Flat hold slack, FF                            +5.6 ps, inside a tile                      vihuela_flat_timing
-Port register spread, ``core_clk``, SS         24.9 ps                                     vihuela_top_signoff
-Clock-pin slew, TT                             Top 25.2 ps, tile 27.1 ps                   vihuela_top_signoff,
-                                                                                           vihuela_tile_signoff
-SRAM clock lead over the tile's registers      Lags of 55 to 126 ps at SS and 16 to 71 ps  vihuela_flat_timing
-                                               at FF
-Read bus slack, worst (E)                      Setup +358.1 ps at SS, hold +192.9 ps at    vihuela_flat_timing
-                                               FF
-Routed instances, fill aside                   Top 69,379, tile 26,153, block 278,603      vihuela_top_signoff,
+Setup slack, ``func``, SS                      Top +49.3 ps, tile +193.4 ps                vihuela_release
+Hold slack, both modes, FF                     Top +3.6 ps, tile +4.8 ps                   vihuela_release
+Setup slack, ``shift``, SS                     Top +527.4 ps, tile +1,293 ps               vihuela_release
+Flat setup slack, SS, ``func`` and ``shift``   +63.9 ps and +417.4 ps                      vihuela_release
+Flat hold slack                                +2.9 ps at SS, +5.1 ps at FF                vihuela_release
+Port register spread, ``core_clk``, SS         23.8 ps                                     vihuela_release
+Clock-pin slew, TT                             Top 27.6 ps, tile 27.1 ps                   vihuela_release
+SRAM clock lead over the tile's registers      Lags of 2 to 23 ps at SS, leads of at most  vihuela_release
+                                               17.7 ps at FF
+Read bus slack, worst (E)                      Setup +430 ps at SS, hold +156 ps at FF     vihuela_release
+Routed instances, fill aside                   Top 52,792, tile 26,153, block 262,016      vihuela_release,
                                                                                            vihuela_tile_routed
-Power of the workload run, TT                  Top 56.4 mW (E), tile 6.15 mW               vihuela_top_signoff,
-                                                                                           vihuela_tile_signoff
-Full-load power in a compare (E)               134.81 mW, of which SRAMs 63.77 mW          vihuela_power_ratios
-Idle cells over full-load cells                2.3% (limit 15%)                            vihuela_power_ratios
-One tile over full load (E)                    22.3% (limit 25%)                           vihuela_power_ratios
-Static drop at full load                       Top 0.50% (VDD) and 0.44% (VSS) (E),        vihuela_top_signoff,
-                                               tile 0.31%                                  vihuela_tile_signoff
+Full-load power, TT (E)                        Top 134.2 mW with its tiles and SRAMs,      vihuela_release
+                                               tile 7.13 mW
+Idle cells over full-load cells                2.3% (limit 15%)                            vihuela_release
+One tile over full load (E)                    22.0% (limit 25%)                           vihuela_release
+Static drop at full load (E)                   Top 0.734% (VDD) and 0.971% (VSS), tile     vihuela_release
+                                               0.298% and 0.316%
+Drop of both levels at 1.25 times full load    1.29% (VDD) and 1.61% (VSS), limit 3%       vihuela_release
 =============================================  ==========================================  ======================
-
-The top's drop of run vihuela_top_signoff counted the SRAMs at the figures of
-their Liberty view, not at the model of section 8.
 
 10 Misses and weaknesses
 ========================
@@ -384,36 +373,31 @@ are the following.
 
 * The SRAM has a typical view only and no layout, so every figure that rests
   on it is an estimate and the SRAMs are black boxes to DRC and LVS.
-* Sign-off's DRC ran on 388 of the top's 1,938 windows, and 296,843 markers
-  in 17 rules that stock blocks of the kit also break were not judged (run
-  vihuela_top_signoff).
-* The tile's hold margin at FF is thin, +4.8 ps alone and +5.6 ps in flat
-  timing, and so is the top's setup margin at SS, +23.4 ps (section 9).
-* The block holds 278,603 routed instances against the plan's 210,000. The
-  top holds 69,379 against 25,000, among them 19,740 hold buffers, 16,777 taps
-  and 15,190 repair, port and scan buffers (run vihuela_top_signoff).
-* The tiles' registers are clocked after the top's mean, by about 50 ps at SS
-  and 35 ps at FF, which costs the fabric paths margin and fills the south
-  port strip with hold cells (run vihuela_top_routed, section 8).
+* Sign-off's DRC ran on 388 of the top's 1,938 windows, and the markers in
+  the rules that stock blocks of the kit also break were not judged (run
+  vihuela_release).
+* Hold margins are thin: +3.6 ps at the top, +4.8 ps in the tile and +2.9 ps
+  in flat timing across both levels (section 9).
+* The block holds 262,016 routed instances against the plan's 210,000. The
+  top holds 52,792 against 25,000, among them 16,727 taps and 3,478 hold
+  cells, one on each of the 2,048 fabric read bits (run
+  vihuela_top_hold_closure).
+* The top's registers are balanced to the tiles' registers at FF and come
+  36 ps after them at SS, which the tile's own port budgets do not allow for
+  (design review, case C2).
 * One control mutant of the top survives, the BIST checker's ``started`` flag
   left out of reset. The sequencer clears the signal it reloads in the first
   cycle of reset, so no test at the ports can see it (run
-  vihuela_top_signoff).
+  vihuela_release).
 * Lowering ``READ_LATENCY`` while a word is in flight can skip that word's
   compare, so software must lower it only while ``BUSY`` is 0 (interface
   description, section 3).
 * The top's ``RECORD_COUNT`` saturation is tested inside the back-pressure
   run, since the sign-off command accepts at most 12 bench runs.
 * Sign-off gave the antenna and fault checks as not applicable to either
-  level, so neither was judged (runs vihuela_tile_signoff and
-  vihuela_top_signoff).
+  level, so neither was judged (run vihuela_release).
 * The top's Liberty views model ``func`` alone. ``shift`` must be timed on the
   netlist and SPEF with the shift constraints.
-* The session that writes the top's Liberty views reads the functional
-  constraints before their copy without ``set_driving_cell``, and the SDC
-  written in that session still drives every input, ``core_clk`` included,
-  with ``BUFx2_ASAP7_75t_R``. Whether the top's views count that driver has
-  not been checked. The tile's views read the copy alone.
 * The LEF gives the supply pins only at the die's east and west edges and
   lists the M9 straps that the bumps land on as obstructions (section 6).
 * The SDC files take ``at_mean_arrival`` from the sign-off command's own Tcl
