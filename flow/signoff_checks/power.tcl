@@ -55,3 +55,44 @@ foreach name $::env(POWER_SRAM_CLOCKS) {
 }
 close $activity
 file rename -force $::env(POWER_REPORT).activity.new $::env(POWER_REPORT).activity
+
+# ------------------------------------------------------------------------
+# Power by part of the block
+# ------------------------------------------------------------------------
+
+# Each tile, the top's own cells and the SRAMs, for the one-tile and idle
+# budgets: which cells keep switching when only part of the block works.
+proc part_power {cells} {
+    if {![llength $cells]} {
+        return 0.0
+    }
+    with_output_to_variable text {report_power -instances $cells -format json -digits 9}
+    set total 0.0
+    foreach {match value} [regexp -all -inline {"total":\s*([-0-9.eE+]+)} $text] {
+        set total [expr {$total + $value}]
+    }
+    return $total
+}
+
+set parts [open $::env(POWER_REPORT).parts.new w]
+set groups {}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+    set name [get_full_name $cell]
+    set part top
+    foreach block $::env(CHECK_BLOCKS) {
+        if {[string first $block/ $name] == 0} {
+            set part $block
+            break
+        }
+    }
+    if {$part eq "top" && [get_property $cell ref_name] eq "fakeram7_256x256"} {
+        set part srams
+    }
+    dict lappend groups $part $cell
+}
+foreach part [concat $::env(CHECK_BLOCKS) top srams] {
+    set cells [expr {[dict exists $groups $part] ? [dict get $groups $part] : {}}]
+    puts $parts [format "%-20s %10.4f mW" $part [expr {[part_power $cells] * 1e3}]]
+}
+close $parts
+file rename -force $::env(POWER_REPORT).parts.new $::env(POWER_REPORT).parts
