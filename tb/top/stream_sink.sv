@@ -54,7 +54,9 @@ module stream_sink (
   logic        last_ready = 1'b0;
   logic [63:0] last_data  = '0;
   logic        last_last  = 1'b0;
-  bit          hold_rule  = 1'b1;
+  // The rule starts off and every run turns it on once its first reset has
+  // acted, since until then the outputs hold whatever state the block woke in.
+  bit          hold_rule  = 1'b0;
 
   logic [31:0] random_state = 32'h7f4a_7c15;
 
