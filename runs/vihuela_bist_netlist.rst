@@ -176,3 +176,11 @@ typical-only behavioural model of the testbenches. One phase relation of the
 two clocks was run, with both resets released together. Resets during the
 BIST, a second BIST without ``CLEAR`` and commands refused during the BIST
 are left to the top testbench's BIST run on the RTL.
+
+7 Release netlist
+=================
+
+``make bist-netlist`` ran again on the final netlists of release 1.0 (top
+netlist sha256 8e83351c9868, tile 2760a9c41563), as part of the release run
+(run vihuela_release). All three cases passed with the same seed, the same
+failing groups and the same cycle counts as above.
