@@ -47,3 +47,5 @@ vihuela_top_hold_closure_start,230b4c0,top,route,17.3,0.0,9.2,0,0,6054.4,69379
 vihuela_top_hold_closure_rvt,eafccd9,top,route,45.9,0.0,5.2,0,0,5001.6,54604
 vihuela_top_hold_closure_credit,7454e6d,top,route,32.2,0.0,1.3,0,0,4937.7,53521
 vihuela_top_hold_closure,48aaa3e,top,route,51.4,0.0,0.5,0,0,4858.7,52792
+vihuela_release_tile,8ffb504,tile,signoff,193.4,0.0,4.8,0,0,5062.2,25073
+vihuela_release_top,1448864,top,signoff,49.3,0.0,3.6,0,0,4370.9,36049
