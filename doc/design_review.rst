@@ -205,3 +205,97 @@ table came out of it.
        SS (a scan port path) and 3,179 hold cells, against eight, 32.2 ps and
        2,480 with RVT. The delays stay RVT, for that measured reason.
      - Run vihuela_top_hold_closure, section 4
+
+Before the RTL patch of ECO 1 (Vihuela-DFT ECO 1, read latency at any time)
+was written, its plan was read against the requirements and the interface
+description by an engineer with no part in it. The rule itself held in every
+case worked through (each written value pair at each edge of a word's
+flight, back-to-back words, gaps, writes at the minimum spacing, resets,
+scan), and the cases of the following table came out of the reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Copying the new cone by its netlist names joins the wrong nets, since
+       the patched netlist names its registers with other type suffixes and
+       its gates and nets with numbers that the routed tile uses for other
+       cells. A lower value would then be taken as a word enters the delay
+       line, and the word compared against the wrong slot.
+     - Medium
+     - Registers are matched by their RTL names. Every other leaf of the new
+       cone is joined by function, to a routed net that equals it on every
+       random vector, and the copied cells and nets get new names.
+     - Equivalence of the ECO netlist with the patched RTL and its synthesis;
+       tile testbench run ``lower`` on the ECO netlist
+   * - E2
+     - The top testbench keeps ``CONTROL`` as written. A lower value dropped
+       in mid-compare would leave its fabric model at the lower latency
+       while the tile keeps the old one, and the next session would fail.
+     - Medium
+     - The top testbench patch takes the tile's latency from a read-back of
+       ``CONTROL``.
+     - Top testbench run ``resets`` with a ``CONTROL`` write in flight and a
+       session after it
+   * - E3
+     - The outcome table of the interface description and the first sentence
+       of its rule say that every register write during a compare takes
+       effect at its edge.
+     - Low
+     - Both now name the exception for a lower ``READ_LATENCY``.
+     - Interface description, sections 3 and 14
+   * - E4
+     - The rule counted words that a tile reset had already removed from the
+       delay line, so a lower value written after a reset in a word's flight
+       was said to be dropped, while the logic takes it.
+     - Low
+     - The rule counts only words presented after the last edge that sampled
+       ``rst`` at 1.
+     - Tile testbench run ``lower``, ``rst`` in the cycles of a word's flight
+       followed by a lower write
+   * - E5
+     - The test plan had no tile reset in the cycles of a ``CONTROL`` write
+       or of a word in flight.
+     - Low
+     - The tile testbench patch adds ``rst`` in each cycle of a write and of
+       a word's flight, and a write in the first cycle after ``rst``.
+     - Tile testbench run ``lower``
+   * - E6
+     - Copying the cone back to the ports copies the reset inverters, 17
+       cells against the plan's 8 to 16, and adds an unbuffered load on the
+       tile's ``rst`` pin.
+     - Low
+     - Cone nets that equal routed nets are taken from the routed tile, so
+       8 cells are copied and no port net gains a load.
+     - Sign-off goal ``cells_added``, port budgets at the top
+   * - E7
+     - The plan's sign-off section left out the project's own checks, the
+       power and IR reports and the reference for equivalence.
+     - Low
+     - The plan names them.
+     - ``make signoff`` with the ECO
+   * - E8
+     - The integration notes and the README still told software to lower
+       ``READ_LATENCY`` only while ``BUSY`` is 0, and the specification's
+       testbench table had no row for the new run.
+     - Low
+     - All three are updated for release 1.1.
+     - Documents
+   * - E9
+     - The plan gave the tile 2,052 flops, against 9,251.
+     - Low
+     - Corrected.
+     - Documents
+
+Three more points had no failing case. The plan had no timing step between
+routing and the views, and now times the layout on extracted wires at SS and
+FF before them. The plan did not name the frozen items, and now does. The
+specification described the delay line as entered at the stage that
+``READ_LATENCY`` selects, while the slices are written into four slots in
+turn and read ``READ_LATENCY`` edges later, and the description is corrected.

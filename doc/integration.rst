@@ -389,9 +389,11 @@ are the following.
   left out of reset. The sequencer clears the signal it reloads in the first
   cycle of reset, so no test at the ports can see it (run
   vihuela_release).
-* Lowering ``READ_LATENCY`` while a word is in flight can skip that word's
-  compare, so software must lower it only while ``BUSY`` is 0 (interface
-  description, section 3).
+* In release 1.0 a lower ``READ_LATENCY`` written while a word is in flight
+  can skip that word's compare, so software must lower it only while
+  ``BUSY`` is 0. Release 1.1 drops such a write instead (interface
+  description, section 3), and software reads ``CONTROL`` back to see
+  whether it was taken.
 * The top's ``RECORD_COUNT`` saturation is tested inside the back-pressure
   run, since the sign-off command accepts at most 12 bench runs.
 * Sign-off gave the antenna and fault checks as not applicable to either

@@ -177,12 +177,23 @@ and its entry is then removed. ``LOG_COUNT`` counts the entries held,
 including one being drained. Addresses 0x0F and 0x20 to 0x3F read as 0.
 
 A write to ``CONTROL``, ``SEED`` or a mask while the tile is busy takes effect
-at its edge, so the slice at which it applies is free. Raising
-``READ_LATENCY`` while words are in flight leaves every word compared exactly
-once. Lowering it while a word is in flight can skip that word's compare, so
-software must lower it only while ``BUSY`` is 0. Apart from such a raise, the
-testbenches write these registers only while ``BUSY`` is 0. Reads are allowed
-at any time and return the value at their sample edge.
+at its edge, so the slice at which it applies is free, except for a lower
+``READ_LATENCY`` as follows. A written ``READ_LATENCY`` that is equal to or
+higher than the value held takes effect at the write's edge. A lower value
+takes effect there only if no word is held in the delay line at that edge,
+that is, if no word presented in cycle *t* has *t* + 7 <= *c* + 2 < *t* + 7 +
+``READ_LATENCY``, counted with the value held. Only words presented after the
+last edge that sampled ``rst`` at 1 are counted, since that edge empties the
+delay line.
+Otherwise the field keeps its value and the lower value is dropped, while
+``SOURCE`` takes its written value. ``CONTROL`` reads back the value held, so
+software can read it back to see whether a lower value was taken. No word is
+held while ``BUSY`` is 0, so a write then always takes effect. The readback of a
+word is sampled at the first edge *t* + 7 + *L* at which ``READ_LATENCY`` held
+in the cycle before is *L*, so every word is compared exactly once. Release 1.0
+took a lower value at once and could skip a compare (Vihuela-DFT ECO 1,
+section 1). Reads
+are allowed at any time and return the value at their sample edge.
 
 4 Tile function
 ===============
@@ -576,6 +587,7 @@ address or resource.
 Case                                             Outcome
 ===============================================  ==============================================================
 Ring write to a tile register during compare     Takes effect at its edge; the slice at which it applies is free
+Lower ``READ_LATENCY`` with a word in flight     Dropped; ``CONTROL`` reads back the value held (section 3)
 Ring read of a tile register during compare      Returns the value at its sample edge
 Command during load, compare, drain or BIST      Not accepted; sets ``COMMAND_ERROR``
 ``TILE_ENABLE`` or ``FRAME_BASE`` in a compare   Applies to the next compare

@@ -75,9 +75,9 @@ Unit                     Function                                               
 ``walking_generator``    Walking one or walking zero, one position per slice         270    600
 ``frame_writer``         Source select and the south-edge registers of data,         600    1,200
                          addresses and strobes
-``delay_line``           Four stages after the expected input register, each         1,030  1,600
+``delay_line``           Four slots written in turn as slices arrive, each           1,030  1,600
                          holding a slice with its frame address and slice index,
-                         entered at the stage that ``READ_LATENCY`` selects
+                         read ``READ_LATENCY`` edges after its write
 ``readback_comparator``  Expected and readback input registers, XOR, byte            600    1,500
                          reduction, mask by frame type, fail detect
 ``mask_table``           Byte masks of eight frame types, 8 x 32 bits                256    500
@@ -615,6 +615,10 @@ Fails and masks                Masks of each frame type, signature, sticky bits,
                                drain back-pressure and ``CLEAR`` during a drain
 Registers outside a session    All registers written and read with ``select`` at 0                      R3
 Reset                          ``rst`` from a random start with all gates closed, and in mid-stream     R2
+Read latency changed           Release 1.1 testbench patch: ``READ_LATENCY`` lowered and raised from    E4, E5
+                               each value to each other value in each cycle of a word's flight, under
+                               random traffic with fails, ``rst`` in each cycle of a write and of a
+                               word's flight
 =============================  =======================================================================  ========
 
 11.3 Top testbench
