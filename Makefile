@@ -258,3 +258,4 @@ FORCE:
 -include flow/checks/checks.mk
 -include flow/signoff_checks/checks.mk
 -include flow/handoff/handoff.mk
+-include flow/eco/eco.mk

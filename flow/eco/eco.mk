@@ -1,0 +1,133 @@
+# ------------------------------------------------------------------------
+# eco.mk    ECO 1 of release 1.1 on the routed databases
+# ------------------------------------------------------------------------
+
+ECO      = $(BUILD)/eco1
+ECO_SRC  = $(ECO)/src
+
+# applied after eco/rtl.patch, in this order, to a copy of the released
+# sources
+ECO_BENCH_PATCHES = eco/model.patch eco/tile_bench.patch eco/top_bench.patch
+
+.PHONY: eco-sources
+
+# ------------------------------------------------------------------------
+# Patched sources and their vectors
+# ------------------------------------------------------------------------
+
+# The RTL is patched on its own, so that synthesis waits for no testbench.
+$(ECO_SRC)/rtl.sig: FORCE
+	$(call signature,eco/rtl.patch,$(wildcard rtl/*/*.sv) eco/rtl.patch)
+
+$(ECO_SRC)/rtl_applied: $(ECO_SRC)/rtl.sig
+	@echo "ECO RTL -> $(ECO_SRC)/rtl"
+	@rm -rf $(ECO_SRC)/rtl
+	@cp -r rtl $(ECO_SRC)/
+	@patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < eco/rtl.patch
+	@touch $@
+
+$(ECO_SRC)/bench.sig: FORCE
+	$(call signature,$(ECO_BENCH_PATCHES),$(wildcard tb/*/*.sv model/*.py) $(wildcard $(ECO_BENCH_PATCHES)))
+
+$(ECO_SRC)/applied: $(ECO_SRC)/bench.sig $(ECO_SRC)/rtl_applied
+	@echo "ECO testbenches and model -> $(ECO_SRC)"
+	@rm -rf $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
+	@cp -r tb model $(ECO_SRC)/
+	@for patch_file in $(ECO_BENCH_PATCHES); do \
+	    test -s $$patch_file || { echo "missing or empty $$patch_file"; exit 1; }; \
+	    patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch_file || exit 1; \
+	done
+	@python3 $(ECO_SRC)/model/gen_tile_cases.py $(ECO_SRC)/tests/cases/tile > $(ECO_SRC)/cases.log
+	@python3 $(ECO_SRC)/model/gen_top_cases.py --out $(ECO_SRC)/tests/cases/top >> $(ECO_SRC)/cases.log
+	@touch $@
+
+eco-sources: $(ECO_SRC)/applied
+
+# ------------------------------------------------------------------------
+# Start databases
+# ------------------------------------------------------------------------
+
+# The ECO starts from the routed layouts of release 1.0 and from nothing
+# else, so their DEFs must be the release's byte for byte.
+ECO_TILE_START_SHA = 70ccda204c0c1f6be7417fd65cf9a23187e98d3cee49fccc7b69f9cf64ce32ea
+ECO_TOP_START_SHA  = d63f6167331650d63a0843da8566af82f0dbe1d060d344fc050f4b1b29286601
+
+$(ECO)/start.txt: $(TILE)/final.odb $(TOP_BUILD)/final.def
+	@mkdir -p $(@D)
+	@{ echo "$(ECO_TILE_START_SHA)  $(TILE)/final.def"; \
+	   echo "$(ECO_TOP_START_SHA)  $(TOP_BUILD)/final.def"; } > $@.new
+	@sha256sum -c $@.new || { echo "the start layouts are not those of release 1.0"; exit 1; }
+	@mv $@.new $@
+
+# ------------------------------------------------------------------------
+# Tile
+# ------------------------------------------------------------------------
+
+ECO_TILE = $(ECO)/$(DESIGN)
+
+# the registers whose next state the RTL patch changes
+ECO_REGISTERS = u_registers.latency_code[0] u_registers.latency_code[1]
+
+eco_stage = echo "$(4)$(if $(filter -,$(3)),, -> $(3))"; \
+    STAGE_IN=$(2) STAGE_OUT=$(3) $(PNR_RUN) -log $(ECO_TILE)/$(4).log $(1) > /dev/null || \
+    { grep -E 'ERROR|Error' $(ECO_TILE)/$(4).log | tail -n 5; exit 1; }
+
+# synthesis of the patched RTL with the release's script and settings
+ECO_SYNTH = $(ECO)/synth
+
+# The sub-make builds it with the tile's own rule.
+ifneq ($(TILE),$(ECO_SYNTH))
+$(ECO_SYNTH)/synth.v: $(ECO_SRC)/rtl_applied
+	@$(MAKE) --no-print-directory $@ TILE=$(ECO_SYNTH) RTL_ROOT=$(ECO_SRC)/rtl
+endif
+
+$(ECO_TILE)/cone.tcl: $(ECO_SYNTH)/synth.v $(ECO)/start.txt flow/eco/cone.py
+	@mkdir -p $(@D)
+	@python3 flow/eco/cone.py --old $(TILE)/final.v --new $(ECO_SYNTH)/synth.v --libs $(LIBS_SS) \
+	    --expect $(ECO_REGISTERS) --out $@
+
+$(ECO_TILE)/eco_route.odb: $(ECO_TILE)/cone.tcl $(TILE)/final.odb flow/eco/tile_eco.tcl $(VIEW_FLOW)
+	@export LIB_FILES="$(LIBS_SS)" CORNERS="$(REPAIR_CORNERS)" SDC_FILE=$(SYNTH_SDC) \
+	    ECO_CONE=$(ECO_TILE)/cone.tcl ECO_DIR=$(ECO_TILE); \
+	$(call eco_stage,flow/eco/tile_eco.tcl,$(TILE)/final.odb,$@,eco)
+	@grep '^tile_eco: [0-9]' $(ECO_TILE)/eco.log
+
+$(ECO_TILE)/final.odb: $(ECO_TILE)/eco_route.odb flow/tile/final.tcl $(VIEW_FLOW)
+	@export LIB_FILES="$(LIBS_SS)" SDC_FILE=$(SYNTH_SDC) TILE_DIR=$(ECO_TILE); \
+	$(call eco_stage,flow/tile/final.tcl,$<,$@,final)
+
+$(ECO_TILE)/final_%.rpt: $(ECO_TILE)/final.odb flow/tile/report_timing.tcl
+	@export CORNER=$* LIB_FILES="$(LIBS_$*)" SDC_FILE=$(SYNTH_SDC) REPORT=$@ \
+	    PARASITICS=extracted CLOCK_TREE_BUILT=1; \
+	$(call eco_stage,flow/tile/report_timing.tcl,$<,-,final_$*)
+	@paste -sd ' ' $@
+
+$(ECO_TILE)/$(DESIGN).gds: $(ECO_TILE)/final.odb flow/tile/merge_gds.py
+	@echo "GDS -> $@"
+	@python3 flow/tile/merge_gds.py --def $(ECO_TILE)/final.def --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+	    --lef $(LEF_FILES) --gds $(CELL_GDS) --out $@ > $(ECO_TILE)/gds.log 2>&1 || \
+	    { tail -n 5 $(ECO_TILE)/gds.log; exit 1; }
+	@tail -n 1 $(ECO_TILE)/gds.log
+
+$(ECO_TILE)/views/$(DESIGN).lef: $(ECO_TILE)/final.odb flow/tile/abstract.tcl $(VIEW_FLOW)
+	@mkdir -p $(@D)
+	@export LIB_FILES="$(LIBS_SS)" SDC_FILE=$(SYNTH_SDC) VIEW=$@; \
+	$(call eco_stage,flow/tile/abstract.tcl,$<,-,abstract)
+
+$(ECO_TILE)/views/$(DESIGN)_%.lib: $(ECO_TILE)/final.odb $(VIEW_SDC) flow/tile/timing_view.tcl $(VIEW_FLOW)
+	@mkdir -p $(@D)
+	@export LIB_FILES="$(LIBS_$*)" SDC_FILE=$(VIEW_SDC) CORNER=$* VIEW=$@; \
+	$(call eco_stage,flow/tile/timing_view.tcl,$<,-,view_$*)
+
+$(ECO_TILE)/views/$(DESIGN).spef: $(ECO_TILE)/final.odb flow/signoff_checks/parasitics.tcl
+	@mkdir -p $(@D)
+	@export CHECK_WIRES=extracted CHECK_LIBS= CHECK_NETLIST=$(ECO_TILE)/views/$(DESIGN).v CHECK_SPEF=$@; \
+	$(call eco_stage,flow/signoff_checks/parasitics.tcl,$<,-,spef)
+	@cmp -s $(ECO_TILE)/views/$(DESIGN).v $(ECO_TILE)/final.v || \
+	    { rm -f $@; echo "$(ECO_TILE)/final.v is not the netlist of $<"; exit 1; }
+
+ECO_TILE_VIEWS = $(ECO_TILE)/views/$(DESIGN).lef $(ECO_TILE)/views/$(DESIGN).spef \
+                 $(foreach corner,SS TT FF,$(ECO_TILE)/views/$(DESIGN)_$(corner).lib)
+
+.PHONY: eco-tile
+eco-tile: $(ECO_TILE)/$(DESIGN).gds $(ECO_TILE_VIEWS) $(foreach corner,SS TT FF,$(ECO_TILE)/final_$(corner).rpt)
