@@ -20,10 +20,8 @@ gds   = "build/eco1/vihuela_tile/vihuela_tile.gds"
 # ------------------------------------------------------------------------
 
 [frozen]
-start  = "build/vihuela_tile/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "the fillers are removed so that the new cells can take their sites, and are placed again in the gaps left"
+start = "build/vihuela_tile/final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # The patch adds 8 cells for the two latency_code registers and needs no
 # repair. The bounds leave room for 4 hold cells. The touched nets are the

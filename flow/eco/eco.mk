@@ -92,7 +92,23 @@ $(ECO_TILE)/eco_route.odb: $(ECO_TILE)/cone.tcl $(TILE)/final.odb flow/eco/tile_
 	$(call eco_stage,flow/eco/tile_eco.tcl,$(TILE)/final.odb,$@,eco)
 	@grep '^tile_eco: [0-9]' $(ECO_TILE)/eco.log
 
-$(ECO_TILE)/final.odb: $(ECO_TILE)/eco_route.odb flow/tile/final.tcl $(VIEW_FLOW)
+# Up to three rounds: each round's DRC report names the neighbours whose
+# released wires meet the new ones, and the next round takes the router's.
+$(ECO_TILE)/eco_splice.odb: $(ECO_TILE)/eco_route.odb $(TILE)/final.odb flow/eco/splice_def.py flow/eco/read_def.tcl
+	@rm -f $(ECO_TILE)/splice_drc_*.rpt
+	@for round in 1 2 3; do \
+	    python3 flow/eco/splice_def.py --released $(TILE)/final.def --eco $(ECO_TILE)/eco_route.def \
+	        --touched $(ECO_TILE)/touched.txt --drc $$(ls $(ECO_TILE)/splice_drc_*.rpt 2>/dev/null) \
+	        --out $(ECO_TILE)/eco_splice.def | cut -c1-160 || exit 1; \
+	    export LIB_FILES="$(LIBS_SS)" DEF_FILE=$(ECO_TILE)/eco_splice.def \
+	        DRC_REPORT=$(ECO_TILE)/splice_drc_$$round.rpt; \
+	    $(call eco_stage,flow/eco/read_def.tcl,-,$@,splice_$$round); \
+	    violations=$$(grep -c '^violation type' $(ECO_TILE)/splice_drc_$$round.rpt); \
+	    echo "splice round $$round: $$violations DRC violations"; \
+	    test "$$violations" -eq 0 && exit 0; \
+	done; rm -f $@; exit 1
+
+$(ECO_TILE)/final.odb: $(ECO_TILE)/eco_splice.odb flow/tile/final.tcl $(VIEW_FLOW)
 	@export LIB_FILES="$(LIBS_SS)" SDC_FILE=$(SYNTH_SDC) TILE_DIR=$(ECO_TILE); \
 	$(call eco_stage,flow/tile/final.tcl,$<,$@,final)
 
@@ -131,3 +147,35 @@ ECO_TILE_VIEWS = $(ECO_TILE)/views/$(DESIGN).lef $(ECO_TILE)/views/$(DESIGN).spe
 
 .PHONY: eco-tile
 eco-tile: $(ECO_TILE)/$(DESIGN).gds $(ECO_TILE_VIEWS) $(foreach corner,SS TT FF,$(ECO_TILE)/final_$(corner).rpt)
+
+# ------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------
+
+# The top keeps its routed database of release 1.0 as it is. Its GDS is
+# merged again with the new tile, and its views and reports are made again
+# on the new tile's views by the top's own rules.
+ECO_TOP = $(ECO)/$(TOP_DESIGN)
+
+$(ECO_TOP)/final.odb: $(TOP_BUILD)/final.odb $(ECO)/start.txt
+	@mkdir -p $(@D)
+	@cp $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(@D)/
+	@cmp -s $(TOP_BUILD)/final.def $(@D)/final.def
+	@echo "top database of release 1.0 -> $(@D)"
+
+ECO_TOP_MAKE = $(MAKE) --no-print-directory -o $(ECO_TOP)/final.odb TOP_BUILD=$(ECO_TOP) \
+               TILE_VIEWS=$(ECO_TILE)/views TOP_TILE_GDS=$(ECO_TILE)/$(DESIGN).gds
+
+ECO_TOP_RESULTS = $(ECO_TOP)/final.gds $(foreach corner,SS TT FF,$(ECO_TOP)/final_$(corner).rpt) \
+                  $(foreach corner,SS TT FF,$(ECO_TOP)/views/$(TOP_DESIGN)_$(corner).lib) \
+                  $(ECO_TOP)/views/$(TOP_DESIGN).v
+
+ifneq ($(TOP_BUILD),$(ECO_TOP))
+$(ECO_TOP_RESULTS): $(ECO_TOP)/final.odb $(ECO_TILE)/$(DESIGN).gds $(ECO_TILE_VIEWS) FORCE
+	@$(ECO_TOP_MAKE) $@
+endif
+
+.PHONY: eco-top eco
+eco-top: $(ECO_TOP_RESULTS)
+
+eco: eco-tile eco-top

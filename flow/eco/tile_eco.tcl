@@ -237,8 +237,12 @@ foreach name $touched {
 }
 global_route -end_incremental
 puts "tile_eco: [llength $touched] nets rerouted ([join $touched {, }])"
+set touched_file [open $::env(ECO_DIR)/touched.txt w]
+puts $touched_file [join $touched "\n"]
+close $touched_file
 
 set route_options [list -bottom_routing_layer M1 -top_routing_layer $::env(TOP_LAYER)]
 detailed_route {*}$route_options -output_drc $::env(ECO_DIR)/eco_route_drc.rpt -verbose 1
 
 write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
