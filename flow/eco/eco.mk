@@ -11,6 +11,10 @@ ECO_BENCH_PATCHES = eco/model.patch eco/tile_bench.patch eco/top_bench.patch
 
 .PHONY: eco-sources
 
+# Sub-makes that build with the levels' own rules on ECO folders pass
+# ECO_SUBMAKE, so that these rules stay out of their way.
+ifeq ($(ECO_SUBMAKE),)
+
 # ------------------------------------------------------------------------
 # Patched sources and their vectors
 # ------------------------------------------------------------------------
@@ -75,11 +79,8 @@ eco_stage = echo "$(4)$(if $(filter -,$(3)),, -> $(3))"; \
 # synthesis of the patched RTL with the release's script and settings
 ECO_SYNTH = $(ECO)/synth
 
-# The sub-make builds it with the tile's own rule.
-ifneq ($(TILE),$(ECO_SYNTH))
 $(ECO_SYNTH)/synth.v: $(ECO_SRC)/rtl_applied
-	@$(MAKE) --no-print-directory $@ TILE=$(ECO_SYNTH) RTL_ROOT=$(ECO_SRC)/rtl
-endif
+	@$(MAKE) --no-print-directory ECO_SUBMAKE=1 $@ TILE=$(ECO_SYNTH) RTL_ROOT=$(ECO_SRC)/rtl
 
 $(ECO_TILE)/cone.tcl: $(ECO_SYNTH)/synth.v $(ECO)/start.txt flow/eco/cone.py
 	@mkdir -p $(@D)
@@ -159,23 +160,53 @@ ECO_TOP = $(ECO)/$(TOP_DESIGN)
 
 $(ECO_TOP)/final.odb: $(TOP_BUILD)/final.odb $(ECO)/start.txt
 	@mkdir -p $(@D)
-	@cp $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(@D)/
+	@cp $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/scan_chains.txt $(@D)/
 	@cmp -s $(TOP_BUILD)/final.def $(@D)/final.def
 	@echo "top database of release 1.0 -> $(@D)"
 
-ECO_TOP_MAKE = $(MAKE) --no-print-directory -o $(ECO_TOP)/final.odb TOP_BUILD=$(ECO_TOP) \
+ECO_TOP_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 -o $(ECO_TOP)/final.odb TOP_BUILD=$(ECO_TOP) \
                TILE_VIEWS=$(ECO_TILE)/views TOP_TILE_GDS=$(ECO_TILE)/$(DESIGN).gds
 
 ECO_TOP_RESULTS = $(ECO_TOP)/final.gds $(foreach corner,SS TT FF,$(ECO_TOP)/final_$(corner).rpt) \
                   $(foreach corner,SS TT FF,$(ECO_TOP)/views/$(TOP_DESIGN)_$(corner).lib) \
                   $(ECO_TOP)/views/$(TOP_DESIGN).v
 
-ifneq ($(TOP_BUILD),$(ECO_TOP))
 $(ECO_TOP_RESULTS): $(ECO_TOP)/final.odb $(ECO_TILE)/$(DESIGN).gds $(ECO_TILE_VIEWS) FORCE
 	@$(ECO_TOP_MAKE) $@
-endif
 
 .PHONY: eco-top eco
 eco-top: $(ECO_TOP_RESULTS)
 
 eco: eco-tile eco-top
+
+# ------------------------------------------------------------------------
+# Project checks on the ECO's netlists
+# ------------------------------------------------------------------------
+
+# The same checks as for release 1.0, by the same rules, pointed at the
+# ECO's layouts, sign-off configurations and folders. The chains are the
+# release's, since the ECO adds no flop.
+ECO_SIGNOFF_TILE_OUT = $(BUILD)/signoff_tile_eco1_whole
+ECO_SIGNOFF_TOP_OUT  = $(BUILD)/signoff_top_eco1_whole
+
+ECO_CHECKS_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 TILE=$(ECO_TILE) TOP_BUILD=$(ECO_TOP) \
+    -o $(ECO_TILE)/final.odb -o $(ECO_TOP)/final.odb \
+    CHECKS_TILE_CHAINS=$(TILE)/scan_chains.txt CHECKS_TOP_CHAINS=$(TOP_BUILD)/scan_chains.txt \
+    CHECKS_BUILD=$(ECO)/netlist_checks CHECKS_OUT=$(ECO)/signoff_checks REPORTS_OUT=$(ECO)/power_reports \
+    POWER_DESIGN=designs/$(TOP_DESIGN)_eco1.json \
+    REPORT_ARGS_tile_full="signoff/$(DESIGN)_eco1.toml --only power,ir,lvs" \
+    REPORT_ARGS_top="signoff/$(TOP_DESIGN)_eco1.toml --only power,ir -D tile_report=$(ECO)/power_reports/tile_full/report.json"
+
+.PHONY: eco-checks eco-signoff
+eco-checks: eco
+	$(ECO_CHECKS_MAKE) netlist-checks flat-timing power-ratios
+	$(ECO_CHECKS_MAKE) -j 3 power-reports
+
+eco-signoff: eco
+	signoff lock
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN)_eco1.toml --out $(ECO_SIGNOFF_TILE_OUT)
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP_DESIGN)_eco1.toml --out $(ECO_SIGNOFF_TOP_OUT) \
+	    -D tile_report=$(ECO_SIGNOFF_TILE_OUT)/report.json
+	$(MAKE) --no-print-directory eco-checks
+
+endif
