@@ -5,7 +5,27 @@
 
 .PHONY: handoff signoff
 
-HANDOFF = $(BUILD)/handoff
+HANDOFF      = $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF)_work
+
+# ------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------
+
+# Folders that the views of each level are taken from, and the sign-off
+# runs that the timing is compared with. A later release sets them to its
+# own folders. Only the default folders are built by the levels' own rules.
+HANDOFF_TILE_SOURCE  ?= $(TILE)
+HANDOFF_TOP_SOURCE   ?= $(TOP_BUILD)
+HANDOFF_TOP_VIEWS    ?= $(HANDOFF_TOP_SOURCE)/views
+HANDOFF_TILE_SIGNOFF ?= $(SIGNOFF_TILE_OUT)
+HANDOFF_TOP_SIGNOFF  ?= $(SIGNOFF_TOP_OUT)
+
+# Chain lists of the scan stitch that the traced chains must match. A
+# folder without one must name the list of the release that it changes, or
+# set these empty to leave the comparison out.
+HANDOFF_TILE_STITCH ?= $(HANDOFF_TILE_SOURCE)/scan_chains.txt
+HANDOFF_TOP_STITCH  ?= $(HANDOFF_TOP_SOURCE)/scan_chains.txt
 
 # ------------------------------------------------------------------------
 # Views that the levels' own rules do not write
@@ -20,9 +40,158 @@ $(TILE)/views/$(DESIGN).spef: $(TILE)/final.odb flow/signoff_checks/parasitics.t
 	@cmp -s $(TILE)/views/$(DESIGN).v $(TILE)/final.v || \
 	    { rm -f $@; echo "$(TILE)/final.v is not the netlist of $<"; exit 1; }
 
+# The final stage writes the tile's netlist beside its database.
+$(TILE)/final.v: $(TILE)/final.odb
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
 # The top's slow-corner session also writes its LEF and wires.
 $(TOP_VIEWS)/$(TOP_DESIGN).lef $(TOP_VIEWS)/$(TOP_DESIGN)_SS.spef: $(TOP_VIEWS)/$(TOP_DESIGN)_SS.lib
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
+# ------------------------------------------------------------------------
+# Views of each level
+# ------------------------------------------------------------------------
+
+HANDOFF_CORNERS       = SS TT FF
+HANDOFF_CHECK_CORNERS = SS FF
+HANDOFF_MODES         = func shift
+HANDOFF_STA           = sta -no_splash -no_init -exit -threads $(THREADS)
+
+HANDOFF_NETLIST_tile = $(HANDOFF_TILE_SOURCE)/final.v
+HANDOFF_SPEF_tile    = $(HANDOFF_TILE_SOURCE)/views/$(DESIGN).spef
+HANDOFF_SDC_tile     = constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+HANDOFF_MODULE_tile  = $(DESIGN)
+HANDOFF_SIGNOFF_tile = $(HANDOFF_TILE_SIGNOFF)
+HANDOFF_LAYOUT_tile  = $(HANDOFF_TILE_SOURCE)/final.def $(HANDOFF_TILE_SOURCE)/$(DESIGN).gds
+handoff_libs_tile    = $(LIBS_$(1))
+
+HANDOFF_NETLIST_top = $(HANDOFF_TOP_VIEWS)/$(TOP_DESIGN).v
+HANDOFF_SPEF_top    = $(HANDOFF_TOP_VIEWS)/$(TOP_DESIGN)_SS.spef
+HANDOFF_SDC_top     = $(TOP_SDC) $(TOP_SHIFT_SDC)
+HANDOFF_MODULE_top  = $(TOP_DESIGN)
+HANDOFF_SIGNOFF_top = $(HANDOFF_TOP_SIGNOFF)
+HANDOFF_LAYOUT_top  = $(HANDOFF_TOP_SOURCE)/final.def $(HANDOFF_TOP_SOURCE)/final.gds
+handoff_libs_top    = $(call top_libs,$(1)) $(HANDOFF_TILE_SOURCE)/views/$(DESIGN)_$(1).lib $(TOP_SRAM_LIB)
+
+# signed-off constraints of a level and mode
+handoff_sdc = $(filter %.$(2).sdc,$(HANDOFF_SDC_$(1)))
+
+# The work folder follows the source folders, since another release's views
+# can be older than the files made from the last ones.
+HANDOFF_SOURCES = $(HANDOFF_WORK)/sources.sig
+
+$(HANDOFF_SOURCES): $(HANDOFF_NETLIST_tile) $(HANDOFF_NETLIST_top) FORCE
+	$(call signature,$(HANDOFF_TILE_SOURCE) $(HANDOFF_TOP_SOURCE) $(HANDOFF_TOP_VIEWS) $(HANDOFF_TILE_STITCH) \
+	    $(HANDOFF_TOP_STITCH) $(HANDOFF_TILE_SIGNOFF) $(HANDOFF_TOP_SIGNOFF),$(HANDOFF_NETLIST_tile) $(HANDOFF_NETLIST_top))
+
+# ------------------------------------------------------------------------
+# Hand-off constraints
+# ------------------------------------------------------------------------
+
+# level, mode: the reference pins that at_mean_arrival gives on the
+# hand-off views, and the constraints with those pins in its place
+define handoff_sdc_rules
+$(HANDOFF_WORK)/$(1)/$(2).arrivals: $(HANDOFF_SOURCES) $(HANDOFF_NETLIST_$(1)) $(HANDOFF_SPEF_$(1)) $(call handoff_sdc,$(1),$(2)) \
+        $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs_$(1),$(corner))) flow/handoff/arrival.tcl
+	@mkdir -p $$(@D)
+	@echo "reference pins of $(1) in $(2)"
+	@export HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs_$(1),$(corner))") \
+	    HANDOFF_NETLIST=$(HANDOFF_NETLIST_$(1)) HANDOFF_TOP=$(HANDOFF_MODULE_$(1)) HANDOFF_SPEF=$(HANDOFF_SPEF_$(1)) \
+	    HANDOFF_SDC=$(call handoff_sdc,$(1),$(2)) HANDOFF_ARRIVALS=$$@; \
+	$(HANDOFF_STA) flow/handoff/arrival.tcl > $$(basename $$@)_arrivals.log 2>&1 || \
+	    { grep -E '^Error' $$(basename $$@)_arrivals.log | tail -n 5; exit 1; }
+
+$(HANDOFF_WORK)/$(1)/$(HANDOFF_MODULE_$(1)).$(2).sdc: $(HANDOFF_WORK)/$(1)/$(2).arrivals $(call handoff_sdc,$(1),$(2)) \
+        flow/handoff/portable_sdc.py
+	@python3 flow/handoff/portable_sdc.py --sdc $(call handoff_sdc,$(1),$(2)) --arrivals $$< \
+	    --views "$(HANDOFF_NETLIST_$(1)) and $(HANDOFF_SPEF_$(1))" --out $$@
+endef
+
+# level, mode, corner, wires, result: plain OpenSTA reads the hand-off
+# constraints, and any message of the read fails
+handoff_check = @export HANDOFF_LIBS="$(call handoff_libs_$(1),$(3))" HANDOFF_NETLIST=$(HANDOFF_NETLIST_$(1)) \
+        HANDOFF_TOP=$(HANDOFF_MODULE_$(1)) HANDOFF_SPEF=$(4) HANDOFF_RESULT=$(5) \
+        HANDOFF_SDC=$(HANDOFF_WORK)/$(1)/$(HANDOFF_MODULE_$(1)).$(2).sdc; \
+    $(HANDOFF_STA) flow/handoff/sdc_check.tcl > $(basename $(5)).log 2>&1 || \
+        { grep -E '^Error' $(basename $(5)).log | tail -n 5; exit 1; }; \
+    python3 flow/handoff/sdc_report.py judge --result $(5) --name "$(1) $(2) $(3), wires $(4)"
+
+handoff_check_inputs = $(HANDOFF_WORK)/$(1)/$(HANDOFF_MODULE_$(1)).$(2).sdc $(HANDOFF_SOURCES) $(HANDOFF_NETLIST_$(1)) \
+    $(4) $(call handoff_libs_$(1),$(3)) flow/handoff/sdc_check.tcl flow/handoff/sdc_report.py
+
+define handoff_check_rule
+$(5): $(call handoff_check_inputs,$(1),$(2),$(3),$(4))
+	$(call handoff_check,$(1),$(2),$(3),$(4),$(5))
+endef
+
+# The same read on the wires that the sign-off run extracted, where that
+# run judged the same layout. Elsewhere the result says why it was left out.
+define handoff_signoff_rule
+$(5): $(call handoff_check_inputs,$(1),$(2),$(3),$(4)) $(wildcard $(HANDOFF_SIGNOFF_$(1))/report.json)
+	@if python3 flow/handoff/sdc_report.py same-layout --signoff $(HANDOFF_SIGNOFF_$(1))/report.json \
+	        --layout $(HANDOFF_LAYOUT_$(1)) > $(5).layout; then \
+	    $(subst @export,export,$(call handoff_check,$(1),$(2),$(3),$(4),$(5))); \
+	else echo "skipped $$$$(cat $(5).layout)" > $(5); cat $(5); fi
+endef
+
+# The sign-off run's own wires are read too where it left them, so that
+# the report tells the wires' part of a difference from the constraints'.
+handoff_signoff_wires = $(wildcard $(HANDOFF_SIGNOFF_$(1))/parasitics/$(2).spef)
+handoff_result        = $(HANDOFF_WORK)/$(1)/check_$(2)_$(3).txt
+handoff_signoff_result = $(if $(call handoff_signoff_wires,$(1),$(3)),$(HANDOFF_WORK)/$(1)/signoff_wires_$(2)_$(3).txt)
+
+define handoff_level_rules
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(1),$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+    $(eval $(call handoff_check_rule,$(1),$(mode),$(corner),$(HANDOFF_SPEF_$(1)),$(call handoff_result,$(1),$(mode),$(corner)))) \
+    $(if $(call handoff_signoff_result,$(1),$(mode),$(corner)), \
+        $(eval $(call handoff_signoff_rule,$(1),$(mode),$(corner),$(call handoff_signoff_wires,$(1),$(corner)),$(call handoff_signoff_result,$(1),$(mode),$(corner)))))))
+
+HANDOFF_RESULTS_$(1) = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+    $(call handoff_result,$(1),$(mode),$(corner)) $(call handoff_signoff_result,$(1),$(mode),$(corner))))
+
+$(HANDOFF_WORK)/$(1)/$(HANDOFF_MODULE_$(1)).timing.txt: $(HANDOFF_SOURCES) $$(HANDOFF_RESULTS_$(1)) flow/handoff/sdc_report.py \
+        $(wildcard $(HANDOFF_SIGNOFF_$(1))/report.json)
+	@python3 flow/handoff/sdc_report.py report --level $(HANDOFF_MODULE_$(1)) \
+	    --results $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+	        $(mode):$(corner):$(call handoff_result,$(1),$(mode),$(corner)):$(call handoff_signoff_result,$(1),$(mode),$(corner)))) \
+	    --arrivals $(foreach mode,$(HANDOFF_MODES),$(mode):$(HANDOFF_WORK)/$(1)/$(mode).arrivals) \
+	    --sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(HANDOFF_MODULE_$(1)).$(mode).sdc) \
+	    --signoff $(HANDOFF_SIGNOFF_$(1))/report.json --layout $(HANDOFF_LAYOUT_$(1)) \
+	    --note $(HANDOFF_NOTE_$(1)) --out $$@
+endef
+
+HANDOFF_NOTE_top = "At the top, at_mean_arrival in OpenSTA counts the clock pins of the tiles and SRAMs among the \
+    registers, which the sign-off's own session leaves out, so the mean and the register chosen move slightly."
+
+$(eval $(call handoff_level_rules,tile))
+$(eval $(call handoff_level_rules,top))
+
+# ------------------------------------------------------------------------
+# Scan chain definitions
+# ------------------------------------------------------------------------
+
+# Traced from the routed netlists. The top's file holds every tile's chains
+# on its scan ports, traced through the tile's own netlist, and the shift
+# settings are those that the scan shift check runs with.
+HANDOFF_SCAN_LEFS = $(CELL_LEF) $(TOP_SRAM_LEF)
+
+$(HANDOFF_WORK)/tile/$(DESIGN).scan.txt: $(HANDOFF_SOURCES) $(HANDOFF_NETLIST_tile) $(wildcard $(HANDOFF_TILE_STITCH)) \
+        flow/handoff/scan_chains.py flow/checks/netlist.py
+	@mkdir -p $(@D)
+	@python3 flow/handoff/scan_chains.py --netlist $(HANDOFF_NETLIST_tile) --top $(DESIGN) --lef $(HANDOFF_SCAN_LEFS) \
+	    --clock $(SHIFT_TILE_CLOCK) --enable $(SCAN_ENABLE) --hold $(filter-out $(SCAN_ENABLE)=%,$(SHIFT_TILE_HOLD)) \
+	    $(if $(HANDOFF_TILE_STITCH),--stitch $(HANDOFF_TILE_STITCH)) --out $@
+
+$(HANDOFF_WORK)/top/$(TOP_DESIGN).scan.txt: $(HANDOFF_SOURCES) $(HANDOFF_NETLIST_top) $(HANDOFF_NETLIST_tile) \
+        $(wildcard $(HANDOFF_TOP_STITCH) $(HANDOFF_TILE_STITCH)) flow/handoff/scan_chains.py flow/checks/netlist.py
+	@mkdir -p $(@D)
+	@python3 flow/handoff/scan_chains.py --netlist $(HANDOFF_NETLIST_top) --top $(TOP_DESIGN) --lef $(HANDOFF_SCAN_LEFS) \
+	    --block $(DESIGN)=$(HANDOFF_NETLIST_tile) --block-copies $(CHECKS_TOP_TILES) \
+	    --clock $(SHIFT_TOP_CLOCK) --enable $(TOP_SCAN_ENABLE) --hold $(filter-out $(TOP_SCAN_ENABLE)=%,$(SHIFT_TOP_HOLD)) \
+	    $(if $(HANDOFF_TOP_STITCH),--stitch $(HANDOFF_TOP_STITCH)) \
+	    $(if $(HANDOFF_TILE_STITCH),--block-stitch $(HANDOFF_TILE_STITCH)) --out $@
 
 # ------------------------------------------------------------------------
 # Hand-off folders
@@ -30,22 +199,24 @@ $(TOP_VIEWS)/$(TOP_DESIGN).lef $(TOP_VIEWS)/$(TOP_DESIGN)_SS.spef: $(TOP_VIEWS)/
 
 # Each entry is source:name in the hand-off folder of its level.
 HANDOFF_TILE = \
-    $(TILE)/$(DESIGN).gds:$(DESIGN).gds \
-    $(TILE)/views/$(DESIGN).lef:$(DESIGN).lef \
-    $(foreach corner,SS TT FF,$(TILE)/views/$(DESIGN)_$(corner).lib:$(DESIGN)_$(corner).lib) \
-    $(TILE)/final.v:$(DESIGN).v \
-    $(TILE)/views/$(DESIGN).spef:$(DESIGN).spef \
-    constraints/$(DESIGN).func.sdc:$(DESIGN).func.sdc \
-    constraints/$(DESIGN).shift.sdc:$(DESIGN).shift.sdc
+    $(HANDOFF_TILE_SOURCE)/$(DESIGN).gds:$(DESIGN).gds \
+    $(HANDOFF_TILE_SOURCE)/views/$(DESIGN).lef:$(DESIGN).lef \
+    $(foreach corner,SS TT FF,$(HANDOFF_TILE_SOURCE)/views/$(DESIGN)_$(corner).lib:$(DESIGN)_$(corner).lib) \
+    $(HANDOFF_NETLIST_tile):$(DESIGN).v \
+    $(HANDOFF_SPEF_tile):$(DESIGN).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/tile/$(DESIGN).$(mode).sdc:$(DESIGN).$(mode).sdc) \
+    $(HANDOFF_WORK)/tile/$(DESIGN).timing.txt:$(DESIGN).timing.txt \
+    $(HANDOFF_WORK)/tile/$(DESIGN).scan.txt:$(DESIGN).scan.txt
 
 HANDOFF_TOP = \
-    $(TOP_BUILD)/final.gds:$(TOP_DESIGN).gds \
-    $(TOP_VIEWS)/$(TOP_DESIGN).lef:$(TOP_DESIGN).lef \
-    $(foreach corner,SS TT FF,$(TOP_VIEWS)/$(TOP_DESIGN)_$(corner).lib:$(TOP_DESIGN)_$(corner).lib) \
-    $(TOP_VIEWS)/$(TOP_DESIGN).v:$(TOP_DESIGN).v \
-    $(TOP_VIEWS)/$(TOP_DESIGN)_SS.spef:$(TOP_DESIGN).spef \
-    $(TOP_SDC):$(TOP_DESIGN).func.sdc \
-    $(TOP_SHIFT_SDC):$(TOP_DESIGN).shift.sdc
+    $(HANDOFF_TOP_SOURCE)/final.gds:$(TOP_DESIGN).gds \
+    $(HANDOFF_TOP_VIEWS)/$(TOP_DESIGN).lef:$(TOP_DESIGN).lef \
+    $(foreach corner,SS TT FF,$(HANDOFF_TOP_VIEWS)/$(TOP_DESIGN)_$(corner).lib:$(TOP_DESIGN)_$(corner).lib) \
+    $(HANDOFF_NETLIST_top):$(TOP_DESIGN).v \
+    $(HANDOFF_SPEF_top):$(TOP_DESIGN).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/top/$(TOP_DESIGN).$(mode).sdc:$(TOP_DESIGN).$(mode).sdc) \
+    $(HANDOFF_WORK)/top/$(TOP_DESIGN).timing.txt:$(TOP_DESIGN).timing.txt \
+    $(HANDOFF_WORK)/top/$(TOP_DESIGN).scan.txt:$(TOP_DESIGN).scan.txt
 
 handoff_sources = $(foreach entry,$(1),$(firstword $(subst :, ,$(entry))))
 
