@@ -46,10 +46,15 @@ sampled at the following edge.
 2 Hand-off views
 ================
 
-``make handoff`` builds both levels from the repository and copies their views
-into ``build/handoff/vihuela/`` and ``build/handoff/vihuela_tile/``, under
-the names in the following table. The views of release 1.0 were built at
-commit 8ffb504 (run vihuela_release).
+``make handoff`` builds both levels from the repository, writes their
+hand-off constraints and scan chain definitions, checks the constraints in
+OpenSTA and copies every file into ``build/handoff/vihuela/`` and
+``build/handoff/vihuela_tile/``, under the names in the following table. The
+views of release 1.0 were built at commit 8ffb504 (run vihuela_release). The
+make variables ``HANDOFF_TILE_SOURCE`` and ``HANDOFF_TOP_SOURCE`` name the
+folders that the views are taken from, build/vihuela_tile and build/vihuela by
+default, so that a later release can hand off its own layouts in the same
+way.
 
 ===========  =========================================  ===============================================
 View         Top                                        Tile
@@ -62,6 +67,8 @@ Netlist      ``vihuela.v``                              ``vihuela_tile.v``
 SPEF         ``vihuela.spef``                           ``vihuela_tile.spef``
 SDC          ``vihuela.func.sdc``,                      ``vihuela_tile.func.sdc``,
              ``vihuela.shift.sdc``                      ``vihuela_tile.shift.sdc``
+Timing       ``vihuela.timing.txt``                     ``vihuela_tile.timing.txt``
+Scan chains  ``vihuela.scan.txt``                       ``vihuela_tile.scan.txt``
 Manifest     ``manifest.txt``                           ``manifest.txt``
 ===========  =========================================  ===============================================
 
@@ -89,7 +96,13 @@ SPEF         Extracted by the router from the routed layout with the platform's 
              holds its own nets up to the pins of the tiles and SRAMs, with coupling
              capacitance, and is written in the session of the SS view. The tile's is
              written with a netlist that must equal the routed one.
-SDC          The constraint files of the repository as they are (section 5).
+SDC          The constraint files of the repository, with reference clock pins in
+             place of the sign-off command's procedures, written by
+             flow/handoff/portable_sdc.py (section 2.1).
+Timing       OpenSTA's worst slacks on the hand-off files beside the sign-off
+             figures, written by flow/handoff/sdc_report.py (section 2.1).
+Scan chains  Traced from the routed netlist by flow/handoff/scan_chains.py
+             (section 7.1).
 Manifest     The commit of the build and the SHA-256 of every file of the folder.
 ===========  ===========================================================================
 
@@ -107,6 +120,87 @@ FF      0.77 V   0 C
 Timing across the hierarchy reads the top's netlist and SPEF with the tile's
 netlist and SPEF under each of the eight tile instances, as run
 vihuela_flat_timing does.
+
+2.1 Hand-off constraints
+------------------------
+
+The constraint files of the repository count every port budget from the
+procedure ``at_mean_arrival`` of the sign-off command's Tcl, which a timer
+without that Tcl cannot read. The hand-off files are the signed-off files line
+for line, but for three changes:
+
+* Every ``set_input_delay`` and ``set_output_delay`` names a reference clock
+  pin (``-reference_pin``) in place of the procedure. The procedure is run on
+  the hand-off netlist and SPEF in one OpenSTA session with all three
+  corners, so that it gives the clock pin of the register nearest the mean
+  clock arrival at every corner at once. A comment above the pin lists the
+  mean and the pin's early and late arrival at each corner.
+* The sign-off command's Tcl is no longer sourced.
+* ``set_propagated_clock [all_clocks]`` follows the clocks, since both layouts
+  are routed.
+
+OpenSTA adds the reference pin's late arrival to a ``-max`` delay and its
+early arrival to a ``-min`` delay. A timer without ``-reference_pin`` can add
+the listed arrivals of its corner to the delays in the same way.
+
+The exceptions are those of the signed-off files, each with its reason in a
+comment right above it, and the generator stops at an exception without one.
+They are listed in the following table.
+
+=====  =====  ======================================  ==================================================
+Level  Mode   Exception                               Reason
+=====  =====  ======================================  ==================================================
+Tile   func   ``scan_en`` at 0                        The top holds ``scan_en`` low in functional mode
+Tile   shift  ``rst`` at 0                            The top holds the tile's reset inactive while
+                                                      ``scan_mode`` is 1
+Top    func   ``scan_mode`` and ``scan_en`` at 0      The clock muxes select ``core_clk`` and
+                                                      ``ring_clk``, and the scan flops take their
+                                                      functional data
+Top    shift  ``scan_mode`` at 1                      The clock muxes select ``scan_clk``
+Top    func   1 ns maximum delay and no hold check    Every path between the clocks is a ring node
+              between ``core_clk`` and ``ring_clk``,  handshake into two-flop synchronizers, with its
+              both ways                               data held while the request is seen
+Top    both   1 ns maximum delay and no hold check    Each reset pin reaches only the first stage of
+              from ``core_rst_n`` and ``ring_rst_n``  its two-flop synchronizer and has no clock
+=====  =====  ======================================  ==================================================
+
+``make handoff`` then reads each level's hand-off netlist, SPEF and Liberty
+views (the kit's cells, and at the top the SRAM's and the tile's hand-off
+views) with the hand-off constraints of each mode in OpenSTA, at SS and at
+FF. Any message while the SPEF and the constraints are read fails the target,
+so an unknown command or a name that matches nothing stops the hand-off
+(tests/test_handoff.py holds such cases). The timing report of each level
+puts the worst slacks beside those of the sign-off run, provided that run
+judged the same layout, and repeats the read with the wires that the
+sign-off run extracted itself. The figures of release 1.0 are listed in the
+following table in ps, OpenSTA's on the hand-off files first.
+
+=====  =====  ======  =====================  =====================
+Level  Mode   Corner  Setup, OpenSTA and     Hold, OpenSTA and
+                      sign-off               sign-off
+=====  =====  ======  =====================  =====================
+Tile   func   SS      +175.0, +193.4         +4.4, +5.9
+Tile   func   FF      +317.0, +316.9         +5.4, +4.8
+Tile   shift  SS      +1,285.9, +1,293.2     +4.4, +5.9
+Tile   shift  FF      +1,581.4, +1,584.4     +5.4, +4.8
+Top    func   SS      +49.9, +49.3           +11.6, +9.1
+Top    func   FF      +255.2, +253.6         +5.2, +3.6
+Top    shift  SS      +515.1, +527.4         +11.6, +9.1
+Top    shift  FF      +977.8, +978.3         +5.2, +3.6
+=====  =====  ======  =====================  =====================
+
+The hand-off constraints carry the 5% early and late derates on cell and net
+delays, and at the top the 10% on the SRAM, so on-chip variation counts alike
+in both timers. Most of each difference comes from the wires. The hand-off
+SPEF is the router's extraction, while sign-off extracts the layout again
+with its own extractor and via resistances. On the sign-off's own wires
+OpenSTA comes within 1.9 ps of every sign-off figure. That rest comes mainly
+from the reference pin, because sign-off takes the register nearest the mean
+at each corner in a session of its own, and the hand-off constraints take one
+register for all corners. At the top, OpenSTA's run of the procedure also
+counts the clock pins of the tiles and SRAMs among the registers, which
+sign-off's own session leaves out, and this moves the mean by about 0.6 ps at
+SS. The binding figures remain those of sign-off (section 9).
 
 3 Clocks and modes
 ==================
@@ -189,11 +283,11 @@ Every input, the clock ports included, is assumed to be driven by
 ``BUFx2_ASAP7_75t_R``. The budgets of the top are listed in the following
 table in ps, for each mode. Each counts from the mean clock arrival of its
 clock at the top's own registers, which the constraints take as the clock
-pin of the register nearest that mean (``at_mean_arrival``). An input maximum
-is the latest and an input minimum the earliest change at the pin after that
-arrival. An output maximum is the part of the period that the SoC's side takes
-after the pin, and an output minimum of 0 leaves the SoC's side no hold time
-at the pin.
+pin of the register nearest that mean (``at_mean_arrival``, a named pin in
+the hand-off constraints, section 2.1). An input maximum is the latest and an
+input minimum the earliest change at the pin after that arrival. An output
+maximum is the part of the period that the SoC's side takes after the pin,
+and an output minimum of 0 leaves the SoC's side no hold time at the pin.
 
 =====  ====================================  ==========  =========  =========  ====
 Mode   Ports                                 Counts      Input      Output     Load
@@ -270,8 +364,9 @@ The block has 210 scan chains on ``scan_in[209:0]`` and ``scan_out[209:0]``.
 Every flop is a scan flop except the reset and crossing synchronizers, and no
 chain mixes ``core_clk`` and ``ring_clk`` flops. Each scan flop inverts, so a
 chain of odd length returns its input inverted. The chains are listed in the
-following table, from the chain lists of the scan stitch of each level (runs
-vihuela_checks_netlist and vihuela_top_scan).
+following table, from the chain definitions of section 7.1, which match the
+chain lists of the scan stitch of each level (runs vihuela_checks_netlist and
+vihuela_top_scan).
 
 =============================  ======  ==========  =====  ========
 Scan bits                      Chains  Clock       Flops  Polarity
@@ -285,17 +380,33 @@ Scan bits                      Chains  Clock       Flops  Polarity
 209 (top)                      1       ring_clk    283    Inverted
 =============================  ======  ==========  =====  ========
 
-A scan test holds ``scan_mode`` at 1 from start to end and clocks
-``scan_clk`` at 100 MHz at most. ``core_clk`` and ``ring_clk`` are not used
-and can stay low. The block holds its resets inactive and keeps
-``fabric_we``, ``fabric_re``, ``m_axis_tvalid``, ``s_axis_tready`` and
-``ring_out_valid`` at 0, so the fabric and the SoC see no transfer. Each
-rising edge of ``scan_clk`` with ``scan_en`` at 1 shifts every chain by one
-flop, and an edge with ``scan_en`` at 0 captures. ``scan_en`` is timed as an
-ordinary input with the 4 ns budgets of section 5, so shift and capture both
-run at 10 ns. Every ``scan_out`` is 0 while ``scan_en`` is 0, so the outputs
-are compared only in shift cycles. The longest chain has 386 flops, so a load
-takes 386 shift cycles, 3.86 us at 100 MHz.
+The shift protocol of the block, and of a tile tested alone, is given in the
+following table.
+
+==================  ==============================================  ==========================
+Signal              Block                                           Tile alone
+==================  ==============================================  ==========================
+Shift clock         ``scan_clk``, rising edge, 100 MHz at most      ``clk``, rising edge,
+                                                                    100 MHz at most
+``scan_mode``       1 from start to end, changed only while every   --
+                    clock is stopped
+``scan_en``         1 to shift, 0 to capture                        1 to shift, 0 to capture
+``core_clk``,       Held at 0                                       --
+``ring_clk``
+Resets              ``core_rst_n`` and ``ring_rst_n`` at 1. The     ``rst`` at 0
+                    block holds both inactive while ``scan_mode``
+                    is 1
+``scan_out``        0 while ``scan_en`` is 0                        0 while ``scan_en`` is 0
+==================  ==============================================  ==========================
+
+The block keeps ``fabric_we``, ``fabric_re``, ``m_axis_tvalid``,
+``s_axis_tready`` and ``ring_out_valid`` at 0 while ``scan_mode`` is 1, so
+the fabric and the SoC see no transfer. Each rising edge of the shift clock
+with ``scan_en`` at 1 shifts every chain by one flop, and an edge with
+``scan_en`` at 0 captures. ``scan_en`` is timed as an ordinary input with the
+4 ns budgets of section 5, so shift and capture both run at 10 ns. The
+outputs are compared only in shift cycles. The longest chain has 386 flops,
+so a load takes 386 shift cycles, 3.86 us at 100 MHz.
 
 A chain is flushed by shifting a pattern in with ``scan_en`` at 1 and
 comparing ``scan_out`` with it, delayed by the chain's length and inverted
@@ -303,6 +414,47 @@ where the table says so, from the chain's length on. The netlist check loads
 each of the 210 chains with a random pattern of 804 bits, twice the longest
 chain plus 32, in 804 cycles of ``scan_clk``, and every chain returns it (run
 vihuela_checks_netlist).
+
+7.1 Scan chain definitions
+--------------------------
+
+The chain definitions ``vihuela.scan.txt`` and ``vihuela_tile.scan.txt`` are
+traced from the routed netlist of each level by flow/handoff/scan_chains.py.
+Each chain is followed from its ``scan_in`` port through buffers, inverters
+and the flops' ``SI`` pins to the scan-out gate and its ``scan_out`` port. The
+top's file follows each tile's chains through the tile's own netlist, so it
+lists all 210 chains, with every flop of a tile under its instance path (for
+example ``group[3].u_tile/``). The trace fails on a chain that breaks, forks,
+ends at another port bit, mixes clock domains or misses its scan-out gate,
+and on any chain whose length or polarity differs from the scan stitch's
+lists.
+
+Each line of the files is one record, whose first word gives its kind, as
+in the following table. Chain ``INDEX`` is the bit of ``scan_in`` and
+``scan_out`` that the chain takes.
+
+========  ===================================  ==========================================================
+Record    Fields                               Content
+========  ===================================  ==========================================================
+protocol  ``NAME VALUE...``                    Shift settings: chain and flop counts, the longest chain,
+                                               the shift clock with its edge and period, the values of
+                                               ``scan_en`` in shift and capture, the gating of
+                                               ``scan_out``, and each input held through the test, as in
+                                               the table above
+chain     ``INDEX SCAN_IN SCAN_OUT CLOCK EDGE  One chain: its ports, the shift clock and its edge, the
+          DOMAIN LENGTH POLARITY``             functional clock of its flops, its flop count, and
+                                               whether ``scan_out`` returns ``scan_in`` inverted after
+                                               ``LENGTH`` shifts
+flop      ``INDEX POSITION LOAD UNLOAD CELL    One flop of chain ``INDEX``, from position 0 next to
+          INSTANCE``                           ``scan_in``. ``LOAD`` tells whether the flop holds the bit
+                                               shifted in or its inverse, and ``UNLOAD`` whether
+                                               ``scan_out`` shows the flop's state or its inverse
+========  ===================================  ==========================================================
+
+A flop's state is the value that it captured, the inverse of its ``QN``
+output. The chains of release 1.0 have no inverter between their flops, so
+the flop at an odd position holds the inverse of the bit shifted in, and its
+neighbours hold the bit itself.
 
 8 SRAM model
 ============
@@ -389,24 +541,23 @@ are the following.
   left out of reset. The sequencer clears the signal it reloads in the first
   cycle of reset, so no test at the ports can see it (run
   vihuela_release).
-* In release 1.0 a lower ``READ_LATENCY`` written while a word is in flight
-  can skip that word's compare, so software must lower it only while
-  ``BUSY`` is 0. Release 1.1 drops such a write instead (interface
-  description, section 3), and software reads ``CONTROL`` back to see
-  whether it was taken.
+* Lowering ``READ_LATENCY`` while a word is in flight can skip that word's
+  compare, so software must lower it only while ``BUSY`` is 0 (interface
+  description, section 3).
 * The top's ``RECORD_COUNT`` saturation is tested inside the back-pressure
   run, since the sign-off command accepts at most 12 bench runs.
 * Sign-off gave the antenna and fault checks as not applicable to either
   level, so neither was judged (run vihuela_release).
 * The top's Liberty views model ``func`` alone. ``shift`` must be timed on the
   netlist and SPEF with the shift constraints.
+* The hand-off SPEF is the router's extraction, which sign-off does not use.
+  Timed on it, the tile has up to 18.3 ps less setup slack (``func`` at SS)
+  and the top up to 2.5 ps more hold slack (SS) than sign-off gives (section
+  2.1).
 * The LEF gives the supply pins only at the die's east and west edges and
   lists the M9 straps that the bumps land on as obstructions (section 6).
-* The SDC files take ``at_mean_arrival`` from the sign-off command's own Tcl
-  procedures, which are not among the hand-off views. A tool without them must
-  be given the reference clock pin of each clock in its place.
-* The scan chain lists are not among the hand-off views. The chains were
-  shifted in simulation without cell delays and with no capture cycle, and no
-  test pattern has been run (run vihuela_checks_netlist).
+* The chains were shifted in simulation without cell delays and with no
+  capture cycle, and no test pattern has been run (run
+  vihuela_checks_netlist).
 * Power comes from zero-delay activity, so glitch power is left out (run
   vihuela_power_ratios).
