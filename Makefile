@@ -257,5 +257,5 @@ FORCE:
 -include flow/ci/ci.mk
 -include flow/checks/checks.mk
 -include flow/signoff_checks/checks.mk
--include flow/handoff/handoff.mk
 -include flow/eco/eco.mk
+-include flow/handoff/handoff.mk

@@ -158,6 +158,9 @@ eco-tile: $(ECO_TILE)/$(DESIGN).gds $(ECO_TILE_VIEWS) $(foreach corner,SS TT FF,
 # on the new tile's views by the top's own rules.
 ECO_TOP = $(ECO)/$(TOP_DESIGN)
 
+ECO_SIGNOFF_TILE_OUT = $(BUILD)/signoff_tile_eco1_whole
+ECO_SIGNOFF_TOP_OUT  = $(BUILD)/signoff_top_eco1_whole
+
 $(ECO_TOP)/final.odb: $(TOP_BUILD)/final.odb $(ECO)/start.txt
 	@mkdir -p $(@D)
 	@cp $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/scan_chains.txt $(@D)/
@@ -180,14 +183,27 @@ eco-top: $(ECO_TOP_RESULTS)
 eco: eco-tile eco-top
 
 # ------------------------------------------------------------------------
+# Hand-off of release 1.1
+# ------------------------------------------------------------------------
+
+# make handoff collects the ECO's views. It is read before the hand-off
+# rules, whose source folders these set.
+HANDOFF_TILE_SOURCE  = $(ECO_TILE)
+HANDOFF_TOP_SOURCE   = $(ECO_TOP)
+HANDOFF_TILE_SIGNOFF = $(ECO_SIGNOFF_TILE_OUT)
+HANDOFF_TOP_SIGNOFF  = $(ECO_SIGNOFF_TOP_OUT)
+HANDOFF_TILE_STITCH  = $(TILE)/scan_chains.txt
+HANDOFF_TOP_STITCH   = $(TOP_BUILD)/scan_chains.txt
+
+handoff: eco
+
+# ------------------------------------------------------------------------
 # Project checks on the ECO's netlists
 # ------------------------------------------------------------------------
 
 # The same checks as for release 1.0, by the same rules, pointed at the
 # ECO's layouts, sign-off configurations and folders. The chains are the
 # release's, since the ECO adds no flop.
-ECO_SIGNOFF_TILE_OUT = $(BUILD)/signoff_tile_eco1_whole
-ECO_SIGNOFF_TOP_OUT  = $(BUILD)/signoff_top_eco1_whole
 
 ECO_CHECKS_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 TILE=$(ECO_TILE) TOP_BUILD=$(ECO_TOP) \
     -o $(ECO_TILE)/final.odb -o $(ECO_TOP)/final.odb \

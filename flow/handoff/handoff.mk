@@ -238,15 +238,23 @@ handoff: $(call handoff_sources,$(HANDOFF_TILE) $(HANDOFF_TOP))
 # Whole sign-off
 # ------------------------------------------------------------------------
 
-# Every level is built to GDS and its views, each level gets a whole run of
-# the sign-off command, the tile first since the top's run reads its report,
-# and then the project's own checks run on the final netlists, and the power
-# and IR reports of the three workloads. The first failure stops the target.
+# Release 1.0 is built to GDS, the ECO is applied, each ECO level gets a
+# whole run of the sign-off command (the tile first, since the top's run
+# reads its report), the project's own checks run on the ECO's netlists,
+# with the power and IR reports of the three workloads, and the hand-off
+# views are collected beside the runs that they are compared with. The
+# first failure stops the target.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_TILE_OUT = $(BUILD)/signoff_tile_whole
 SIGNOFF_TOP_OUT  = $(BUILD)/signoff_top_whole
 
-signoff: handoff
+.PHONY: signoff-1.0
+signoff:
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory handoff
+
+# the levels of release 1.0 as they were signed off, with their checks
+signoff-1.0: route-tile views-tile route-top views-top
 	signoff lock
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN).toml --out $(SIGNOFF_TILE_OUT)
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP_DESIGN).toml --out $(SIGNOFF_TOP_OUT) \
