@@ -160,7 +160,6 @@ def main(argv=None):
                         help="registers that the RTL patch changes; any other is an error")
     args = parser.parse_args(argv)
 
-    # cones of the phase shifter run deep
     sys.setrecursionlimit(200000)
     directions, functions, sequential = read_directions(args.libs)
     old = Netlist(args.old, directions, sequential)
@@ -250,10 +249,22 @@ def main(argv=None):
     return 0
 
 
+def run_in_thread():
+    try:
+        runner.status = main()
+    except SystemExit as stop:
+        if isinstance(stop.code, str):
+            print(stop.code, file=sys.stderr)
+            runner.status = 1
+        else:
+            runner.status = stop.code
+
+
+# The cones of the phase shifter recurse deeper than the main thread's stack.
 if __name__ == "__main__":
     import threading
     threading.stack_size(512 * 1024 * 1024)
-    runner = threading.Thread(target=lambda: setattr(runner, "status", main()))
+    runner = threading.Thread(target=run_in_thread)
     runner.start()
     runner.join()
     sys.exit(getattr(runner, "status", 1))

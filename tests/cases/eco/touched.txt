@@ -1,0 +1,2 @@
+ab
+eco1_n2

@@ -1,0 +1,1 @@
+eco1_n2
