@@ -37,6 +37,11 @@ step lock signoff lock
 step tile_function signoff run -j "$jobs" signoff/vihuela_tile.toml --only lock,design,bench,coverage,mutants --out "$out/tile_function"
 step top_function signoff run -j "$jobs" signoff/vihuela.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
 
+# Function of both levels after ECO 1, on the patched sources
+step eco_sources make eco-sources
+step tile_eco_function signoff run -j "$jobs" signoff/vihuela_tile_eco1.toml --only lock,design,bench --out "$out/tile_eco_function"
+step top_eco_function signoff run -j "$jobs" signoff/vihuela_eco1.toml --only lock,design,bench --out "$out/top_eco_function"
+
 # Tile through placement, with equivalence and its gates
 step tile_flow make ci-tile
 step tile_gates make ci-gates-tile

@@ -56,12 +56,14 @@ eco-sources: $(ECO_SRC)/applied
 ECO_TILE_START_SHA = 70ccda204c0c1f6be7417fd65cf9a23187e98d3cee49fccc7b69f9cf64ce32ea
 ECO_TOP_START_SHA  = d63f6167331650d63a0843da8566af82f0dbe1d060d344fc050f4b1b29286601
 
-$(ECO)/start.txt: $(TILE)/final.odb $(TOP_BUILD)/final.def
+# The ECO's stages rerun when the content of their inputs changes, as the
+# levels' own stages do, and not when a file is only touched.
+$(ECO)/start.txt: $(TILE)/final.odb $(TOP_BUILD)/final.def FORCE
 	@mkdir -p $(@D)
 	@{ echo "$(ECO_TILE_START_SHA)  $(TILE)/final.def"; \
 	   echo "$(ECO_TOP_START_SHA)  $(TOP_BUILD)/final.def"; } > $@.new
-	@sha256sum -c $@.new || { echo "the start layouts are not those of release 1.0"; exit 1; }
-	@mv $@.new $@
+	@sha256sum --quiet -c $@.new || { rm $@.new; echo "the start layouts are not those of release 1.0"; exit 1; }
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
 # ------------------------------------------------------------------------
 # Tile
@@ -82,12 +84,17 @@ ECO_SYNTH = $(ECO)/synth
 $(ECO_SYNTH)/synth.v: $(ECO_SRC)/rtl_applied
 	@$(MAKE) --no-print-directory ECO_SUBMAKE=1 $@ TILE=$(ECO_SYNTH) RTL_ROOT=$(ECO_SRC)/rtl
 
-$(ECO_TILE)/cone.tcl: $(ECO_SYNTH)/synth.v $(ECO)/start.txt flow/eco/cone.py
-	@mkdir -p $(@D)
+$(ECO_TILE)/cone.sig: $(ECO_SYNTH)/synth.v $(ECO)/start.txt FORCE
+	$(call signature,$(ECO_REGISTERS) $(LIBS_SS),$(ECO_SYNTH)/synth.v $(TILE)/final.v flow/eco/cone.py)
+
+$(ECO_TILE)/cone.tcl: $(ECO_TILE)/cone.sig
 	@python3 flow/eco/cone.py --old $(TILE)/final.v --new $(ECO_SYNTH)/synth.v --libs $(LIBS_SS) \
 	    --expect $(ECO_REGISTERS) --out $@
 
-$(ECO_TILE)/eco_route.odb: $(ECO_TILE)/cone.tcl $(TILE)/final.odb flow/eco/tile_eco.tcl $(VIEW_FLOW)
+$(ECO_TILE)/eco.sig: $(ECO_TILE)/cone.tcl FORCE
+	$(call signature,$(REPAIR_CORNERS) $(TOP_LAYER),$< $(TILE)/final.def flow/eco/tile_eco.tcl $(VIEW_FLOW))
+
+$(ECO_TILE)/eco_route.odb: $(ECO_TILE)/eco.sig
 	@export LIB_FILES="$(LIBS_SS)" CORNERS="$(REPAIR_CORNERS)" SDC_FILE=$(SYNTH_SDC) \
 	    ECO_CONE=$(ECO_TILE)/cone.tcl ECO_DIR=$(ECO_TILE); \
 	$(call eco_stage,flow/eco/tile_eco.tcl,$(TILE)/final.odb,$@,eco)
@@ -95,7 +102,11 @@ $(ECO_TILE)/eco_route.odb: $(ECO_TILE)/cone.tcl $(TILE)/final.odb flow/eco/tile_
 
 # Up to three rounds: each round's DRC report names the neighbours whose
 # released wires meet the new ones, and the next round takes the router's.
-$(ECO_TILE)/eco_splice.odb: $(ECO_TILE)/eco_route.odb $(TILE)/final.odb flow/eco/splice_def.py flow/eco/read_def.tcl
+$(ECO_TILE)/splice.sig: $(ECO_TILE)/eco_route.odb FORCE
+	$(call signature,,$(ECO_TILE)/eco_route.def $(ECO_TILE)/touched.txt $(TILE)/final.def \
+	    flow/eco/splice_def.py flow/eco/read_def.tcl)
+
+$(ECO_TILE)/eco_splice.odb: $(ECO_TILE)/splice.sig
 	@rm -f $(ECO_TILE)/splice_drc_*.rpt
 	@for round in 1 2 3; do \
 	    python3 flow/eco/splice_def.py --released $(TILE)/final.def --eco $(ECO_TILE)/eco_route.def \
@@ -109,9 +120,12 @@ $(ECO_TILE)/eco_splice.odb: $(ECO_TILE)/eco_route.odb $(TILE)/final.odb flow/eco
 	    test "$$violations" -eq 0 && exit 0; \
 	done; rm -f $@; exit 1
 
-$(ECO_TILE)/final.odb: $(ECO_TILE)/eco_splice.odb flow/tile/final.tcl $(VIEW_FLOW)
+$(ECO_TILE)/final.sig: $(ECO_TILE)/eco_splice.odb FORCE
+	$(call signature,$(FILL_CELLS),$(ECO_TILE)/eco_splice.def flow/tile/final.tcl $(VIEW_FLOW))
+
+$(ECO_TILE)/final.odb: $(ECO_TILE)/final.sig
 	@export LIB_FILES="$(LIBS_SS)" SDC_FILE=$(SYNTH_SDC) TILE_DIR=$(ECO_TILE); \
-	$(call eco_stage,flow/tile/final.tcl,$<,$@,final)
+	$(call eco_stage,flow/tile/final.tcl,$(ECO_TILE)/eco_splice.odb,$@,final)
 
 $(ECO_TILE)/final_%.rpt: $(ECO_TILE)/final.odb flow/tile/report_timing.tcl
 	@export CORNER=$* LIB_FILES="$(LIBS_$*)" SDC_FILE=$(SYNTH_SDC) REPORT=$@ \
@@ -161,7 +175,7 @@ ECO_TOP = $(ECO)/$(TOP_DESIGN)
 ECO_SIGNOFF_TILE_OUT = $(BUILD)/signoff_tile_eco1_whole
 ECO_SIGNOFF_TOP_OUT  = $(BUILD)/signoff_top_eco1_whole
 
-$(ECO_TOP)/final.odb: $(TOP_BUILD)/final.odb $(ECO)/start.txt
+$(ECO_TOP)/final.odb: $(ECO)/start.txt
 	@mkdir -p $(@D)
 	@cp $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/scan_chains.txt $(@D)/
 	@cmp -s $(TOP_BUILD)/final.def $(@D)/final.def
