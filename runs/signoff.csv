@@ -34,3 +34,18 @@ vihuela_tile,setup_slack_ns,0.193382
 vihuela_tile,synth_cells,18395
 vihuela_tile,timed_endpoints,47211
 vihuela_tile,wire_length_um,169425
+vihuela_tile_eco1,bench_compare_end_ns,584.5
+vihuela_tile_eco1,bench_compare_start_ns,72.5
+vihuela_tile_eco1,bench_stim_latency_cycles,5
+vihuela_tile_eco1,cell_area_um2,5062.93
+vihuela_tile_eco1,core_area_um2,8467.63
+vihuela_tile_eco1,die_area_um2,8895.11
+vihuela_tile_eco1,excepted_endpoints,0
+vihuela_tile_eco1,exceptions,2
+vihuela_tile_eco1,hold_slack_ns,0.004841
+vihuela_tile_eco1,period_ns,1
+vihuela_tile_eco1,power_mw,7.12795
+vihuela_tile_eco1,setup_slack_ns,0.193382
+vihuela_tile_eco1,synth_cells,18406
+vihuela_tile_eco1,timed_endpoints,47211
+vihuela_tile_eco1,wire_length_um,169514
