@@ -191,6 +191,16 @@ ECO_TOP_RESULTS = $(ECO_TOP)/final.gds $(foreach corner,SS TT FF,$(ECO_TOP)/fina
 $(ECO_TOP_RESULTS): $(ECO_TOP)/final.odb $(ECO_TILE)/$(DESIGN).gds $(ECO_TILE_VIEWS) FORCE
 	@$(ECO_TOP_MAKE) $@
 
+# files written beside the databases and views that make them
+$(ECO_TILE)/final.v $(ECO_TILE)/final.def: $(ECO_TILE)/final.odb
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
+$(ECO_TOP)/final.v $(ECO_TOP)/final.def: $(ECO_TOP)/final.odb
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
+$(ECO_TOP)/views/$(TOP_DESIGN).lef $(ECO_TOP)/views/$(TOP_DESIGN)_SS.spef: $(ECO_TOP)/views/$(TOP_DESIGN)_SS.lib
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
 .PHONY: eco-top eco
 eco-top: $(ECO_TOP_RESULTS)
 
