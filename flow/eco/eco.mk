@@ -227,9 +227,10 @@ handoff: eco
 
 # The same checks as for release 1.0, by the same rules, pointed at the
 # ECO's layouts, sign-off configurations and folders. The chains are the
-# release's, since the ECO adds no flop.
+# release's, since the ECO adds no flop, and the top's folder holds only
+# its final stage.
 
-ECO_CHECKS_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 TILE=$(ECO_TILE) TOP_BUILD=$(ECO_TOP) \
+ECO_CHECKS_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 TILE=$(ECO_TILE) TOP_BUILD=$(ECO_TOP) CHECK_TOP_STAGE=final \
     -o $(ECO_TILE)/final.odb -o $(ECO_TOP)/final.odb \
     CHECKS_TILE_CHAINS=$(TILE)/scan_chains.txt CHECKS_TOP_CHAINS=$(TOP_BUILD)/scan_chains.txt \
     CHECKS_BUILD=$(ECO)/netlist_checks CHECKS_OUT=$(ECO)/signoff_checks REPORTS_OUT=$(ECO)/power_reports \
