@@ -238,9 +238,14 @@ ECO_CHECKS_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 TILE=$(ECO_TILE) TO
     REPORT_ARGS_tile_full="signoff/$(DESIGN)_eco1.toml --only power,ir,lvs" \
     REPORT_ARGS_top="signoff/$(TOP_DESIGN)_eco1.toml --only power,ir -D tile_report=$(ECO)/power_reports/tile_full/report.json"
 
-.PHONY: eco-checks eco-signoff
-eco-checks: eco
+.PHONY: eco-checks eco-project-checks eco-power-reports eco-signoff
+eco-checks: eco-project-checks
+	$(MAKE) --no-print-directory eco-power-reports
+
+eco-project-checks: eco
 	$(ECO_CHECKS_MAKE) netlist-checks flat-timing power-ratios
+
+eco-power-reports: eco
 	$(ECO_CHECKS_MAKE) -j 3 power-reports
 
 eco-signoff: eco
