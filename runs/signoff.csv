@@ -19,6 +19,26 @@ vihuela,setup_slack_ns,0.049328
 vihuela,synth_cells,16771
 vihuela,timed_endpoints,43716
 vihuela,wire_length_um,906789
+vihuela_eco1,bench_compare_bits_per_cycle,2048
+vihuela_eco1,bench_compare_end_ns,9203.5
+vihuela_eco1,bench_compare_start_ns,8947.5
+vihuela_eco1,bench_idle_end_ns,3372
+vihuela_eco1,bench_idle_start_ns,372
+vihuela_eco1,bench_load_cycles,4096
+vihuela_eco1,bench_records_sent,65792
+vihuela_eco1,cell_area_um2,4370.94
+vihuela_eco1,core_area_um2,190426
+vihuela_eco1,die_area_um2,191038
+vihuela_eco1,excepted_endpoints,764
+vihuela_eco1,exceptions,13
+vihuela_eco1,hold_slack_ns,0.003633
+vihuela_eco1,max_delays_ns,1
+vihuela_eco1,period_ns,1
+vihuela_eco1,power_mw,134.236
+vihuela_eco1,setup_slack_ns,0.049328
+vihuela_eco1,synth_cells,16771
+vihuela_eco1,timed_endpoints,43715
+vihuela_eco1,wire_length_um,906789
 vihuela_tile,bench_compare_end_ns,584.5
 vihuela_tile,bench_compare_start_ns,72.5
 vihuela_tile,bench_stim_latency_cycles,5
