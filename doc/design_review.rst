@@ -257,14 +257,16 @@ scan), and the cases of the following table came out of the reading.
      - Low
      - The rule counts only words presented after the last edge that sampled
        ``rst`` at 1.
-     - Tile testbench run ``lower``, ``rst`` in the cycles of a word's flight
-       followed by a lower write
+     - Interface description, section 3. No run writes a raise and then a
+       lower value within the span of a word that ``rst`` removed, which is
+       the only sequence where the two readings differ.
    * - E5
      - The test plan had no tile reset in the cycles of a ``CONTROL`` write
        or of a word in flight.
      - Low
-     - The tile testbench patch adds ``rst`` in each cycle of a write and of
-       a word's flight, and a write in the first cycle after ``rst``.
+     - The tile testbench patch adds ``rst`` of 1 to 3 cycles in each cycle
+       around a lowering write with words in flight, and a write in the
+       first cycle after ``rst``.
      - Tile testbench run ``lower``
    * - E6
      - Copying the cone back to the ports copies the reset inverters, 17
