@@ -58,7 +58,7 @@ ECO_TOP_START_SHA  = d63f6167331650d63a0843da8566af82f0dbe1d060d344fc050f4b1b292
 
 # The ECO's stages rerun when the content of their inputs changes, as the
 # levels' own stages do, and not when a file is only touched.
-$(ECO)/start.txt: $(TILE)/final.odb $(TOP_BUILD)/final.def FORCE
+$(ECO)/start.txt: $(TILE)/final.odb $(TOP_BUILD)/final.odb FORCE
 	@mkdir -p $(@D)
 	@{ echo "$(ECO_TILE_START_SHA)  $(TILE)/final.def"; \
 	   echo "$(ECO_TOP_START_SHA)  $(TOP_BUILD)/final.def"; } > $@.new
