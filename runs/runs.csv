@@ -49,3 +49,5 @@ vihuela_top_hold_closure_credit,7454e6d,top,route,32.2,0.0,1.3,0,0,4937.7,53521
 vihuela_top_hold_closure,48aaa3e,top,route,51.4,0.0,0.5,0,0,4858.7,52792
 vihuela_release_tile,8ffb504,tile,signoff,193.4,0.0,4.8,0,0,5062.2,25073
 vihuela_release_top,1448864,top,signoff,49.3,0.0,3.6,0,0,4370.9,36049
+vihuela_eco1_tile,7a7df98,tile,eco signoff,193.4,0.0,4.8,0,0,5062.9,25081
+vihuela_eco1_top,d24f62f,top,eco signoff (partial),49.3,0.0,3.6,0,0,4370.9,36049
