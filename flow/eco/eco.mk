@@ -242,13 +242,13 @@ ECO_CHECKS_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 TILE=$(ECO_TILE) TO
 eco-checks: eco-project-checks
 	$(MAKE) --no-print-directory eco-power-reports
 
-eco-project-checks: eco
+eco-project-checks: eco eco-sources
 	$(ECO_CHECKS_MAKE) netlist-checks flat-timing power-ratios
 
-eco-power-reports: eco
+eco-power-reports: eco eco-sources
 	$(ECO_CHECKS_MAKE) -j 3 power-reports
 
-eco-signoff: eco
+eco-signoff: eco eco-sources
 	signoff lock
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN)_eco1.toml --out $(ECO_SIGNOFF_TILE_OUT)
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP_DESIGN)_eco1.toml --out $(ECO_SIGNOFF_TOP_OUT) \
