@@ -169,7 +169,9 @@ eco-tile: $(ECO_TILE)/$(DESIGN).gds $(ECO_TILE_VIEWS) $(foreach corner,SS TT FF,
 
 # The top keeps its routed database of release 1.0 as it is. Its GDS is
 # merged again with the new tile, and its views and reports are made again
-# on the new tile's views by the top's own rules.
+# on the new tile's views by the top's own rules. Sign-off refuses a frozen
+# table whose start equals the final layout, so the check that the ECO
+# top's DEF is the release's byte for byte stands in for it.
 ECO_TOP = $(ECO)/$(TOP_DESIGN)
 
 ECO_SIGNOFF_TILE_OUT = $(BUILD)/signoff_tile_eco1_whole
@@ -178,7 +180,8 @@ ECO_SIGNOFF_TOP_OUT  = $(BUILD)/signoff_top_eco1_whole
 $(ECO_TOP)/final.odb: $(ECO)/start.txt
 	@mkdir -p $(@D)
 	@cp $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/scan_chains.txt $(@D)/
-	@cmp -s $(TOP_BUILD)/final.def $(@D)/final.def
+	@echo "$(ECO_TOP_START_SHA)  $(@D)/final.def" | sha256sum --quiet -c || \
+	    { rm -f $@; echo "the ECO top's DEF is not release 1.0's"; exit 1; }
 	@echo "top database of release 1.0 -> $(@D)"
 
 ECO_TOP_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 -o $(ECO_TOP)/final.odb TOP_BUILD=$(ECO_TOP) \
