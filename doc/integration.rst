@@ -17,9 +17,12 @@ The die is 1,133.892 x 168.480 um (run vihuela_top_routed) and each tile
 133.38 x 66.69 um (run vihuela_tile_routed). The south edge abuts the array,
 with the 546 frame pins of column group *g* directly below tile *g*. The north
 edge carries the 660 stream, ring, scan, clock and reset pins (specification,
-section 5.2). Every signal pin is on M5 on one of these two edges. Both levels
-passed their whole sign-off runs in both modes in the release run of commit
-8ffb504 (run vihuela_release).
+section 5.2). Every signal pin is on M5 on one of these two edges. Release
+1.1 is release 1.0 with ECO 1 (Vihuela-DFT ECO 1), which drops a lower
+``READ_LATENCY`` written while a word is in the tile's delay line (interface
+description, section 3). Both ECO levels passed their whole sign-off runs in
+both modes in the release run of commit 4d184cf (run vihuela_release_1_1),
+as release 1.0 did at commit 8ffb504 (run vihuela_release).
 
 Ports, registers, timing and protocols are given in the Vihuela-DFT interface
 description, which is the contract for both levels and which these notes cite
@@ -50,11 +53,11 @@ sampled at the following edge.
 hand-off constraints and scan chain definitions, checks the constraints in
 OpenSTA and copies every file into ``build/handoff/vihuela/`` and
 ``build/handoff/vihuela_tile/``, under the names in the following table. The
-views of release 1.0 were built at commit 8ffb504 (run vihuela_release). The
+views of release 1.1 are those of the ECO, in build/eco1/vihuela_tile and
+build/eco1/vihuela, built at commit 4d184cf (run vihuela_release_1_1). The
 make variables ``HANDOFF_TILE_SOURCE`` and ``HANDOFF_TOP_SOURCE`` name the
-folders that the views are taken from, build/vihuela_tile and build/vihuela by
-default, so that a later release can hand off its own layouts in the same
-way.
+folders that the views are taken from, so that the release 1.0 views can
+still be handed off from build/vihuela_tile and build/vihuela.
 
 ===========  =========================================  ===============================================
 View         Top                                        Tile
@@ -489,48 +492,50 @@ model, and those figures must then be measured again.
 9 Sign-off figures
 ==================
 
-The figures of the release layouts are listed in the following table with the
-run that gave each. Figures marked (E) rest on the SRAM model of section 8 or
+The figures of the release 1.1 layouts are listed in the following table with
+the run that gave each. Figures marked (E) rest on the SRAM model of section 8 or
 on its typical view.
 
 =============================================  ==========================================  ======================
 Figure                                         Value                                       Run
 =============================================  ==========================================  ======================
-Setup slack, ``func``, SS                      Top +49.3 ps, tile +193.4 ps                vihuela_release
-Hold slack, both modes, FF                     Top +3.6 ps, tile +4.8 ps                   vihuela_release
-Setup slack, ``shift``, SS                     Top +527.4 ps, tile +1,293 ps               vihuela_release
-Flat setup slack, SS, ``func`` and ``shift``   +63.9 ps and +417.4 ps                      vihuela_release
-Flat hold slack                                +2.9 ps at SS, +5.1 ps at FF                vihuela_release
-Port register spread, ``core_clk``, SS         23.8 ps                                     vihuela_release
-Clock-pin slew, TT                             Top 27.6 ps, tile 27.1 ps                   vihuela_release
-SRAM clock lead over the tile's registers      Lags of 2 to 23 ps at SS, leads of at most  vihuela_release
-                                               17.7 ps at FF
-Read bus slack, worst (E)                      Setup +430 ps at SS, hold +156 ps at FF     vihuela_release
-Routed instances, fill aside                   Top 52,792, tile 26,153, block 262,016      vihuela_release,
-                                                                                           vihuela_tile_routed
-Full-load power, TT (E)                        Top 134.2 mW with its tiles and SRAMs,      vihuela_release
+Setup slack, ``func``, SS                      Top +49.3 ps, tile +193.4 ps                vihuela_release_1_1
+Hold slack, both modes, FF                     Top +3.6 ps, tile +4.8 ps                   vihuela_release_1_1
+Setup slack, ``shift``, SS                     Top +527.4 ps, tile +1,293 ps               vihuela_release_1_1
+Flat setup slack, SS, ``func`` and ``shift``   +61.9 ps and +418.0 ps                      vihuela_release_1_1
+Flat hold slack                                +0.9 ps at SS, +4.7 ps at FF                vihuela_release_1_1
+Port register spread, ``core_clk``, SS         23.8 ps                                     vihuela_release_1_1
+Clock-pin slew, TT                             Top 27.6 ps, tile 27.1 ps                   vihuela_release_1_1
+SRAM clock lead over the tile's registers      Lags of 2 to 23 ps at SS, leads of at most  vihuela_release_1_1
+                                               17.8 ps at FF
+Read bus slack, worst (E)                      Setup +430 ps at SS, hold +156 ps at FF     vihuela_release_1_1
+Routed instances, fill aside                   Top 52,792, tile 26,161, block 262,080      vihuela_release_1_1
+Full-load power, TT (E)                        Top 134.2 mW with its tiles and SRAMs,      vihuela_release_1_1
                                                tile 7.13 mW
-Idle cells over full-load cells                2.3% (limit 15%)                            vihuela_release
-One tile over full load (E)                    22.0% (limit 25%)                           vihuela_release
-Static drop at full load (E)                   Top 0.734% (VDD) and 0.971% (VSS), tile     vihuela_release
+Idle cells over full-load cells                2.3% (limit 15%)                            vihuela_release_1_1
+One tile over full load (E)                    22.0% (limit 25%)                           vihuela_release_1_1
+Static drop at full load (E)                   Top 0.734% (VDD) and 0.971% (VSS), tile     vihuela_release_1_1
                                                0.298% and 0.316%
-Drop of both levels at 1.25 times full load    1.29% (VDD) and 1.61% (VSS), limit 3%       vihuela_release
+Drop of both levels at 1.25 times full load    1.29% (VDD) and 1.61% (VSS), limit 3%       vihuela_release_1_1
 =============================================  ==========================================  ======================
 
 10 Misses and weaknesses
 ========================
 
-signoff/pending lists no open item. The misses and weaknesses that remain
-are the following.
+signoff/pending lists the top's ``frozen`` check and the four ECO goals that
+it measures, which the sign-off command stops because the ECO leaves the
+top's DEF byte for byte the release's. The top of release 1.1 is therefore
+not signed off by the command, and make checks that checksum in its place.
+The misses and weaknesses that remain are the following.
 
 * The SRAM has a typical view only and no layout, so every figure that rests
   on it is an estimate and the SRAMs are black boxes to DRC and LVS.
 * Sign-off's DRC ran on 388 of the top's 1,938 windows, and the markers in
   the rules that stock blocks of the kit also break were not judged (run
   vihuela_release).
-* Hold margins are thin: +3.6 ps at the top, +4.8 ps in the tile and +2.9 ps
+* Hold margins are thin: +3.6 ps at the top, +4.8 ps in the tile and +0.9 ps
   in flat timing across both levels (section 9).
-* The block holds 262,016 routed instances against the plan's 210,000. The
+* The block holds 262,080 routed instances against the plan's 210,000. The
   top holds 52,792 against 25,000, among them 16,727 taps and 3,478 hold
   cells, one on each of the 2,048 fabric read bits (run
   vihuela_top_hold_closure).
@@ -541,9 +546,11 @@ are the following.
   left out of reset. The sequencer clears the signal it reloads in the first
   cycle of reset, so no test at the ports can see it (run
   vihuela_release).
-* Lowering ``READ_LATENCY`` while a word is in flight can skip that word's
-  compare, so software must lower it only while ``BUSY`` is 0 (interface
-  description, section 3).
+* In release 1.0 a lower ``READ_LATENCY`` written while a word is in flight
+  can skip that word's compare, so software must lower it only while
+  ``BUSY`` is 0. Release 1.1 drops such a write instead (interface
+  description, section 3), and software reads ``CONTROL`` back to see
+  whether it was taken.
 * The top's ``RECORD_COUNT`` saturation is tested inside the back-pressure
   run, since the sign-off command accepts at most 12 bench runs.
 * Sign-off gave the antenna and fault checks as not applicable to either

@@ -51,3 +51,5 @@ vihuela_release_tile,8ffb504,tile,signoff,193.4,0.0,4.8,0,0,5062.2,25073
 vihuela_release_top,1448864,top,signoff,49.3,0.0,3.6,0,0,4370.9,36049
 vihuela_eco1_tile,7a7df98,tile,eco signoff,193.4,0.0,4.8,0,0,5062.9,25081
 vihuela_eco1_top,d24f62f,top,eco signoff (partial),49.3,0.0,3.6,0,0,4370.9,36049
+vihuela_release_1_1_tile,4d184cf,tile,eco signoff,193.4,0.0,4.8,0,0,5062.9,25081
+vihuela_release_1_1_top,4d184cf,top,eco signoff,49.3,0.0,3.6,0,0,4370.9,36049

@@ -129,7 +129,11 @@ which the placement item does not count, so the entry was removed.
 
 The top's figures for the sign-off record came from a run of its bench,
 size, placement, routing, constraint, crossing, slack and power checks on the
-ECO layout (11 passed), before the whole run of the release run.
+ECO layout (11 passed). The top's whole run, in the release run
+vihuela_release_1_1, passed every check but ``frozen`` and the four goals
+that it measures, which the command stops because the ECO top's DEF is the
+release's byte for byte. They are listed in signoff/pending as faults of the
+command.
 
 6 Before and after
 ==================

@@ -16,18 +16,40 @@ of the SRAMs. The top level `vihuela` holds eight copies of the hardened tile
 
 ![Routed top level, tiles along the south edge and SRAMs above them](runs/vihuela_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 1448864. `make signoff` in a clean checkout of commit
-8ffb504 rebuilt both levels from RTL to GDS, and the tile's whole sign-off run
-ended with SIGNOFF PASS. The top's whole run failed there on two of its 24
-gate-level runs, where the testbench judged an output before the first reset
-had acted. The testbench was mended at commit 1448864, which changes nothing
-else that the builds read, and the top's whole run was repeated in the same
-checkout, on the same layouts, with SIGNOFF PASS in both modes and at every
-corner. The project's own checks passed on the final netlists (run
-vihuela_release). The RTL is frozen at commit 88e32e1, and signoff/pending is
-empty. Later commits change only documents and run records.
+Release 1.1 is release 1.0 with ECO 1 applied to its routed databases
+(Vihuela-DFT ECO 1, section 1). A `CONTROL` write that lowers
+`READ_LATENCY` while the tile's delay line holds a word is now dropped, and
+`CONTROL` reads back the value held, so software may write `CONTROL` at any
+time and every word is still compared exactly once. Before the ECO a lower
+value took effect at once and could skip a compare, so software had to lower
+it only while `BUSY` was 0.
+
+The released RTL and scripts are unchanged and locked, and `make` still
+rebuilds the release 1.0 databases byte for byte. The RTL, model and
+testbench changes are the patches in eco/, which make applies to a copy
+under build/eco1. The ECO adds 8 cells to the routed tile beside the two
+`latency_code` registers, moves and removes none, and reroutes 26 nets. The
+top keeps its routed layout of release 1.0, and only its GDS and views take
+the new tile. Both ECO levels have their own sign-off configurations
+(signoff/vihuela_tile_eco1.toml and signoff/vihuela_eco1.toml) with the same
+locked limits, a `[frozen]` table against the release layouts and the ECO's
+own goals. The record of the ECO is run vihuela_eco1.
+
+Release 1.1 is commit 4d184cf, whose `make signoff` in a clean checkout
+rebuilt release 1.0 byte for byte, applied the ECO and ran the whole
+sign-off of both ECO levels (run vihuela_release_1_1). The tile's run ended
+with SIGNOFF PASS, its frozen items and ECO goals included. The top's run
+passed every check but `frozen` and the four goals that `frozen` measures:
+the command refuses a frozen table whose start equals the final layout, and
+the ECO leaves the top's DEF byte for byte the release's. These items are
+listed in signoff/pending as faults of the command, so the top is **not
+signed off** by the command, and make's check that the ECO top's DEF carries
+the release's checksum stands in for them. The project's checks and the
+hand-off then ran in the same checkout on the same layouts, at commit
+b9c7d35, which adds the pending rows and the checksum check of the copied
+top DEF. Later commits change only documents and run records.
 
 A block owner should know the following before taking the block on.
 
@@ -40,43 +62,56 @@ A block owner should know the following before taking the block on.
   allow for (design review, case C2). The top's sign-off and flat timing
   check the real paths.
 - Hold margins are thin: +3.6 ps at the top (FF), +4.8 ps in the tile, and
-  +2.9 ps in flat timing across both levels.
+  +0.9 ps in flat timing across both levels, where the reference register of
+  the port budgets moved by 2 ps with the ECO tile's views (run vihuela_eco1).
 - Sign-off's DRC samples 388 of the top's 1,938 windows on each run.
-- The block holds 262,016 instances against the plan's 210,000: the top's
+- The block holds 262,080 instances against the plan's 210,000: the top's
   16,727 tap cells over its die and 3,478 hold cells, 2,052 of them one on
   each fabric read bit.
 
+## Release 1.0
+
+Release 1.0 is commit 1448864, signed off in run vihuela_release: both levels
+SIGNOFF PASS from a clean checkout, with the project's checks on the final
+netlists. Its configurations (signoff/vihuela_tile.toml, signoff/vihuela.toml)
+still run, by `make signoff-1.0`.
+
 ## Targets and results
 
-The following table compares the targets with what has been measured. Every
-figure names the run that gave it, and runs/runs.csv lists the runs with
-their commits. Run vihuela_release is the release run described above.
+The following table compares the targets with what has been measured on
+release 1.1. Every figure names the run that gave it, and runs/runs.csv lists
+the runs with their commits. Run vihuela_release_1_1 is the release run
+described above, and run vihuela_eco1 the record of the ECO.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, both modes, all corners | vihuela_release |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, both modes, all corners | vihuela_release |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz | tile +193.4 ps; top +49.3 ps; flat func +63.9 ps | vihuela_release |
-| Hold at SS and FF | not negative | tile +4.8 ps; top +3.6 ps; flat +2.9 ps | vihuela_release |
-| Compare rate | 2,048 bits per cycle | 2,048 | vihuela_release (top bench, run workload) |
-| Load of a session | 4,096 cycles | 4,096 | vihuela_release (top bench, run workload) |
-| Stimulus to frame write | at most 5 cycles | 5 | vihuela_release (tile bench, every run) |
-| Tile outline | 2:1 at 52%, at most 8,896 um2 | 133.38 x 66.69 um (8,895.1 um2), 52.1% of the scan-inserted cells, 60.2% with tree and repair | vihuela_release, vihuela_tile_routed |
-| Top outline | at most 191,040 um2 | 1,133.892 x 168.480 um (191,038.1 um2) | vihuela_release |
+| Tile sign-off (ECO 1) | SIGNOFF PASS | **SIGNOFF PASS**, both modes, all corners, frozen items and ECO goals | vihuela_release_1_1 |
+| Top sign-off (ECO 1) | SIGNOFF PASS | **not signed off**: every check passed in both modes at all corners, with the ECO goals, but `frozen`, which the command stops because the top's DEF is the release's byte for byte (a `tool:` row in signoff/pending; make eco checks that checksum in its place) | vihuela_release_1_1 |
+| ECO cells added, removed, moved; nets rerouted | planned 8 to 16 cells, none moved | tile 8, 0, 0; 26 nets; top 0, 0, 0; 0 nets | vihuela_release_1_1, vihuela_eco1 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz | tile +193.4 ps; top +49.3 ps; flat func +61.9 ps | vihuela_release_1_1 |
+| Hold at SS and FF | not negative | tile +4.8 ps; top +3.6 ps; flat +0.9 ps | vihuela_release_1_1 |
+| Compare rate | 2,048 bits per cycle | 2,048 | vihuela_release_1_1 (top bench, run workload) |
+| Load of a session | 4,096 cycles | 4,096 | vihuela_release_1_1 (top bench, run workload) |
+| Stimulus to frame write | at most 5 cycles | 5 | vihuela_release_1_1 (tile bench, every run) |
+| Every word compared once with `READ_LATENCY` written at any time | every compare, record, count and signature as the model | tile run `lower` and top run `resets` pass on the ECO netlists, and fail on the release RTL | vihuela_release_1_1, vihuela_eco1 |
+| Tile outline | 2:1 at 52%, at most 8,896 um2 | 133.38 x 66.69 um (8,895.1 um2), 52.1% of the scan-inserted cells, 60.2% with tree and repair | vihuela_release_1_1, vihuela_tile_routed |
+| Top outline | at most 191,040 um2 | 1,133.892 x 168.480 um (191,038.1 um2) | vihuela_release_1_1 |
 | Channels between tiles | at most 10 um | 8.316 um | vihuela_release |
-| Clock-pin slew at TT | at most 60 ps | tile 27.1 ps; top 27.6 ps | vihuela_release |
-| Scan chains | at most 400 flops | tile 373 to 386; top 253 to 284 | vihuela_release |
-| Scan shift through every chain | every chain | 24 of 24 (tile); 210 of 210 (top with its tiles) | vihuela_release |
-| No unknown control output after reset | none | none at either level | vihuela_release |
-| Flops behind clock gates | at least 92% | tile 100.0%; top 98.6% | vihuela_release |
-| SLVT share | at most 35% | 0% at both levels | vihuela_release |
-| Static IR drop at full load | tile 0.6%, top 1.8% | tile 0.298% (VDD) and 0.316% (VSS); top 0.734% and 0.971% | vihuela_release |
-| IR drop of the hierarchy at 1.25 times full load | at most 3% per rail | 1.29% (VDD) and 1.61% (VSS) | vihuela_release |
-| Idle and one-tile power | at most 15% and 25% of full load | idle 2.3% of full-load cell power; one tile 22.0% of full load with SRAMs (SRAM figures are estimates) | vihuela_release |
-| SRAM clock lead on the read bus | at most 150 ps at SS, 101 ps at FF | lags of 2 to 23 ps at SS, leads of at most 17.7 ps at FF | vihuela_release |
-| March BIST on the final netlist | passes, and fails in the right group | clean pass of all eight SRAMs; a stuck bit fails its own group alone | vihuela_release |
-| Line and branch coverage | at least 90% | tile 100% and 100%; top 100% and 99.7% | vihuela_release |
-| Instances | about 200,000 | 8 x 26,153 (routed tiles) + 52,792 (routed top) = 262,016, fillers aside | vihuela_release, vihuela_top_hold_closure |
+| Clock-pin slew at TT | at most 60 ps | tile 27.1 ps; top 27.6 ps | vihuela_release_1_1 |
+| Scan chains | at most 400 flops | tile 373 to 386; top 253 to 284 | vihuela_release_1_1 |
+| Scan shift through every chain | every chain | 24 of 24 (tile); 210 of 210 (top with its tiles) | vihuela_release_1_1 |
+| No unknown control output after reset | none | none at either level | vihuela_release_1_1 |
+| Flops behind clock gates | at least 92% | tile 100.0%; top 98.6% | vihuela_release_1_1 |
+| SLVT share | at most 35% | 0% at both levels | vihuela_release_1_1 |
+| Static IR drop at full load | tile 0.6%, top 1.8% | tile 0.298% (VDD) and 0.316% (VSS); top 0.734% and 0.971% | vihuela_release_1_1 |
+| IR drop of the hierarchy at 1.25 times full load | at most 3% per rail | 1.29% (VDD) and 1.61% (VSS) | vihuela_release_1_1 |
+| Idle and one-tile power | at most 15% and 25% of full load | idle 2.3% of full-load cell power; one tile 22.0% of full load with SRAMs (SRAM figures are estimates) | vihuela_release_1_1 |
+| SRAM clock lead on the read bus | at most 150 ps at SS, 101 ps at FF | lags of 2 to 23 ps at SS, leads of at most 17.8 ps at FF | vihuela_release_1_1 |
+| March BIST on the final netlist | passes, and fails in the right group | clean pass of all eight SRAMs; a stuck bit fails its own group alone | vihuela_release_1_1 |
+| Line and branch coverage | at least 90% | tile 100% and 100%; top 100% and 99.7% | vihuela_release_1_1 |
+| Mutants caught (all and control) | 26 of 30, 14 of 20 | 100% and 100% at both levels | vihuela_release_1_1 |
+| Hand-off constraints read by plain OpenSTA | no unknown command, no constraint matching nothing | both levels and modes read without a message; setup and hold within 2 ps of sign-off on its own wires | vihuela_release_1_1 |
+| Instances | about 200,000 | 8 x 26,161 (routed tiles) + 52,792 (routed top) = 262,080, fillers aside | vihuela_release_1_1, vihuela_top_hold_closure |
 | Hold cells at the top | fewer than 4,000 | 3,478 (19,740 before) | vihuela_top_hold_closure |
 
 ## Status
@@ -85,15 +120,28 @@ Closed:
 
 - Specification, interface description, constraints derivation, design
   review table (findings R1 to R8 of the first review, S1 to S6 of the
-  second, and C1 to C3 of the review of the changed clock plan) and
-  integration notes for the chip integrator, in doc/.
+  second, C1 to C3 of the review of the changed clock plan and E1 to E9 of
+  the review of ECO 1), the ECO 1 description and integration notes for the
+  chip integrator, in doc/.
 - Reference model, the RTL of both levels at full size (fail-log depth 22),
   and the self-checking testbenches of both levels. The RTL is frozen at
-  commit 88e32e1, and an RTL change needs a reason from a report, a review or
-  a failing test, written in its commit.
+  commit 88e32e1 and locked (`signoff lock`), and every later change is an
+  ECO patch in eco/.
+- ECO 1 on the routed release databases (`make eco`, run vihuela_eco1): the
+  changed next-state cones found by simulating the released and patched
+  netlists on random vectors, 8 cells copied with their leaves joined by
+  function to nets of the routed tile, placed with every released cell
+  locked, the 19 touched nets routed incrementally and every other net kept
+  with its released wiring. The tile testbench's run `lower` and the top
+  testbench's `resets` run fail on the release RTL and pass on the patched
+  RTL and on the ECO netlists.
 - Both levels from RTL to GDS with scan, clock trees and routing, and their
-  hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist,
-  SPEF and SDC of each level, with a checksum manifest).
+  hand-off views (`make handoff`, now of release 1.1: GDS, LEF, Liberty at
+  SS, TT and FF, netlist, SPEF, SDC of each mode that plain OpenSTA reads,
+  with reference clock pins in place of the sign-off command's procedure and
+  a reason beside every exception, OpenSTA's slacks beside sign-off's, and
+  the scan chain definitions traced from the routed netlists, with a
+  checksum manifest).
 - The top's hold cells, fixed in its clock plan: the tiles have a tree of
   their own, the top's registers are delayed to meet the tiles' registers,
   the SRAM clocks are balanced with the registers that launch into them, and
@@ -104,18 +152,26 @@ Closed:
   (`make power-reports`).
 - The March BIST over the register ring on the final netlist, clean and with
   a stuck bit (`make bist-netlist`, run vihuela_bist_netlist).
-- Whole sign-off of both levels with SIGNOFF PASS in the release run, and the
-  project's checks on the final netlists: scan shift through all 210 chains,
-  no unknown control output after reset, gated-flop and SLVT shares, the
-  BIST, flat timing in both modes at SS and FF, and the power ratios.
+- Whole sign-off of both release 1.0 levels with SIGNOFF PASS (run
+  vihuela_release), and of the ECO tile with SIGNOFF PASS (run
+  vihuela_release_1_1), and the project's checks on the ECO netlists: scan
+  shift through all 210 chains, no unknown control output after reset,
+  gated-flop and SLVT shares, the BIST, flat timing in both modes at SS and
+  FF, the power ratios, and the power and IR reports of the three workloads.
 - Line and branch coverage and the mutant check of both levels run in the
-  landing checks, as does a check that every document renders cleanly. A
-  trial of the landing checks on commit 9f9483d in a clean clone with an
-  empty HOME passed every item but the lock comparison, which read a stale
-  copy of the locked limits outside the repository, and the tile's early
-  run, which was stopped by hand; both passed when repeated.
+  landing checks, as do the lock, design and bench checks of both ECO
+  configurations and a check that every document renders cleanly.
+  A trial of the landing checks on commit 76601b1 in a clean clone with an
+  empty HOME passed all 14 steps in 20.5 minutes, beside the release run on
+  the same machine. The ECO's three steps are new since release 1.0, and
+  its top bench check took 82 s of them in a run of its own.
 
 Open and weaknesses:
+
+- The ECO top is not signed off by the command. Its whole run passed every
+  check but `frozen` and the four ECO goals measured by it, which the
+  command stops because the ECO top's DEF is the release's byte for byte
+  (signoff/pending, rows `tool:`). make checks that checksum in their place.
 
 - The SRAM model is typical only and the kit ships no layout of it (see the
   release section).
@@ -128,9 +184,17 @@ Open and weaknesses:
 - One top control mutant (the BIST checker's `started` flag left out of
   reset) survives. Its register reloads a signal that the sequencer clears in
   the first cycle of reset, so no test at the ports can see it.
-- Lowering READ_LATENCY while a word is in flight can skip that word's
-  compare. The interface description requires software to lower it only
-  while BUSY is 0.
+- A tile reset that removes a word, followed by a raise and then a lower
+  `READ_LATENCY` within that word's span, is run by no testbench (design
+  review, case E4).
+- Further mutant draws of the tile (seeds 2 to 4) left three survivors in
+  release 1.0 logic: two of `busy` in the root gate's enable, whose effect
+  needs a fail log draining while the tile is not selected, and one of the
+  fail log's `slot_after`, which needs `CLEAR` while the record in slot 21
+  drains. The check's own draw catches 30 of 30 and 20 of 20.
+- The hand-off SPEF is the router's extraction. Timed on it in OpenSTA, the
+  tile has up to 18.3 ps less setup at SS than on sign-off's own extraction,
+  and the top up to 2.5 ps more hold (integration notes).
 - The BIST sets BIST_DONE until CLEAR, reports failures only at its end, and
   ends only when the eight sequencers finish in one cycle, with no timeout
   (run vihuela_bist_netlist).
@@ -147,7 +211,8 @@ The landing checks are run by
 
 which `.ci/run` calls after installing what they need. They run the model,
 check and flow tests, the sign-off command's lock, design, bench, coverage
-and mutant checks at both levels, the tile's flow through placement with its
+and mutant checks at both levels, its lock, design and bench checks of both
+ECO levels on the patched sources, the tile's flow through placement with its
 equivalence check and its gates, the tile's routing and views, the top's
 placement on them, the floorplan rules of both levels, and the early
 sign-off of both levels. The last line gives the count of passed and failed
@@ -161,18 +226,22 @@ The main make targets are listed in the following table.
 | `make route-tile`, `make views-tile` | Tile clock tree, routing, GDS and its views for the top |
 | `make place-top` | Top synthesized, floorplanned, scan-stitched and placed on the tile's views |
 | `make route-top`, `make views-top` | Top clock tree, routing, GDS with the tiles merged, and its views |
-| `make handoff` | Both levels built, and their hand-off views collected in build/handoff with a checksum manifest |
-| `make signoff` | `make handoff`, then the whole sign-off of the tile and the top, the netlist checks, flat timing and power ratios, and the power and IR reports |
+| `make eco` | ECO 1 on the routed release databases: the tile's patched cones, routes, fill, GDS and views, and the top's GDS and views with the new tile, in build/eco1 |
+| `make eco-signoff` | `make eco`, the whole sign-off of both ECO levels, and the project's checks on the ECO netlists (`make eco-checks`) |
+| `make handoff` | Release 1.1's hand-off views collected in build/handoff with their checks and a checksum manifest |
+| `make signoff` | Release 1.0 built, `make eco-signoff`, then `make handoff` |
+| `make signoff-1.0` | The whole sign-off of the release 1.0 levels with their checks |
 | `make netlist-checks`, `make flat-timing`, `make power-ratios` | The project's own checks on the newest netlists of both levels (the netlist checks include `make bist-netlist`) |
 | `make power-reports` | Sign-off's power and IR over the idle, one-tile and full-load windows of both levels, with one table per level and a picture of the top's drop |
 | `make ci-gates-tile`, `make ci-gates-top` | The flow's own gates on constraints, endpoints, macros and supplies |
 | `make` | Every result: both levels to their hand-off views and the routed pictures |
 
 Sign-off is the installed command `signoff`, configured in signoff/ for each
-level (`signoff run signoff/vihuela_tile.toml`, then `signoff run
-signoff/vihuela.toml`, which reads the tile's report). The locked limits are
-in signoff/*.limits.toml, and open items in signoff/pending, which is now
-empty. A top built before the tile is routed can take a stand-in of the tile
+level (`signoff run signoff/vihuela_tile_eco1.toml`, then `signoff run
+signoff/vihuela_eco1.toml`, which reads the tile's report, and the same for
+release 1.0 without `_eco1`). The locked limits are
+in signoff/*.limits.toml, and open items in signoff/pending, which holds
+the three rows of the ECO top's frozen check. A top built before the tile is routed can take a stand-in of the tile
 with `make place-top TOP_TILE_SOURCE=standin`.
 
 ## Tools
@@ -191,9 +260,10 @@ step each one runs.
 | rtl/ | SystemVerilog of the tile (rtl/tile), the top (rtl/top) and the cell wrappers (rtl/common) |
 | model/ | Python reference model and the generators of the testbench vectors |
 | tb/ | Testbenches of both levels and the SRAM's behavioural model |
+| eco/ | ECO 1 patches of the RTL, the model and the testbenches |
 | tests/ | Project tests, with their inputs in tests/cases |
 | constraints/ | SDC of each level and mode |
-| flow/ | Floorplan, scan, power grid, placement, clock tree and routing scripts |
+| flow/ | Floorplan, scan, power grid, placement, clock tree, routing, ECO and hand-off scripts |
 | tools/ | Tool commands and their notes |
 | signoff/ | Sign-off configurations, locked limits and pending items |
 | runs/ | Runs table, run records and layout pictures |
