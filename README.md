@@ -172,18 +172,18 @@ Open and weaknesses:
   check but `frozen` and the four ECO goals measured by it, which the
   command stops because the ECO top's DEF is the release's byte for byte
   (signoff/pending, rows `tool:`). make checks that checksum in their place.
-
 - The SRAM model is typical only and the kit ships no layout of it (see the
   release section).
 - The tile's port budgets assume the top's registers at the tile's mean,
   and the top now clocks them 36 ps later at SS (design review, case C2).
 - Sign-off's DRC samples 388 of the top's 1,938 windows on each run.
-- The block holds 262,016 placed instances against the plan's 210,000. The
-  routed tile holds 26,153 against 23,000, and the routed top 52,792 against
+- The block holds 262,080 placed instances against the plan's 210,000. The
+  routed tile holds 26,161 against 23,000, and the routed top 52,792 against
   25,000, with 16,727 taps and 3,478 hold cells.
-- One top control mutant (the BIST checker's `started` flag left out of
-  reset) survives. Its register reloads a signal that the sequencer clears in
-  the first cycle of reset, so no test at the ports can see it.
+- In release 1.0's draw one top control mutant (the BIST checker's
+  `started` flag left out of reset) survived. Its register reloads a signal
+  that the sequencer clears in the first cycle of reset, so no test at the
+  ports can see it. The draw of release 1.1 caught 20 of 20.
 - A tile reset that removes a word, followed by a raise and then a lower
   `READ_LATENCY` within that word's span, is run by no testbench (design
   review, case E4).
