@@ -161,10 +161,11 @@ Closed:
 - Line and branch coverage and the mutant check of both levels run in the
   landing checks, as do the lock, design and bench checks of both ECO
   configurations and a check that every document renders cleanly.
-  A trial of the landing checks on commit 76601b1 in a clean clone with an
-  empty HOME passed all 14 steps in 20.5 minutes, beside the release run on
-  the same machine. The ECO's three steps are new since release 1.0, and
-  its top bench check took 82 s of them in a run of its own.
+  A trial of the landing checks on commit 5b3bd65 in a clean clone with an
+  empty HOME passed all 14 steps in 21.6 minutes (20.5 minutes on commit
+  76601b1 beside the release run). The ECO's three steps are new since
+  release 1.0, and its top bench check took 82 s of them in a run of its
+  own.
 
 Open and weaknesses:
 
