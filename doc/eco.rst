@@ -44,8 +44,10 @@ samples ``rst`` at 1 leaves the field at 0 as before.
 Only the next-state logic of the two ``latency_code`` registers changes. No
 register, port, clock gate or scan chain is added or removed, and the 9,251
 flops of the tile stay on their 24 chains in the same order. The changed cone
-was estimated at 8 to 16 cells before synthesis, and the old next-state gates
-of the two registers that no longer drive anything are removed.
+was estimated at 8 to 16 cells before synthesis. The ECO added 8 cells and
+removed none: the old next-state nets of the two registers still feed the seed
+and mask registers, so none of their gates was left without a load (run
+vihuela_eco1).
 
 3 Physical method
 =================
@@ -63,8 +65,8 @@ still rebuilds them. The ECO starts from the routed and filled tile of release
    are walked back from the next-state pins, and every net of a cone that
    equals a net of the routed netlist on every vector is taken from the
    routed database (the nearest of its buffered copies). Only the rest is
-   copied, under new names. The gates of the old cones that drive nothing are
-   removed.
+   copied, under new names. A gate of the old cones left driving nothing
+   would be removed; in ECO 1 every such gate still had a load, so none was.
 3. The fillers are removed, every 1.0 cell is locked, and the new cells are
    placed legally next to the registers that they feed. A 1.0 cell that moved
    stops the stage.
@@ -97,13 +99,19 @@ top testbench's reset run.
 ==========
 
 Each level has a sign-off configuration of its own for the ECO, which includes
-the locked limits of its level and sets the ECO's own goals on cells added,
-removed and moved and on nets rerouted. Its ``[frozen]`` table compares the
-final layout with the release's. The tile keeps its ports, pins, pin order,
-outline, clock tree and placement, with the fillers excepted because they
-give way to the new cells. The top also keeps its netlist and base layers.
-Equivalence proves the ECO netlist against the patched RTL and its synthesis.
-The release 1.0 configurations still run.
+the locked limits of its level. The tile's sets the ECO's goals on cells
+added, removed and moved and on nets rerouted, and its ``[frozen]`` table
+compares the final layout with the release's: the tile keeps its ports, pins,
+pin order, outline, clock tree and placement, with the fillers excepted
+because they give way to the new cells.
+
+The top is not an ECO level. Its own layout is release 1.0's, and ``make eco``
+checks that the ECO top's DEF carries the release DEF's checksum (a copy with
+one line added fails it). Its configuration runs every check of a whole run
+with the ECO tile's GDS, abstract, Liberty views and report, and has no
+``[frozen]`` table and no ECO goals, since a layout compared with itself could
+show no change. Equivalence proves the ECO netlist against the patched RTL and
+its synthesis. The release 1.0 configurations still run.
 
 The project's own checks run on the ECO netlists as on the release's: scan
 shift through every chain, the four-state check of the control outputs after

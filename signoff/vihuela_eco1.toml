@@ -34,29 +34,13 @@ def   = "build/eco1/vihuela/final.def"
 gds   = "build/eco1/vihuela/final.gds"
 
 # ------------------------------------------------------------------------
-# Frozen layout and the ECO's targets
+# No frozen table and no ECO goals
 # ------------------------------------------------------------------------
 
-[frozen]
-start = "build/vihuela/final.def"
-keep  = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-
-# The top takes the new tile as it stands, so nothing of its own changes.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 0
+# The top's own layout is release 1.0's: make eco checks that the ECO top's
+# DEF carries the release DEF's checksum. ECO 1 changes the tile alone, so
+# its frozen items and its goals on cells and nets are judged in the tile's
+# configuration, signoff/vihuela_tile_eco1.toml, where the change is.
 
 # ------------------------------------------------------------------------
 # Power
