@@ -7,7 +7,7 @@ source flow/top/libraries.tcl
 
 read_verilog $::env(TOP_NETLIST)
 link_design vihuela
-read_sdc constraints/vihuela.func.sdc
+read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 
 # ------------------------------------------------------------------------

@@ -33,7 +33,7 @@ proc read_constraints {} {
         set_propagated_clock [all_clocks]
         return
     }
-    read_sdc constraints/vihuela.func.sdc
+    read_sdc $::env(TOP_SDC)
     if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
         frame_output_hold

@@ -4,7 +4,7 @@
 
 source flow/top/libraries.tcl
 read_db $::env(TOP_BUILD)/scan_stitch.odb
-read_sdc constraints/vihuela.func.sdc
+read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

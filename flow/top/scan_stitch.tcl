@@ -4,7 +4,7 @@
 
 source flow/top/libraries.tcl
 read_db $::env(TOP_BUILD)/global_place.odb
-read_sdc constraints/vihuela.func.sdc
+read_sdc $::env(TOP_SDC)
 
 set block   [ord::get_db_block]
 set scan    $::env(TOP_SCAN_FLOP)

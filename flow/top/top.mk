@@ -61,9 +61,10 @@ TOP_SYNC_STAGES = u_first u_second
 # clock, first scan bit and chain count of each domain
 TOP_SCAN_CHAINS = core_clk 192 16 ring_clk 208 2
 
-# environment of every router stage, with the router's own commands
+# environment of every router stage, with the router's own commands; the
+# stages read the functional constraints that TOP_SDC names
 TOP_PNR_HOOKS = tools/top_pnr.tcl
-TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TOP_VT_TAGS="$(TOP_VTS)" TOP_BUILD=$(TOP_BUILD) \
+TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TOP_VT_TAGS="$(TOP_VTS)" TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
           TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
           TOP_SCAN_PLAIN=$(TOP_SCAN_PLAIN) TOP_SCAN_FLOP=$(TOP_SCAN_FLOP) TOP_SCAN_ENABLE=$(TOP_SCAN_ENABLE) \
           TOP_SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) TOP_SYNC_STAGES="$(TOP_SYNC_STAGES)" \
