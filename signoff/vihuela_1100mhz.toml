@@ -1,0 +1,111 @@
+# ------------------------------------------------------------------------
+# vihuela_1100mhz.toml    Sign-off of the top at the 1,100 MHz grade
+# ------------------------------------------------------------------------
+
+include  = ["signoff/vihuela_1100mhz.limits.toml", "signoff/vihuela.power.toml", "$macros"]
+design   = "$design"
+
+# The top's DEF holds some 400,000 instances with its fillers, so every
+# tool of the run gets three times its usual time.
+patience = 3
+
+# The grade's function is release 1.1's, at a core_clk period of 0.909 ns.
+# The layouts are the grade's own builds; -D build=... and the tile's
+# entries time other layouts against the grade's constraints.
+[vars]
+design      = "designs/vihuela_1100mhz.json"
+build       = "build/grade_1100mhz/vihuela"
+synth       = "build/grade_1100mhz/vihuela/synth.v"
+tile_views  = "build/grade_1100mhz/vihuela_tile/views"
+tile_gds    = "build/grade_1100mhz/vihuela_tile/vihuela_tile.gds"
+tile_report = "build/signoff_tile_1100mhz_whole/report.json"
+
+# Power and IR drop are taken over the full-load compare of the workload run,
+# which the bench runs at the grade's period. The one-tile and idle reports
+# name another run and its window.
+power_run   = "test=workload,seed=1"
+power_from  = "compare_start_ns"
+power_to    = "compare_end_ns"
+
+# Power of the SRAMs and tiles, with every SRAM reading at 1,100 MHz. The
+# idle report takes signoff/vihuela.macros_idle.toml, whose leakage does not
+# change with the clock, and the one-tile report keeps this one, which
+# overstates the seven idle groups.
+macros      = "signoff/vihuela_1100mhz.macros_full.toml"
+
+[files]
+synth = "$synth"
+def   = "$build/final.def"
+gds   = "$build/final.gds"
+
+# ------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------
+
+# The supply bumps are in signoff/vihuela.power.toml.
+[power]
+workload = "$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
+
+# ------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+# The tile's own whole run on the same GDS and RTL, which levels needs
+[[macro]]
+name   = "vihuela_tile"
+lef    = "$tile_views/vihuela_tile.lef"
+gds    = "$tile_gds"
+lib    = { slow = "$tile_views/vihuela_tile_SS.lib", typical = "$tile_views/vihuela_tile_TT.lib", fast = "$tile_views/vihuela_tile_FF.lib" }
+report = "$tile_report"
+
+# ------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vihuela_1100mhz.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vihuela_1100mhz.shift.sdc"]
+
+# ------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.request", "*.acknowledge"]
+reason = "ring node handshake: the request into core_clk and the acknowledge back into ring_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.tile_rst", "u_core_reset.u_sync.u_second"]
+reason = "each ring node sees its target's reset (a tile's rst, or the core reset for node 8) through a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*.hold_write", "*.hold_addr", "*.hold_wdata", "*.read_hold"]
+reason = "access fields and read data are held stable while the request or the acknowledge is up, and are taken only after its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "outside resets, asserted and released through the two-flop synchronizers of reset_sync"
+
+# ------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own scan chains are swapped and stitched in the layout; the tiles' chains arrive stitched in their views"
