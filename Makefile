@@ -258,4 +258,5 @@ FORCE:
 -include flow/checks/checks.mk
 -include flow/signoff_checks/checks.mk
 -include flow/eco/eco.mk
+-include flow/grade/grade.mk
 -include flow/handoff/handoff.mk
