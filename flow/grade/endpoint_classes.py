@@ -67,7 +67,7 @@ def main():
     summary = {}
     for check, slack, start, end, launch, capture in rows:
         key = (check, classify(start, end, launch, capture))
-        count, worst, total = summary.get(key, (0, 0.0, 0.0))
+        count, worst, total = summary.get(key, (0, slack, 0.0))
         summary[key] = (count + 1, min(worst, slack), total + min(slack, 0.0))
 
     if args.title:

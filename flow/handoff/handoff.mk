@@ -59,7 +59,7 @@ HANDOFF_STA           = sta -no_splash -no_init -exit -threads $(THREADS)
 
 HANDOFF_NETLIST_tile = $(HANDOFF_TILE_SOURCE)/final.v
 HANDOFF_SPEF_tile    = $(HANDOFF_TILE_SOURCE)/views/$(DESIGN).spef
-HANDOFF_SDC_tile     = constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+HANDOFF_SDC_tile    ?= constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 HANDOFF_MODULE_tile  = $(DESIGN)
 HANDOFF_SIGNOFF_tile = $(HANDOFF_TILE_SIGNOFF)
 HANDOFF_LAYOUT_tile  = $(HANDOFF_TILE_SOURCE)/final.def $(HANDOFF_TILE_SOURCE)/$(DESIGN).gds
@@ -241,9 +241,10 @@ handoff: $(call handoff_sources,$(HANDOFF_TILE) $(HANDOFF_TOP))
 # Release 1.0 is built to GDS, the ECO is applied, each ECO level gets a
 # whole run of the sign-off command (the tile first, since the top's run
 # reads its report), the project's own checks run on the ECO's netlists,
-# with the power and IR reports of the three workloads, and the hand-off
-# views are collected beside the runs that they are compared with. The
-# first failure stops the target.
+# with the power and IR reports of the three workloads, the 1,100 MHz grade
+# is built and signed off in the same way, and the hand-off views of both
+# are collected beside the runs that they are compared with. The first
+# failure stops the target.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_TILE_OUT = $(BUILD)/signoff_tile_whole
 SIGNOFF_TOP_OUT  = $(BUILD)/signoff_top_whole
@@ -251,6 +252,7 @@ SIGNOFF_TOP_OUT  = $(BUILD)/signoff_top_whole
 .PHONY: signoff-1.0
 signoff:
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory grade-signoff
 	$(MAKE) --no-print-directory handoff
 
 # the levels of release 1.0 as they were signed off, with their checks

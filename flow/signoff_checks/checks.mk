@@ -165,7 +165,9 @@ POWER_SRAM_MW    ?= 8 0.5
 POWER_IDLE_LIMIT ?= 15
 POWER_ONE_LIMIT  ?= 25
 
-power_plusargs = $$(python3 flow/signoff_checks/power_ratios.py plusargs --design $(POWER_DESIGN) --test $(POWER_TEST_$(1)))
+# A speed grade adds its period, which sign-off gives its own bench runs.
+POWER_PLUSARGS ?=
+power_plusargs = $$(python3 flow/signoff_checks/power_ratios.py plusargs --design $(POWER_DESIGN) --test $(POWER_TEST_$(1))) $(POWER_PLUSARGS)
 
 $(POWER_OUT)/rtl.f $(POWER_OUT)/gate.f &: $(POWER_DESIGN) $(CHECK_NETLISTS) flow/signoff_checks/power_ratios.py
 	@mkdir -p $(@D)

@@ -17,10 +17,11 @@ if {![info exists ::clock_tree_built]} {
 # hold. scan_en changes from the mean clock arrival on, and its paths
 # through the tiles to the scan_out ports have 2 ns of the 10 ns shift
 # period once both 4 ns port budgets are taken. The flow mirrors that with
-# a 7.5 ns input budget over ten core_clk cycles. Its ring_clk ends are
-# timed for hold alone, since for setup they would read against a 1 ns
-# window, and the tiles' own scan_en pins are left to shift, since hold
-# delay there lands on the paths to scan_out. The tree itself is built on
+# an input budget over ten core_clk cycles that leaves the same 2.5 ns for
+# the path and the 500 ps output budget of scan_out (7.5 ns at 1.0 GHz).
+# Its ring_clk ends are timed for hold alone, since for setup they would
+# read against a 1 ns window, and the tiles' own scan_en pins are left to
+# shift, since hold delay there lands on the paths to scan_out. The tree itself is built on
 # the functional constraints alone, since the builder otherwise pulled the
 # core tree 110 ps earlier at SS and left the tiles' fabric paths short of
 # setup. Reports keep the constraints as read, and the views take their own.
@@ -47,7 +48,8 @@ proc read_constraints {} {
         unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
         unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
         set_input_delay {*}[at_mean_arrival core_clk] -min 0    $scan_enable
-        set_input_delay {*}[at_mean_arrival core_clk] -max 7500 $scan_enable
+        set shift_window [expr {10 * [get_property [get_clocks core_clk] period] - 2500}]
+        set_input_delay {*}[at_mean_arrival core_clk] -max $shift_window $scan_enable
         set_multicycle_path 10 -setup -from $scan_enable -to [get_clocks core_clk]
         set_multicycle_path 9  -hold  -from $scan_enable -to [get_clocks core_clk]
         set_false_path -setup -from $scan_enable -to [get_clocks ring_clk]

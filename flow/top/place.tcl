@@ -88,6 +88,11 @@ foreach inst [$block getInsts] {
     puts "place: [$inst getName] beside group $group's drain_ready"
 }
 
+# a speed grade's own placement steps
+if {[info exists ::env(TOP_GRADE)] && $::env(TOP_GRADE) ne ""} {
+    source flow/grade/top_place.tcl
+}
+
 # ------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------

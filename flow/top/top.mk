@@ -133,7 +133,7 @@ $(TOP_BUILD)/scan_stitch.odb: $(TOP_BUILD)/global_place.odb flow/top/scan_stitch
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_BUILD)/scan_stitch.log flow/top/scan_stitch.tcl > /dev/null
 	@grep -E '^scan_stitch: [0-9]' $(TOP_BUILD)/scan_stitch.log
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/scan_stitch.odb flow/top/place.tcl $(TOP_SDC)
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/scan_stitch.odb flow/top/place.tcl $(TOP_SDC) $(if $(TOP_GRADE),flow/grade/top_place.tcl)
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_BUILD)/place.log flow/top/place.tcl > /dev/null
 	@grep -E '^(worst slack|tns|Design area|scan_en tree)' $(TOP_BUILD)/place.log
 
@@ -181,7 +181,21 @@ endef
 $(eval $(call top_stage,cts,placed))
 $(eval $(call top_stage,global_route,cts))
 $(eval $(call top_stage,route,global_route))
-$(eval $(call top_stage,final,route))
+
+# A speed grade may put a scripted ECO stage on the routed database ahead
+# of the final stage: TOP_ECO names its script, and TOP_ECO_SETUP_MARGIN and
+# TOP_ECO_HOLD_MARGIN its margins in ps.
+ifneq ($(TOP_ECO),)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_ECO) $(TOP_STAGE_FLOW)
+	@echo "eco -> $@"
+	@$(TOP_STAGE_ENV) TOP_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    STAGE_IN=$< STAGE_OUT=$@ \
+	    $(PNR_RUN) -log $(TOP_BUILD)/eco.log $(TOP_ECO) > /dev/null || \
+	    { grep -E 'ERROR|Error' $(TOP_BUILD)/eco.log | tail -n 5; exit 1; }
+	@grep '^eco:' $(TOP_BUILD)/eco.log
+endif
+
+$(eval $(call top_stage,final,$(if $(TOP_ECO),eco,route)))
 
 # stage, wires that its reports time
 define top_report
