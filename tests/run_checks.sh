@@ -42,6 +42,12 @@ step eco_sources make eco-sources
 step tile_eco_function signoff run -j "$jobs" signoff/vihuela_tile_eco1.toml --only lock,design,bench --out "$out/tile_eco_function"
 step top_eco_function signoff run -j "$jobs" signoff/vihuela_eco1.toml --only lock,design,bench --out "$out/top_eco_function"
 
+# The 1,100 MHz grade: its constraints as written from the 1.0 GHz files,
+# and its configurations on the patched sources at 0.909 ns
+step grade_sdc make grade-sdc-check
+step tile_grade_design signoff run -j "$jobs" signoff/vihuela_tile_1100mhz.toml --only lock,design --out "$out/tile_grade_design"
+step top_grade_design signoff run -j "$jobs" signoff/vihuela_1100mhz.toml --only lock,design --out "$out/top_grade_design"
+
 # Tile through placement, with equivalence and its gates
 step tile_flow make ci-tile
 step tile_gates make ci-gates-tile
