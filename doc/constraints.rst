@@ -176,3 +176,141 @@ view counts the clock port's driver. The wires are extracted and the clock is
 propagated through the tile's tree, so that each view gives the tile's own
 insertion delay as its clock tree path and the pulse width that the tree's
 edges need at ``clk``.
+
+6 The 1,100 MHz grade
+=====================
+
+The SoC's fast bin runs ``core_clk`` at 1,100 MHz. The grade is release 1.1's
+function timed at a period of 909 ps, with every other constraint unchanged.
+
+6.1 Constraints
+---------------
+
+The grade's constraint files are written from the 1.0 GHz files by
+``make grade-sdc`` (flow/grade/grade_sdc.py), which changes only the lines
+listed in the following table.
+
+==================================  ============  ============
+Item                                1.0 GHz       1,100 MHz
+==================================  ============  ============
+``core_clk`` period                 1,000 ps      909 ps
+Ring and core crossings, max delay  1,000 ps      909 ps
+Outside resets, max delay           1,000 ps      909 ps
+==================================  ============  ============
+
+The port budgets are absolute. The top's 500 ps at the stream ports, 400 ps
+at the fabric ports and 5 ns at the ring ports are the specification's, and
+the tile's budgets of section 3 are built from cell delays, wire and the
+SRAM's clock-to-output, none of which follows the period. Uncertainty,
+derates, drivers, loads, ``scan_clk`` and the shift mode stay as they are.
+The flow times ``scan_en`` over ten ``core_clk`` cycles with an input budget
+that leaves 2.5 ns for the path through a tile and the 500 ps output budget
+of ``scan_out``, as the 10 ns shift period does: 7.5 ns at 1.0 GHz and
+6.59 ns at the grade. A fixed 7.5 ns would have left only 1.59 ns, and every
+stage of the grade would have seen some 200 false misses of about 394 ps on
+the paths to ``scan_out`` (design review, case G1).
+
+Hold does not depend on the period, so the SRAM read bus keeps its lead
+limits of section 4 (150 ps at SS and TT, 101 ps at FF). Its setup window
+shrinks by 91 ps. The tile keeps 619 ps from ``expect_slice`` to its
+registers (909 - 260 - 30).
+
+6.2 Release 1.1 at the grade
+----------------------------
+
+The routed layouts of release 1.1 were timed against the grade's
+constraints by a timing-only sign-off run of each level and by flat timing
+(run grade_1100mhz_measure). The tile meets the grade as it stands, with
++102.4 ps of setup at SS and +4.8 ps of hold at FF. The top misses setup at
+SS on 60 of its 17,146 endpoints, and holds at every corner. The failing
+endpoints of the top are sorted by class in the following table
+(flow/grade/endpoint_classes.py).
+
+=========================================  =========  ========  ========
+Class                                      Endpoints  Worst ps  Total ps
+=========================================  =========  ========  ========
+Stream inputs into clock-gate enables      16         -41.7     -214.0
+and counters
+Top registers into a tile's input          1          -25.8     -25.8
+Scan inputs in functional mode             43         -23.8     -320.6
+Fabric ports, SRAM read buses, ring        0          --        --
+crossings, tile internals, shift mode
+=========================================  =========  ========  ========
+
+Flat timing across both levels misses by -29.1 ps at SS on
+``s_axis_tready`` and by -23.4 ps from the fail collector's credit
+registers through ``drain_ready`` into a tile's fail-log read select. Flat
+hold is +0.9 ps at SS and +4.7 ps at FF, and the SRAM read buses keep 339 to
+359 ps of setup.
+
+6.3 What each class needs
+-------------------------
+
+``m_axis_tready`` and ``s_axis_tvalid`` pass three to four gates into the
+enables of the fail collector's and the stream input's clock gates, and into
+the beat counter. The gates sit near the root of the register tree, so their
+clock arrives about 185 ps before the reference register's at SS, and the
+gate's enable needs 66 ps of setup. That leaves 909 - 500 - 30 - 66 - 185 =
+128 ps for the port buffer and the gates, which took 170 ps in release 1.1.
+A beat moves at the edge where valid and ready are both 1, so taking the
+port into a register first would need a skid buffer, which is an RTL change.
+The fixes are taken in this order: the enable logic sized and placed next to
+the gates, then a tree that waits for these late inputs and may skew the
+gates' clocks later, and the RTL change last. At 1.0 GHz these paths had
+more slack than the flow's 40 ps setup margin, so the flow never worked on
+them.
+
+The tile's 150 ps input budget on ``drain_ready`` counts a register next to
+the pin. The pin is driven by the OR of the two credit flops, and the OR's
+net also runs to the collector's queue at the centre, which drew the OR and
+a chain of buffers away from the pin. The top took 255 ps from the credit
+flop's clock to the pin at SS, and its 114 ps edge cost the tile's input
+buffer another 50 ps. The scan inputs took 92 ps from the port to the
+tiles' ``scan_in`` pins against the 50 ps that the 550 ps and 500 ps budgets
+leave. At 1.0 GHz the tile's own slack hid both overruns (design review,
+case G2). The OR therefore goes next to the credit flops, with the far loads
+behind a buffer of their own, and the scan inputs need repeaters sized for
+the grade.
+
+Flat timing and the top's sign-off count the stream budgets from different
+references: the mean of every register at SS (658 ps), and the mean of the
+top's own registers (681 ps). The top's registers came 24 ps after the
+tiles' registers at SS and 1 ps before them at FF in release 1.1. So
+``s_axis_tready`` fails only flat and the beat counter only at the top, and
+both checks must pass (design review, case G3).
+
+6.4 Plan of each level
+----------------------
+
+The tile needs no change. The grade's tile is release 1.1's routed tile,
+whose reports and timing views are written again from the grade's
+constraints.
+
+The top is implemented again from its floorplan script, with the same
+outline, macro places, pins, grid, scan plan and clock structure, and with
+synthesis and every stage timed against 909 ps. A timing ECO on the routed
+top of release 1.1 would size cells in place among its 3,478 hold cells and
+fixed wires, while the failing paths need their cells placed next to the
+clock gates and the tile pins, which only placement can do. The grade's
+steps beyond the release's flow are listed in the following table.
+
+=====================================  =====================================
+Step                                   Setting
+=====================================  =====================================
+``drain_ready`` drivers                Next to the credit flops, far loads
+                                       behind a buffer (flow/grade/
+                                       top_place.tcl)
+Repair when some ends cannot meet      Goes on with the ends within reach
+Clock tree                             May wait for late inputs, with a
+                                       bounded skew on purpose
+``scan_en`` budget in the flow         10 periods less 2.5 ns
+=====================================  =====================================
+
+What the new implementation leaves is fixed by a scripted ECO stage on its
+routed database (flow/grade/top_eco.tcl). It runs the routed repair again
+with a hold margin of 20 ps and a setup margin of 15 ps, and times the
+stream inputs' hold 25 ps harder, since the router takes the budgets'
+reference register at the slow corner and flat timing counts them from the
+mean of every register. An RTL change is made only where a report shows
+that no layout can close a path, and none was needed. The implementations
+and the ECO are recorded in run grade_1100mhz_top.

@@ -301,3 +301,80 @@ FF before them. The plan did not name the frozen items, and now does. The
 specification described the delay line as entered at the stage that
 ``READ_LATENCY`` selects, while the slices are written into four slots in
 turn and read ``READ_LATENCY`` edges later, and the description is corrected.
+
+The plan of the 1,100 MHz grade (Vihuela-DFT tile timing constraints,
+section 6) was read against the requirements and the specification by an
+engineer with no part in it, with the measured figures of release 1.1 at the
+grade (run grade_1100mhz_measure). The cases of the following table came out
+of the reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The flow gives ``scan_en`` a fixed 7.5 ns input budget over ten
+       ``core_clk`` cycles. At 909 ps that leaves 1,060 ps for the paths
+       through a tile to ``scan_out`` and its 500 ps output budget, against
+       1,454 ps measured, so every stage of the grade would see some 200
+       false misses of about 394 ps and spend its repair on them.
+     - High
+     - The flow's budget is ten periods less 2.5 ns, which is 7.5 ns at
+       1.0 GHz, so release 1.0 is unchanged (its top DEF stays
+       d63f61673316).
+     - Grade top, every stage's report; shift timing in sign-off and flat
+   * - G2
+     - The plan took ``drain_ready`` to meet the tile's 150 ps budget on the
+       top's timing. The top took 255 ps from the credit flop's clock to the
+       pin at SS, with a 114 ps edge that cost the tile's input buffer
+       another 50 ps, and the scan inputs took 92 ps from port to pin
+       against 50 ps. The tile's slack hid both at 1.0 GHz. The lag of the
+       top's registers behind the tiles' was 23.8 ps at SS and -1.4 ps at FF
+       in release 1.1, not the 36 ps and 7 ps of case C2.
+     - High
+     - The OR that drives each ``drain_ready`` goes next to the credit
+       flops, with the buffers between it and the pin taken out and its far
+       loads behind a buffer of their own. The scan inputs are repaired at
+       the grade's period.
+     - Grade top sign-off and flat timing at SS and FF
+   * - G3
+     - Flat timing counts the stream budgets from the mean of every
+       register (658 ps at SS), the top's sign-off from the mean of its own
+       registers (681 ps), so ``s_axis_tready`` failed only flat and the beat
+       counter only at the top. Hold on the same cones was as thin as
+       +0.9 ps, and a skew on purpose in the tree moves both references.
+     - Medium
+     - Both checks must pass on the grade. The skew on purpose is bounded
+       and the figures of both checks are recorded.
+     - Grade top sign-off and flat timing at SS and FF
+   * - G4
+     - The clock gates' enables have 128 ps for a port buffer and three to
+       four gates that took 170 ps, and the plan gave no figure that sizing
+       and placement close them, nor a fallback.
+     - Medium
+     - The plan names the order: sizing and placement, then a tree that
+       waits for late inputs with a bounded skew, then the RTL change.
+     - Grade top sign-off, func SS, on the gates' enables
+   * - G5
+     - The measurement named a commit that did not hold the constraint file
+       that it read, and no record held it.
+     - Low
+     - The record names the working tree and the commit that added the
+       files unchanged.
+     - Run grade_1100mhz_measure
+   * - G6
+     - ``make`` with no target builds the hand-off, which now includes the
+       grade, so the default build implements the grade's top.
+     - Low
+     - Kept: the grade is one of the results that ``make`` rebuilds from
+       committed files. Its own target is ``make grade``.
+     - ``make`` from a clean checkout
+
+The reading also found the tile's port budgets, the SRAM read bus's lead
+limits and setup window, the crossings' 909 ps bound, the scaled SRAM power
+and the power and IR allowances sound at the grade.
