@@ -21,7 +21,7 @@ section 5.2). Every signal pin is on M5 on one of these two edges. Release
 1.1 is release 1.0 with ECO 1 (Vihuela-DFT ECO 1), which drops a lower
 ``READ_LATENCY`` written while a word is in the tile's delay line (interface
 description, section 3). Both ECO levels passed their whole sign-off runs in
-both modes in the release run of commit 4d184cf (run vihuela_release_1_1),
+both modes in the release run of commit 6fffa05 (run vihuela_release_1_1),
 as release 1.0 did at commit 8ffb504 (run vihuela_release).
 
 Ports, registers, timing and protocols are given in the Vihuela-DFT interface
@@ -522,11 +522,11 @@ Drop of both levels at 1.25 times full load    1.29% (VDD) and 1.61% (VSS), limi
 10 Misses and weaknesses
 ========================
 
-signoff/pending lists the top's ``frozen`` check and the four ECO goals that
-it measures, which the sign-off command stops because the ECO leaves the
-top's DEF byte for byte the release's. The top of release 1.1 is therefore
-not signed off by the command, and make checks that checksum in its place.
-The misses and weaknesses that remain are the following.
+Both levels of release 1.1 are signed off by whole runs of the sign-off
+command, and signoff/pending holds no row. The top's layout is release
+1.0's, which make checks by its DEF's checksum, so the ECO's frozen items and
+goals are judged on the tile alone. The misses and weaknesses are the
+following.
 
 * The SRAM has a typical view only and no layout, so every figure that rests
   on it is an estimate and the SRAMs are black boxes to DRC and LVS.

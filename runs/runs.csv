@@ -53,3 +53,11 @@ vihuela_eco1_tile,7a7df98,tile,eco signoff,193.4,0.0,4.8,0,0,5062.9,25081
 vihuela_eco1_top,d24f62f,top,eco signoff (partial),49.3,0.0,3.6,0,0,4370.9,36049
 vihuela_release_1_1_tile,4d184cf,tile,eco signoff,193.4,0.0,4.8,0,0,5062.9,25081
 vihuela_release_1_1_top,4d184cf,top,eco signoff,49.3,0.0,3.6,0,0,4370.9,36049
+grade_1100mhz_measure_tile,6fffa05+bc309f9 files,tile,signoff timing,102.4,0.0,4.8,,,,26161
+grade_1100mhz_measure_top,6fffa05+bc309f9 files,top,signoff timing,-41.7,-560.3,3.6,,,,52792
+grade_1100mhz_top_attempt1,14fbe28,top,route,-48.5,-597.4,1.0,,,4982.4,54113
+grade_1100mhz_top_attempt2,31f3e9a,top,route,-32.7,-528.8,3.5,,,4920.3,53069
+grade_1100mhz_top_attempt3,df1ccb2 without ECO,top,signoff timing,33.2,0.0,-3.6,,,4881.9,52724
+grade_1100mhz_top_eco,df1ccb2,top,signoff timing,13.0,0.0,9.9,,,5035.0,54722
+vihuela_release_1_1_tile_6fffa05,6fffa05,tile,eco signoff,193.4,0.0,4.8,0,0,5062.9,25081
+vihuela_release_1_1_top_6fffa05,6fffa05,top,eco signoff,49.3,0.0,3.6,0,0,4370.9,36049

@@ -9,44 +9,32 @@ Release 1.1: clean build, ECO 1 and sign-off
 1 Run
 =====
 
-A fresh clone of commit 4d184cf, with an empty build folder and the locked
-limits beside it, ran ``make signoff``. It rebuilt release 1.0 from RTL to GDS,
-applied ECO 1 and ran the whole sign-off of both ECO levels. The layouts were
-byte for byte those of the main build (run vihuela_eco1)::
+A fresh clone of commit 6fffa05, with an empty build folder and the locked
+limits beside it, ran ``make signoff`` to the end in one invocation. It
+rebuilt release 1.0 from RTL to GDS, applied ECO 1, ran the whole sign-off of
+both ECO levels, the project's checks on the ECO netlists and the hand-off,
+in 139 minutes (8,357 s) at 4 threads and 6 jobs. The layouts were byte for
+byte those of the main build (run vihuela_eco1)::
 
     70ccda204c0c  build/vihuela_tile/final.def        release 1.0 tile
     d63f61673316  build/vihuela/final.def             release 1.0 top
     b0cb24c7b13d  build/eco1/vihuela_tile/final.def   ECO tile
     d63f61673316  build/eco1/vihuela/final.def        ECO top
 
-The build, the ECO and both whole runs took 82 minutes in all (4,904 s), at
-4 threads and 6 jobs::
+Both whole runs passed. The top's configuration has no ``[frozen]`` table
+and no ECO goals, because its layout is release 1.0's, which make's start
+check proves by the DEF's checksum, and the ECO's frozen items and goals are
+judged on the tile. The top's run took 71 minutes at 6 jobs::
 
     SIGNOFF PASS vihuela_tile_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL vihuela_eco1 (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vihuela_eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top failed only on ``frozen`` and on the four ECO goals that the frozen
-check measures::
-
-    ERROR frozen       0 of 1 items passed, 21 s
-            error run: frozen.start is the final layout itself
-    ERROR goals        3 of 7 items passed, 0 s
-            error cells_added: this run measured no figure cells_added; ...
-
-The ECO leaves the top's DEF exactly as in release 1.0, and the command
-refuses a start that equals the final layout. This is a limit of the command
-for an ECO level whose own layout does not change, so the three items are
-listed in signoff/pending with reasons that start with ``tool:``, from commit
-9e93290 on, and a whole run then ends OPEN. The check that stands in for them
-is make's: the ECO top's DEF must carry the release's checksum, and a copy of
-a DEF with one line added was seen to fail it. Two earlier attempts of the
-same run had stopped in make (a rule missing for the top's DEF in a clean
-checkout, and the patched testbenches not made before the ECO sign-off), and
-both were fixed before this one.
-
-Since ``make signoff`` stops at the first failure, the remaining steps of its
-recipe (``make eco-checks``, then ``make handoff``) were run in the same
-checkout after pulling the pending rows, on the same layouts.
+An earlier release run of commit 4d184cf carried a ``[frozen]`` table at the
+top, whose start was the final layout itself. The command refuses such a
+table, since a file compared with itself cannot show a change, and that
+run's top ended on ``frozen`` and the four goals that it measures. Those
+items were wrongly listed in signoff/pending as faults of the command, and
+commit 6fffa05 removes them with the table.
 
 2 Sign-off figures
 ==================
@@ -64,8 +52,8 @@ Power over the full-load window, TT       7.13 mW                     134.2 mW (
 Static drop, worst rail                   0.316%                      0.971% (E)
 Lines and branches covered                100% and 100%               100% and 99.7%
 Mutants caught (all and control)          100% and 100%               100% and 100%
-Cells added, removed, moved               8, 0, 0                     not measured (pending)
-Nets rerouted                             26                          not measured (pending)
+Cells added, removed, moved               8, 0, 0                     DEF equal to release 1.0's
+Nets rerouted                             26                          DEF equal to release 1.0's
 ========================================  ==========================  ==========================
 
 (E) marks figures that rest on the typical-only SRAM model. Sign-off's DRC
@@ -74,8 +62,8 @@ ran on 388 of the top's 1,938 windows.
 3 Project checks and hand-off
 =============================
 
-``make eco-checks`` passed on the ECO netlists, with the same figures as in
-the main build (run vihuela_eco1)::
+``make eco-checks`` passed on the ECO netlists within the same ``make
+signoff``, with the same figures as in the main build (run vihuela_eco1)::
 
     PASS scan shift of vihuela_tile: 24 of 24 chains shift their pattern through in 804 cycles of clk
     PASS reset of vihuela_tile from unknowns: 5 of 5 control outputs 0 and known from 4 to 204 ns
@@ -111,10 +99,10 @@ of release 1.0 (E)::
       VSS      0.316   0.971   1.287     1.608      3.00
     PASS power reports
 
-The checks took 28 minutes.
+
 
 ``make handoff`` then collected the release 1.1 views of both levels (the ECO
-tile and the release top with it) in build/handoff, in 9 minutes. OpenSTA
+tile and the release top with it) in build/handoff. OpenSTA
 read each level's hand-off netlist, SPEF and constraints of both modes with
 no message, and its slacks sit beside sign-off's, first on the hand-off SPEF
 and then on the wires that sign-off extracted::
@@ -128,12 +116,10 @@ and then on the wires that sign-off extracted::
 
 On sign-off's own wires OpenSTA gives sign-off's setup and hold within 2 ps.
 The hand-off SPEF, which is the router's extraction, gives the tile 18.3 ps
-less setup at SS. The manifest names commit b9c7d35.
+less setup at SS. The manifest names commit 6fffa05.
 
 4 Not run
 =========
 
-The top's ``frozen`` check and the four ECO goals it measures were stopped by
-the command, as above. ``make signoff`` itself stopped after the top's run, so
-its last two steps ran by hand in the same checkout. Sign-off's DRC judged
-388 of the top's 1,938 windows.
+Sign-off's DRC judged 388 of the top's 1,938 windows. The project's checks
+and the hand-off ran on the same layouts in the same invocation.

@@ -31,25 +31,22 @@ rebuilds the release 1.0 databases byte for byte. The RTL, model and
 testbench changes are the patches in eco/, which make applies to a copy
 under build/eco1. The ECO adds 8 cells to the routed tile beside the two
 `latency_code` registers, moves and removes none, and reroutes 26 nets. The
-top keeps its routed layout of release 1.0, and only its GDS and views take
-the new tile. Both ECO levels have their own sign-off configurations
+top keeps its routed layout of release 1.0, which make's start check proves
+by the DEF's checksum, and only its GDS and views take the new tile. Both
+ECO levels have their own sign-off configurations
 (signoff/vihuela_tile_eco1.toml and signoff/vihuela_eco1.toml) with the same
-locked limits, a `[frozen]` table against the release layouts and the ECO's
-own goals. The record of the ECO is run vihuela_eco1.
+locked limits. The tile's holds a `[frozen]` table against the release
+layout and the ECO's goals. The top is not an ECO level, so its
+configuration runs every check of a whole run without them. The record of
+the ECO is run vihuela_eco1.
 
-Release 1.1 is commit 4d184cf, whose `make signoff` in a clean checkout
-rebuilt release 1.0 byte for byte, applied the ECO and ran the whole
-sign-off of both ECO levels (run vihuela_release_1_1). The tile's run ended
-with SIGNOFF PASS, its frozen items and ECO goals included. The top's run
-passed every check but `frozen` and the four goals that `frozen` measures:
-the command refuses a frozen table whose start equals the final layout, and
-the ECO leaves the top's DEF byte for byte the release's. These items are
-listed in signoff/pending as faults of the command, so the top is **not
-signed off** by the command, and make's check that the ECO top's DEF carries
-the release's checksum stands in for them. The project's checks and the
-hand-off then ran in the same checkout on the same layouts, at commit
-b9c7d35, which adds the pending rows and the checksum check of the copied
-top DEF. Later commits change only documents and run records.
+Release 1.1 is commit 6fffa05, whose `make signoff` in a clean checkout ran
+to the end in one invocation (run vihuela_release_1_1): release 1.0 rebuilt
+byte for byte, the ECO applied, both ECO levels **SIGNOFF PASS**, the
+project's checks on the ECO netlists and the hand-off. Later commits add
+the 1,100 MHz grade and change no file that release 1.1 builds from, apart
+from flow scripts whose changes leave release 1.0's and 1.1's DEFs byte for
+byte as they were.
 
 A block owner should know the following before taking the block on.
 
@@ -86,8 +83,8 @@ described above, and run vihuela_eco1 the record of the ECO.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Tile sign-off (ECO 1) | SIGNOFF PASS | **SIGNOFF PASS**, both modes, all corners, frozen items and ECO goals | vihuela_release_1_1 |
-| Top sign-off (ECO 1) | SIGNOFF PASS | **not signed off**: every check passed in both modes at all corners, with the ECO goals, but `frozen`, which the command stops because the top's DEF is the release's byte for byte (a `tool:` row in signoff/pending; make eco checks that checksum in its place) | vihuela_release_1_1 |
-| ECO cells added, removed, moved; nets rerouted | planned 8 to 16 cells, none moved | tile 8, 0, 0; 26 nets; top 0, 0, 0; 0 nets | vihuela_release_1_1, vihuela_eco1 |
+| Top sign-off (ECO 1) | SIGNOFF PASS | **SIGNOFF PASS**, both modes, all corners (30 passed) | vihuela_release_1_1 |
+| ECO cells added, removed, moved; nets rerouted | planned 8 to 16 cells, none moved | tile 8, 0, 0 and 26 nets (its frozen check); top DEF equal to release 1.0's (make's start check) | vihuela_release_1_1, vihuela_eco1 |
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz | tile +193.4 ps; top +49.3 ps; flat func +61.9 ps | vihuela_release_1_1 |
 | Hold at SS and FF | not negative | tile +4.8 ps; top +3.6 ps; flat +0.9 ps | vihuela_release_1_1 |
 | Compare rate | 2,048 bits per cycle | 2,048 | vihuela_release_1_1 (top bench, run workload) |
@@ -169,10 +166,6 @@ Closed:
 
 Open and weaknesses:
 
-- The ECO top is not signed off by the command. Its whole run passed every
-  check but `frozen` and the four ECO goals measured by it, which the
-  command stops because the ECO top's DEF is the release's byte for byte
-  (signoff/pending, rows `tool:`). make checks that checksum in their place.
 - The SRAM model is typical only and the kit ships no layout of it (see the
   release section).
 - The tile's port budgets assume the top's registers at the tile's mean,
@@ -242,7 +235,7 @@ level (`signoff run signoff/vihuela_tile_eco1.toml`, then `signoff run
 signoff/vihuela_eco1.toml`, which reads the tile's report, and the same for
 release 1.0 without `_eco1`). The locked limits are
 in signoff/*.limits.toml, and open items in signoff/pending, which holds
-the three rows of the ECO top's frozen check. A top built before the tile is routed can take a stand-in of the tile
+no row. A top built before the tile is routed can take a stand-in of the tile
 with `make place-top TOP_TILE_SOURCE=standin`.
 
 ## Tools
