@@ -181,7 +181,8 @@ GRADE_HANDOFF = $(HANDOFF)/grade_$(GRADE_TAG)
 .PHONY: grade-handoff
 grade-handoff: grade
 	@$(MAKE) --no-print-directory ECO_SUBMAKE=1 HANDOFF=$(GRADE_HANDOFF) TOP_BUILD=$(GRADE_TOP) \
-	    -o $(GRADE_TILE)/final.odb -o $(GRADE_TOP)/final.odb \
+	    -o $(GRADE_TILE)/final.odb -o $(GRADE_TOP)/final.odb -o $(GRADE_TOP)/final.gds \
+	    TOP_TILE_GDS=$(GRADE_TILE)/$(DESIGN).gds \
 	    HANDOFF_TILE_SOURCE=$(GRADE_TILE) HANDOFF_TOP_SOURCE=$(GRADE_TOP) \
 	    HANDOFF_TILE_SIGNOFF=$(GRADE_SIGNOFF_TILE_OUT) HANDOFF_TOP_SIGNOFF=$(GRADE_SIGNOFF_TOP_OUT) \
 	    HANDOFF_TILE_STITCH=$(TILE)/scan_chains.txt HANDOFF_TOP_STITCH=$(GRADE_TOP)/scan_chains.txt \
