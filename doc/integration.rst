@@ -568,3 +568,41 @@ following.
   vihuela_checks_netlist).
 * Power comes from zero-delay activity, so glitch power is left out (run
   vihuela_power_ratios).
+
+11 The 1,100 MHz grade
+======================
+
+The grade is release 1.1's function with ``core_clk`` at 1,100 MHz (period
+909 ps), for the SoC's fast bin. The ports, protocols, outlines, pins, scan
+chains of the tile and supply bumps are release 1.1's, and every port
+budget is the same absolute figure. The tile's layout is release 1.1's
+(DEF b0cb24c7b13d), with its views written again from the grade's
+constraints. The top's netlist and layout are the grade's own (DEF
+ef53040641eb), from the same floorplan script, so its scan chains are traced
+anew.
+
+``make handoff`` collects the grade's views in build/handoff/grade_1100mhz,
+beside release 1.1's, by the same rules as section 2. Its constraints are
+vihuela_1100mhz.func.sdc and vihuela_1100mhz.shift.sdc at the top and
+vihuela_tile_1100mhz.func.sdc at the tile, whose shift constraints are the
+1.0 GHz file, since ``scan_clk`` is unchanged. The figures of the grade's
+layouts are listed in the following table (run grade_1100mhz_signoff).
+
+=============================================  ==========================================
+Figure                                         Value
+=============================================  ==========================================
+Setup slack, ``func``, SS                      Top +13.0 ps, tile +102.4 ps
+Hold slack, FF                                 Top +9.9 ps, tile +4.8 ps
+Flat timing, ``func``                          Setup +2.1 ps at SS, hold +5.6 ps at FF
+Register clocks of the top at SS               618 to 676 ps, skew 58.1 ps
+Routed instances, fill aside                   Top 54,722 with 5,416 hold cells, tile
+                                               26,161
+Full-load power, TT (E)                        Top 148.1 mW, tile 7.83 mW
+Power ratios                                   Idle 2.5%, one tile 21.9%
+Drop of both levels at 1.25 times full load    1.41% (VDD) and 1.77% (VSS), limit 3%
+=============================================  ==========================================
+
+The stream inputs carry the least margin: their clock gates' enables are
+met by a tree that clocks the gates late, and their hold then needs cells,
+so flat setup at SS is +2.1 ps there. At the grade the SoC must keep to the
+stream ports' 500 ps budget exactly.

@@ -209,6 +209,10 @@ Clock          Period   Frequency  Relation
 ``scan_clk``   10 ns    100 MHz    Used only in ``shift``, at both clock roots
 =============  =======  =========  =================================================
 
+The 1,100 MHz grade runs ``core_clk`` at 909 ps with every other figure of
+the table, and its constraints and plan are given in the constraints
+derivation, section 6.
+
 A ``clock_mux`` at each of the two clock roots selects ``scan_clk`` while
 ``scan_mode`` is 1. The tile's ``clk`` port therefore carries ``core_clk`` in
 ``func`` and ``scan_clk`` in ``shift``.
@@ -679,8 +683,9 @@ Target                                             Check
 Setup at SS 0.63 V 100 C, hold at SS and FF,       ``signoff`` timing at both levels, flat timing across the
 5% OCV, both modes                                 hierarchy
 ``core_clk`` 1.0 GHz with 30 ps and 8 ps           ``signoff`` sdc against the locked limits
-uncertainty, ``ring_clk`` 100 MHz asynchronous,
-``scan_clk`` 100 MHz
+uncertainty, and 1,100 MHz for the grade,
+``ring_clk`` 100 MHz asynchronous, ``scan_clk``
+100 MHz
 Port budgets of 500 ps, 400 ps and 5 ns, drivers   ``signoff`` sdc and timing
 and loads
 Crossings and resets synchronized                  ``signoff`` clock-domain crossing check

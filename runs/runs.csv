@@ -61,3 +61,5 @@ grade_1100mhz_top_attempt3,df1ccb2 without ECO,top,signoff timing,33.2,0.0,-3.6,
 grade_1100mhz_top_eco,df1ccb2,top,signoff timing,13.0,0.0,9.9,,,5035.0,54722
 vihuela_release_1_1_tile_6fffa05,6fffa05,tile,eco signoff,193.4,0.0,4.8,0,0,5062.9,25081
 vihuela_release_1_1_top_6fffa05,6fffa05,top,eco signoff,49.3,0.0,3.6,0,0,4370.9,36049
+grade_1100mhz_signoff_tile,df1ccb2,tile,signoff,102.4,0.0,4.8,0,0,5062.9,25081
+grade_1100mhz_signoff_top,df1ccb2,top,signoff,13.0,0.0,9.9,0,0,4547.2,37979

@@ -19,6 +19,26 @@ vihuela,setup_slack_ns,0.049328
 vihuela,synth_cells,16771
 vihuela,timed_endpoints,43716
 vihuela,wire_length_um,906789
+vihuela_1100mhz,bench_compare_bits_per_cycle,2048
+vihuela_1100mhz,bench_compare_end_ns,8809.3
+vihuela_1100mhz,bench_compare_start_ns,8576.3
+vihuela_1100mhz,bench_idle_end_ns,3070
+vihuela_1100mhz,bench_idle_start_ns,340
+vihuela_1100mhz,bench_load_cycles,4096
+vihuela_1100mhz,bench_records_sent,65792
+vihuela_1100mhz,cell_area_um2,4547.22
+vihuela_1100mhz,core_area_um2,190426
+vihuela_1100mhz,die_area_um2,191038
+vihuela_1100mhz,excepted_endpoints,764
+vihuela_1100mhz,exceptions,13
+vihuela_1100mhz,hold_slack_ns,0.009937
+vihuela_1100mhz,max_delays_ns,0.909
+vihuela_1100mhz,period_ns,0.909
+vihuela_1100mhz,power_mw,148.048
+vihuela_1100mhz,setup_slack_ns,0.012951
+vihuela_1100mhz,synth_cells,16758
+vihuela_1100mhz,timed_endpoints,43719
+vihuela_1100mhz,wire_length_um,912870
 vihuela_eco1,bench_compare_bits_per_cycle,2048
 vihuela_eco1,bench_compare_end_ns,9203.5
 vihuela_eco1,bench_compare_start_ns,8947.5
@@ -54,6 +74,21 @@ vihuela_tile,setup_slack_ns,0.193382
 vihuela_tile,synth_cells,18395
 vihuela_tile,timed_endpoints,47211
 vihuela_tile,wire_length_um,169425
+vihuela_tile_1100mhz,bench_compare_end_ns,531.9
+vihuela_tile_1100mhz,bench_compare_start_ns,66
+vihuela_tile_1100mhz,bench_stim_latency_cycles,5
+vihuela_tile_1100mhz,cell_area_um2,5062.93
+vihuela_tile_1100mhz,core_area_um2,8467.63
+vihuela_tile_1100mhz,die_area_um2,8895.11
+vihuela_tile_1100mhz,excepted_endpoints,0
+vihuela_tile_1100mhz,exceptions,2
+vihuela_tile_1100mhz,hold_slack_ns,0.004841
+vihuela_tile_1100mhz,period_ns,0.909
+vihuela_tile_1100mhz,power_mw,7.83272
+vihuela_tile_1100mhz,setup_slack_ns,0.102382
+vihuela_tile_1100mhz,synth_cells,18406
+vihuela_tile_1100mhz,timed_endpoints,47211
+vihuela_tile_1100mhz,wire_length_um,169514
 vihuela_tile_eco1,bench_compare_end_ns,584.5
 vihuela_tile_eco1,bench_compare_start_ns,72.5
 vihuela_tile_eco1,bench_stim_latency_cycles,5

@@ -129,11 +129,12 @@ which the placement item does not count, so the entry was removed.
 
 The top's figures for the sign-off record came from a run of its bench,
 size, placement, routing, constraint, crossing, slack and power checks on the
-ECO layout (11 passed). The top's whole run, in the release run
-vihuela_release_1_1, passed every check but ``frozen`` and the four goals
-that it measures, which the command stops because the ECO top's DEF is the
-release's byte for byte. They are listed in signoff/pending as faults of the
-command.
+ECO layout (11 passed). The top's first whole run, at commit 4d184cf,
+carried a ``[frozen]`` table whose start was the final layout itself, which
+the command refuses, and it ended on ``frozen`` and the four goals that it
+measures. The top is not an ECO level, since its DEF is the release's byte
+for byte, so its configuration now has neither, and its whole run in the
+release run of commit 6fffa05 passed (run vihuela_release_1_1).
 
 6 Before and after
 ==================

@@ -12,9 +12,47 @@ frame interface, checks the readback against expected slices held in eight
 256 x 256 SRAMs, and returns fail records over a 64-bit AXI4-Stream output. A
 16-bit register ring on its own clock configures it and runs a March C- BIST
 of the SRAMs. The top level `vihuela` holds eight copies of the hardened tile
-`vihuela_tile`, the SRAMs and its own logic, in ASAP7 at 1.0 GHz.
+`vihuela_tile`, the SRAMs and its own logic, in ASAP7 at 1.0 GHz, with a
+speed grade at 1,100 MHz.
 
 ![Routed top level, tiles along the south edge and SRAMs above them](runs/vihuela_routed.png)
+
+## Release 1.2: the 1,100 MHz grade
+
+Release 1.2 is release 1.1's function signed off with `core_clk` at
+1,100 MHz (period 0.909 ns), for the SoC's fast bin. Every other target is
+unchanged: the absolute port budgets, uncertainty, corners and OCV, the
+latency of 5 cycles, outlines and die areas, layers, chain lengths, gated
+share, SLVT share, power ratios and the IR budget, with power taken at
+1,100 MHz. The locked limits are signoff/vihuela_tile_1100mhz.limits.toml
+and signoff/vihuela_1100mhz.limits.toml, and the grade's configurations
+carry the same names without `.limits`. Its constraints are written from the
+1.0 GHz files by `make grade-sdc` (constraints derivation, section 6), and it
+builds in build/grade_1100mhz by the levels' own scripts, so the 1.0 GHz
+releases and their databases do not change.
+
+Release 1.1 was first timed at the grade (run grade_1100mhz_measure). The
+tile met it as it stands (+102.4 ps of setup at SS), so the grade's tile is
+release 1.1's routed tile with its views written again. The top missed on
+60 endpoints by up to 41.7 ps: stream inputs into clock-gate enables near
+the tree's root, the credit flops into the tiles' `drain_ready`, and the scan
+inputs into the tiles. The plan was reviewed (design review, cases G1 to
+G6), and the top was implemented again from its floorplan script at 909 ps,
+three times, with a scripted hold ECO on the routed database (run
+grade_1100mhz_top). No RTL change was needed.
+
+In the main build at commit df1ccb2's flow, both grade levels ended a whole
+run with **SIGNOFF PASS** (run grade_1100mhz_signoff), and the project's
+checks passed on the grade's netlists. A clean-checkout `make signoff` that
+signs off release 1.1 and then the grade in one invocation has **not been
+run**: it takes some five hours, more than was left of the session after the
+grade closed. Release 1.2 therefore has no release run yet, and
+`make signoff` holds both.
+
+The grade's top has 5,416 hold cells against release 1.1's 3,478 and 54,722
+instances against 52,792, because the clock gates' enables needed a tree
+that waits for the late stream inputs, and the stream inputs' hold then took
+the cells. Flat setup at SS is +2.1 ps, on the stream inputs.
 
 ## Release 1.1
 
@@ -111,6 +149,32 @@ described above, and run vihuela_eco1 the record of the ECO.
 | Instances | about 200,000 | 8 x 26,161 (routed tiles) + 52,792 (routed top) = 262,080, fillers aside | vihuela_release_1_1, vihuela_top_hold_closure |
 | Hold cells at the top | fewer than 4,000 | 3,478 (19,740 before) | vihuela_top_hold_closure |
 
+The following table gives the same targets for the 1,100 MHz grade, beside
+release 1.1's. Run grade_1100mhz_signoff holds the whole runs of both grade
+levels and the project's checks on their netlists, in the main build.
+
+| Target | Required | Release 1.1 at 1.0 GHz | Grade at 1,100 MHz | Run (grade) |
+|---|---|---|---|---|
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (27 passed) | grade_1100mhz_signoff |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) | grade_1100mhz_signoff |
+| Release run from a clean checkout | `make signoff` passes | passed (run vihuela_release_1_1) | **not run** | -- |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz; 1,100 MHz | tile +193.4 ps; top +49.3 ps; flat +61.9 ps | tile +102.4 ps; top +13.0 ps; flat +2.1 ps | grade_1100mhz_signoff |
+| Hold at SS and FF | not negative | tile +4.8 ps; top +3.6 ps; flat +0.9 ps | tile +4.8 ps; top +9.9 ps; flat +5.6 ps | grade_1100mhz_signoff |
+| Stimulus to frame write | at most 5 cycles | 5 | 5 | grade_1100mhz_signoff (tile bench at 0.909 ns) |
+| Compare rate, load of a session | 2,048 bits per cycle; 4,096 cycles | 2,048; 4,096 | 2,048; 4,096 | grade_1100mhz_signoff (top bench at 0.909 ns) |
+| Tile and top outlines, channels | as release 1.1 | 8,895.1 um2; 191,038.1 um2; 8.316 um | the same | grade_1100mhz_signoff |
+| Clock insertion and skew at SS, top's registers | -- | 659 to 703 ps, 44.6 ps | 618 to 676 ps, 58.1 ps | grade_1100mhz_top |
+| Scan shift through every chain | every chain | 24 of 24; 210 of 210 | 24 of 24; 210 of 210 | grade_1100mhz_signoff |
+| No unknown control output after reset | none | none | none | grade_1100mhz_signoff |
+| Flops behind clock gates, SLVT share | at least 92%; at most 35% | 100.0% and 98.6%; 0% | 100.0% and 98.6%; 0% | grade_1100mhz_signoff |
+| March BIST on the final netlist | passes, fails in the right group | passes | passes | grade_1100mhz_signoff |
+| Full-load power at TT (SRAM model) | -- | top 134.2 mW, tile 7.13 mW | top 148.1 mW, tile 7.83 mW | grade_1100mhz_signoff |
+| Idle and one-tile power | at most 15% and 25% | 2.3%; 22.0% | 2.5%; 21.9% | grade_1100mhz_signoff |
+| Static IR drop at full load | tile 0.6%, top 1.8% | tile 0.298/0.316%; top 0.734/0.971% | tile 0.327/0.347%; top 0.804/1.065% | grade_1100mhz_signoff |
+| IR drop of the hierarchy at 1.25 times full load | at most 3% per rail | 1.29%; 1.61% | 1.41%; 1.77% | grade_1100mhz_signoff |
+| SRAM clock lead on the read bus | at most 150 ps at SS, 101 ps at FF | lags of 2 to 23 ps at SS, leads of at most 17.8 ps at FF | leads of at most 50.5 ps at SS and 32.3 ps at FF | grade_1100mhz_signoff |
+| Hold cells and instances of the top | -- | 3,478; 52,792 | 5,416; 54,722 | grade_1100mhz_top |
+
 ## Status
 
 Closed:
@@ -149,31 +213,53 @@ Closed:
   (`make power-reports`).
 - The March BIST over the register ring on the final netlist, clean and with
   a stuck bit (`make bist-netlist`, run vihuela_bist_netlist).
+- The 1,100 MHz grade (`make grade`): constraints written from the 1.0 GHz
+  files, release 1.1 measured at the grade and its failing endpoints sorted
+  by class, the plan reviewed (cases G1 to G6), the top implemented again at
+  909 ps with a scripted hold ECO, and both grade levels SIGNOFF PASS with
+  the project's checks passing on their netlists (runs
+  grade_1100mhz_measure, grade_1100mhz_top, grade_1100mhz_signoff), and the
+  grade's hand-off views beside release 1.1's.
 - Whole sign-off of both release 1.0 levels with SIGNOFF PASS (run
-  vihuela_release), and of the ECO tile with SIGNOFF PASS (run
-  vihuela_release_1_1), and the project's checks on the ECO netlists: scan
+  vihuela_release), and of both ECO levels with SIGNOFF PASS in the release
+  run of 1.1 (run vihuela_release_1_1), and the project's checks on the ECO
+  netlists: scan
   shift through all 210 chains, no unknown control output after reset,
   gated-flop and SLVT shares, the BIST, flat timing in both modes at SS and
   FF, the power ratios, and the power and IR reports of the three workloads.
 - Line and branch coverage and the mutant check of both levels run in the
   landing checks, as do the lock, design and bench checks of both ECO
-  configurations and a check that every document renders cleanly.
-  A trial of the landing checks on commit 5b3bd65 in a clean clone with an
-  empty HOME passed all 14 steps in 21.6 minutes (20.5 minutes on commit
-  76601b1 beside the release run). The ECO's three steps are new since
-  release 1.0, and its top bench check took 82 s of them in a run of its
-  own.
+  configurations, the lock and design checks of both grade configurations,
+  a check that the grade's constraints are what their generator writes, and
+  a check that every document renders cleanly. A trial of the landing checks
+  on commit 6c9e1dd in a clean clone with an empty HOME passed all 17 steps
+  in 22.1 minutes, against 14 steps in 21.6 minutes on commit 5b3bd65
+  before the grade's three steps. The grade has no tile placement of its
+  own, so it adds no early check.
 
-Open and weaknesses:
+Open and weaknesses (figures of release 1.1 from commit 6fffa05, of the
+grade from the flow of commit df1ccb2):
 
+- Release 1.2 has no release run: `make signoff` from a clean checkout,
+  which signs off release 1.1 and then the grade in one invocation, has not
+  been run with the grade.
+- The grade's margins are thin on the stream inputs: flat setup at SS is
+  +2.1 ps, and the grade's top needs 5,416 hold cells against release 1.1's
+  3,478 (run grade_1100mhz_top).
 - The SRAM model is typical only and the kit ships no layout of it (see the
   release section).
-- The tile's port budgets assume the top's registers at the tile's mean,
-  and the top now clocks them 36 ps later at SS (design review, case C2).
+- The tile's port budgets assume the top's registers at the tile's mean.
+  In release 1.1 the top's registers came 23.8 ps after the tiles' at SS and
+  1.4 ps before them at FF, and the top's drive into `drain_ready` and the
+  scan inputs overran the tiles' budgets, which the tiles' slack absorbed
+  (design review, cases C2 and G2).
+- Hold margins are thin in release 1.1: +3.6 ps at the top, +4.8 ps in the
+  tile and +0.9 ps in flat timing.
 - Sign-off's DRC samples 388 of the top's 1,938 windows on each run.
-- The block holds 262,080 placed instances against the plan's 210,000. The
-  routed tile holds 26,161 against 23,000, and the routed top 52,792 against
-  25,000, with 16,727 taps and 3,478 hold cells.
+- The block holds 262,080 placed instances against the plan's 210,000
+  (264,010 at the grade). The routed tile holds 26,161 against 23,000, and
+  the routed top 52,792 against 25,000, with 16,727 taps and 3,478 hold
+  cells.
 - In release 1.0's draw one top control mutant (the BIST checker's
   `started` flag left out of reset) survived. Its register reloads a signal
   that the sequencer clears in the first cycle of reset, so no test at the
@@ -206,7 +292,9 @@ The landing checks are run by
 which `.ci/run` calls after installing what they need. They run the model,
 check and flow tests, the sign-off command's lock, design, bench, coverage
 and mutant checks at both levels, its lock, design and bench checks of both
-ECO levels on the patched sources, the tile's flow through placement with its
+ECO levels on the patched sources, the grade's constraints against their
+generator and the lock and design checks of both grade levels, the tile's
+flow through placement with its
 equivalence check and its gates, the tile's routing and views, the top's
 placement on them, the floorplan rules of both levels, and the early
 sign-off of both levels. The last line gives the count of passed and failed
@@ -222,18 +310,21 @@ The main make targets are listed in the following table.
 | `make route-top`, `make views-top` | Top clock tree, routing, GDS with the tiles merged, and its views |
 | `make eco` | ECO 1 on the routed release databases: the tile's patched cones, routes, fill, GDS and views, and the top's GDS and views with the new tile, in build/eco1 |
 | `make eco-signoff` | `make eco`, the whole sign-off of both ECO levels, and the project's checks on the ECO netlists (`make eco-checks`) |
-| `make handoff` | Release 1.1's hand-off views collected in build/handoff with their checks and a checksum manifest |
-| `make signoff` | Release 1.0 built, `make eco-signoff`, then `make handoff` |
+| `make grade` | The 1,100 MHz grade: release 1.1's tile with views from the grade's constraints, and the top implemented at 909 ps with its ECO stage, in build/grade_1100mhz |
+| `make grade-signoff` | `make grade`, the whole sign-off of both grade levels, and the project's checks on the grade's netlists (`make grade-checks`) |
+| `make grade-sdc`, `make grade-sdc-check` | The grade's constraints written from the 1.0 GHz files, or compared with them |
+| `make handoff` | Release 1.1's hand-off views collected in build/handoff, and the grade's in build/handoff/grade_1100mhz (`make grade-handoff`), with their checks and a checksum manifest |
+| `make signoff` | Release 1.0 built, `make eco-signoff`, `make grade-signoff`, then `make handoff` |
 | `make signoff-1.0` | The whole sign-off of the release 1.0 levels with their checks |
 | `make netlist-checks`, `make flat-timing`, `make power-ratios` | The project's own checks on the newest netlists of both levels (the netlist checks include `make bist-netlist`) |
 | `make power-reports` | Sign-off's power and IR over the idle, one-tile and full-load windows of both levels, with one table per level and a picture of the top's drop |
 | `make ci-gates-tile`, `make ci-gates-top` | The flow's own gates on constraints, endpoints, macros and supplies |
-| `make` | Every result: both levels to their hand-off views and the routed pictures |
+| `make` | Every result: both levels and the grade to their hand-off views and the routed pictures |
 
 Sign-off is the installed command `signoff`, configured in signoff/ for each
 level (`signoff run signoff/vihuela_tile_eco1.toml`, then `signoff run
-signoff/vihuela_eco1.toml`, which reads the tile's report, and the same for
-release 1.0 without `_eco1`). The locked limits are
+signoff/vihuela_eco1.toml`, which reads the tile's report, the same for
+release 1.0 without `_eco1` and for the grade with `_1100mhz`). The locked limits are
 in signoff/*.limits.toml, and open items in signoff/pending, which holds
 no row. A top built before the tile is routed can take a stand-in of the tile
 with `make place-top TOP_TILE_SOURCE=standin`.
