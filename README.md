@@ -246,6 +246,9 @@ grade from the flow of commit df1ccb2):
 - The grade's margins are thin on the stream inputs: flat setup at SS is
   +2.1 ps, and the grade's top needs 5,416 hold cells against release 1.1's
   3,478 (run grade_1100mhz_top).
+- The grade top's GDS in the hand-off was merged again after its whole run
+  and differs from the one that sign-off judged only in its time stamps
+  (run grade_1100mhz_signoff, section 3). Sign-off has not run on it.
 - The SRAM model is typical only and the kit ships no layout of it (see the
   release section).
 - The tile's port budgets assume the top's registers at the tile's mean.
