@@ -45,9 +45,8 @@ In the main build at commit df1ccb2's flow, both grade levels ended a whole
 run with **SIGNOFF PASS** (run grade_1100mhz_signoff), and the project's
 checks passed on the grade's netlists. A clean-checkout `make signoff` that
 signs off release 1.1 and then the grade in one invocation has **not been
-run**: it takes some five hours, more than was left of the session after the
-grade closed. Release 1.2 therefore has no release run yet, and
-`make signoff` holds both.
+run** yet. It takes some five hours, and `make signoff` holds both. Release
+1.2 therefore has no release run.
 
 The grade's top has 5,416 hold cells against release 1.1's 3,478 and 54,722
 instances against 52,792, because the clock gates' enables needed a tree
