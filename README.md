@@ -41,7 +41,7 @@ G6), and the top was implemented again from its floorplan script at 909 ps,
 three times, with a scripted hold ECO on the routed database (run
 grade_1100mhz_top). No RTL change was needed.
 
-In the main build at commit df1ccb2's flow, both grade levels ended a whole
+In the main build, with the flow of commit df1ccb2, both grade levels ended a whole
 run with **SIGNOFF PASS** (run grade_1100mhz_signoff), and the project's
 checks passed on the grade's netlists. A clean-checkout `make signoff` that
 signs off release 1.1 and then the grade in one invocation has **not been
@@ -49,9 +49,11 @@ run** yet. It takes some five hours, and `make signoff` holds both. Release
 1.2 therefore has no release run.
 
 The grade's top has 5,416 hold cells against release 1.1's 3,478 and 54,722
-instances against 52,792, because the clock gates' enables needed a tree
-that waits for the late stream inputs, and the stream inputs' hold then took
-the cells. Flat setup at SS is +2.1 ps, on the stream inputs.
+instances against 52,792. The hold ECO pads every end to 20 ps as the router
+reads it, which covers the router's 8.7 ps of optimism at FF and its
+reference register for the stream inputs, and it added 1,998 cells. Flat
+setup at SS is +2.1 ps, on the stream inputs, whose clock gates are clocked
+late by a tree that waits for these inputs.
 
 ## Release 1.1
 
@@ -92,8 +94,9 @@ A block owner should know the following before taking the block on.
   SRAMs) is an estimate, and the SRAMs are black boxes to DRC and LVS.
 - The port budgets count from the mean clock arrival at the top's own
   registers. The top's registers are balanced to the tiles' registers at FF,
-  and come 36 ps after them at SS, which the tile's own port budgets do not
-  allow for (design review, case C2). The top's sign-off and flat timing
+  and come 24 ps (flat timing's means) to 36 ps (the router's reading) after
+  them at SS, which the tile's own port budgets do not allow for (design
+  review, cases C2 and G2). The top's sign-off and flat timing
   check the real paths.
 - Hold margins are thin: +3.6 ps at the top (FF), +4.8 ps in the tile, and
   +0.9 ps in flat timing across both levels, where the reference register of
