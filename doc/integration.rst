@@ -540,8 +540,10 @@ following.
   cells, one on each of the 2,048 fabric read bits (run
   vihuela_top_hold_closure).
 * The top's registers are balanced to the tiles' registers at FF and come
-  36 ps after them at SS, which the tile's own port budgets do not allow for
-  (design review, case C2).
+  24 ps (flat timing's means) to 36 ps (the router's reading) after them at
+  SS, which the tile's own port budgets do not allow for, and the top's
+  drive into ``drain_ready`` and the scan inputs overran the tiles' budgets
+  (design review, cases C2 and G2).
 * One control mutant of the top survives, the BIST checker's ``started`` flag
   left out of reset. The sequencer clears the signal it reloads in the first
   cycle of reset, so no test at the ports can see it (run
