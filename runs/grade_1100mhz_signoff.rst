@@ -109,8 +109,11 @@ the grade tile's. The hand-off now never merges the top's GDS, and the GDS
 was merged again by ``make grade-top`` with the grade tile's GDS. Two such
 merges are equal in every record but the time stamps of the library and its
 cells, so the GDS that sign-off judged (sha256 98801bdf9e88) and the one in
-the hand-off (1ba95853e9b6) differ only in their time stamps. Sign-off did
-not run again on the second.
+the hand-off (1ba95853e9b6) differ only in their time stamps. Sign-off's
+DRC and LVS then ran on the second (``--only drc,lvs``) and passed::
+
+    PASS  lvs          7 of 7 items passed, 532 s
+    PASS  drc          3 of 3 items passed, 2516 s
 
 4 Not run
 =========

@@ -234,9 +234,10 @@ Closed:
   configurations, the lock and design checks of both grade configurations,
   a check that the grade's constraints are what their generator writes, and
   a check that every document renders cleanly. A trial of the landing checks
-  on commit 6c9e1dd in a clean clone with an empty HOME passed all 17 steps
-  in 22.1 minutes, against 14 steps in 21.6 minutes on commit 5b3bd65
-  before the grade's three steps. The grade has no tile placement of its
+  on commit bf3a2a5 in a clean clone with an empty HOME passed all 17 steps
+  in 22.7 minutes (22.1 minutes on commit 6c9e1dd), against 14 steps in
+  21.6 minutes on commit 5b3bd65 before the grade's three steps; later
+  commits change only documents. The grade has no tile placement of its
   own, so it adds no early check.
 
 Open and weaknesses (figures of release 1.1 from commit 6fffa05, of the
@@ -249,8 +250,9 @@ grade from the flow of commit df1ccb2):
   +2.1 ps, and the grade's top needs 5,416 hold cells against release 1.1's
   3,478 (run grade_1100mhz_top).
 - The grade top's GDS in the hand-off was merged again after its whole run
-  and differs from the one that sign-off judged only in its time stamps
-  (run grade_1100mhz_signoff, section 3). Sign-off has not run on it.
+  and differs from the one that the whole run judged only in its time
+  stamps. Sign-off's DRC and LVS passed on it in a run of their own (run
+  grade_1100mhz_signoff, section 3), but no whole run has judged it.
 - The SRAM model is typical only and the kit ships no layout of it (see the
   release section).
 - The tile's port budgets assume the top's registers at the tile's mean.
