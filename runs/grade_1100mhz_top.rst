@@ -80,7 +80,17 @@ The ECO added 1,998 hold cells to run 3's 3,418, so the grade's top holds
 5,416 hold cells and 54,722 instances, against 3,478 and 52,792 in release
 1.1. Flat setup at SS is +2.1 ps, on the stream inputs.
 
-3 Not run
+3 Clean build
+=============
+
+The layout above was reached stage by stage, with the ECO stage run from
+run 3's routed database. ``make grade-top`` into an empty folder of the same
+checkout (``GRADE=build/grade_1100mhz_clean``), at the committed settings,
+built the grade's tile copy and the top from synthesis to GDS in 6 minutes
+and gave the same DEF (sha256 ef53040641eb) and netlist, and a GDS equal in
+every record but its time stamps.
+
+4 Not run
 =========
 
 No whole sign-off ran on runs 1 and 2. The figures in this record come from
