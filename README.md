@@ -46,7 +46,9 @@ run with **SIGNOFF PASS** (run grade_1100mhz_signoff), and the project's
 checks passed on the grade's netlists. A clean-checkout `make signoff` that
 signs off release 1.1 and then the grade in one invocation has **not been
 run** yet. It takes some five hours, and `make signoff` holds both. Release
-1.2 therefore has no release run.
+1.2 therefore has no release run. `make grade-top` into an empty folder of
+the main checkout reproduced the grade top's DEF byte for byte in 6 minutes
+(run grade_1100mhz_top).
 
 The grade's top has 5,416 hold cells against release 1.1's 3,478 and 54,722
 instances against 52,792. The hold ECO pads every end to 20 ps as the router
