@@ -42,6 +42,10 @@ step eco_sources make eco-sources
 step tile_eco_function signoff run -j "$jobs" signoff/vihuela_tile_eco1.toml --only lock,design,bench --out "$out/tile_eco_function"
 step top_eco_function signoff run -j "$jobs" signoff/vihuela_eco1.toml --only lock,design,bench --out "$out/top_eco_function"
 
+# The tile's directed runs on the patched sources. The bench check runs
+# the design's own testbench only, and coverage runs the directed one.
+step tile_eco_directed signoff run -j "$jobs" signoff/vihuela_tile_eco1_directed.toml --only lock,design,bench,coverage --out "$out/tile_eco_directed"
+
 # The 1,100 MHz grade: its constraints as written from the 1.0 GHz files,
 # and its configurations on the patched sources at 0.909 ns
 step grade_sdc make grade-sdc-check
