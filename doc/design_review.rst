@@ -257,9 +257,8 @@ scan), and the cases of the following table came out of the reading.
      - Low
      - The rule counts only words presented after the last edge that sampled
        ``rst`` at 1.
-     - Interface description, section 3. No run writes a raise and then a
-       lower value within the span of a word that ``rst`` removed, which is
-       the only sequence where the two readings differ.
+     - Interface description, section 3. Run ``reset_raise_lower`` of the
+       directed tile testbench (run vihuela_tile_directed).
    * - E5
      - The test plan had no tile reset in the cycles of a ``CONTROL`` write
        or of a word in flight.

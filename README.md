@@ -273,14 +273,17 @@ grade from the flow of commit df1ccb2):
   `started` flag left out of reset) survived. Its register reloads a signal
   that the sequencer clears in the first cycle of reset, so no test at the
   ports can see it. The draw of release 1.1 caught 20 of 20.
-- A tile reset that removes a word, followed by a raise and then a lower
-  `READ_LATENCY` within that word's span, is run by no testbench (design
-  review, case E4).
 - Further mutant draws of the tile (seeds 2 to 4) left three survivors in
-  release 1.0 logic: two of `busy` in the root gate's enable, whose effect
-  needs a fail log draining while the tile is not selected, and one of the
-  fail log's `slot_after`, which needs `CLEAR` while the record in slot 21
-  drains. The check's own draw catches 30 of 30 and 20 of 20.
+  release 1.0 logic. The directed tile testbench, an extra bench that the
+  sign-off command runs in its coverage and mutant checks but not at a
+  release, catches two of them (`busy` inverted in the root gate's enable,
+  and the fail log's oldest-slot wrap) and runs the tile reset, raise and
+  lower sequence of design review case E4 (run vihuela_tile_directed). The
+  third, `busy` stuck at 1 in the root gate's enable, shows only for a word
+  presented while `select` is 0, which the interface does not allow, so it
+  stays a survivor. The check's own draw catches 30 of 30 and 20 of 20. One
+  run of seed 3 left a mutant undecided by the command's proof, which a
+  second run of the same draw set aside.
 - The hand-off SPEF is the router's extraction. Timed on it in OpenSTA, the
   tile has up to 18.3 ps less setup at SS than on sign-off's own extraction,
   and the top up to 2.5 ps more hold (integration notes).
