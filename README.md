@@ -233,14 +233,15 @@ Closed:
   FF, the power ratios, and the power and IR reports of the three workloads.
 - Line and branch coverage and the mutant check of both levels run in the
   landing checks, as do the lock, design and bench checks of both ECO
-  configurations, the lock and design checks of both grade configurations,
-  a check that the grade's constraints are what their generator writes, and
-  a check that every document renders cleanly. A trial of the landing checks
-  on commit bf3a2a5 in a clean clone with an empty HOME passed all 17 steps
-  in 22.7 minutes (22.1 minutes on commit 6c9e1dd), against 14 steps in
-  21.6 minutes on commit 5b3bd65 before the grade's three steps; later
-  commits change only documents. The grade has no tile placement of its
-  own, so it adds no early check.
+  configurations, the directed tile testbench on the ECO sources, the lock
+  and design checks of both grade configurations, a check that the grade's
+  constraints are what their generator writes, and a check that every
+  document renders cleanly. A trial of the landing checks on commit c2181d9
+  in a clean clone with an empty HOME passed all 18 steps in 22.3 minutes,
+  beside a release run on the same machine, against 17 steps in
+  22.7 minutes on commit bf3a2a5 before the directed step and 14 steps in
+  21.6 minutes on commit 5b3bd65 before the grade's three steps. The grade
+  has no tile placement of its own, so it adds no early check.
 
 Open and weaknesses (figures of release 1.1 from commit 6fffa05, of the
 grade from the flow of commit df1ccb2):
@@ -304,7 +305,9 @@ The landing checks are run by
 which `.ci/run` calls after installing what they need. They run the model,
 check and flow tests, the sign-off command's lock, design, bench, coverage
 and mutant checks at both levels, its lock, design and bench checks of both
-ECO levels on the patched sources, the grade's constraints against their
+ECO levels on the patched sources, the directed tile testbench on the
+patched sources (through the coverage check, which runs an extra bench),
+the grade's constraints against their
 generator and the lock and design checks of both grade levels, the tile's
 flow through placement with its
 equivalence check and its gates, the tile's routing and views, the top's
@@ -336,7 +339,9 @@ The main make targets are listed in the following table.
 Sign-off is the installed command `signoff`, configured in signoff/ for each
 level (`signoff run signoff/vihuela_tile_eco1.toml`, then `signoff run
 signoff/vihuela_eco1.toml`, which reads the tile's report, the same for
-release 1.0 without `_eco1` and for the grade with `_1100mhz`). The locked limits are
+release 1.0 without `_eco1` and for the grade with `_1100mhz`). The
+configurations ending in `_directed` add the directed tile testbench for
+`--only` runs of the function checks. The locked limits are
 in signoff/*.limits.toml, and open items in signoff/pending, which holds
 no row. A top built before the tile is routed can take a stand-in of the tile
 with `make place-top TOP_TILE_SOURCE=standin`.
@@ -358,7 +363,7 @@ step each one runs.
 | model/ | Python reference model and the generators of the testbench vectors |
 | tb/ | Testbenches of both levels and the SRAM's behavioural model |
 | eco/ | ECO 1 patches of the RTL, the model and the testbenches |
-| tests/ | Project tests, with their inputs in tests/cases |
+| tests/ | Project tests, with their inputs in tests/cases, and the directed tile testbench in tests/benches |
 | constraints/ | SDC of each level and mode |
 | flow/ | Floorplan, scan, power grid, placement, clock tree, routing, ECO and hand-off scripts |
 | tools/ | Tool commands and their notes |
