@@ -63,3 +63,7 @@ vihuela_release_1_1_tile_6fffa05,6fffa05,tile,eco signoff,193.4,0.0,4.8,0,0,5062
 vihuela_release_1_1_top_6fffa05,6fffa05,top,eco signoff,49.3,0.0,3.6,0,0,4370.9,36049
 grade_1100mhz_signoff_tile,df1ccb2,tile,signoff,102.4,0.0,4.8,0,0,5062.9,25081
 grade_1100mhz_signoff_top,df1ccb2,top,signoff,13.0,0.0,9.9,0,0,4547.2,37979
+vihuela_release_1_2_tile_eco1,2495c4f,tile,eco signoff,193.4,0.0,4.8,0,0,5062.9,25081
+vihuela_release_1_2_top_eco1,2495c4f,top,eco signoff,49.3,0.0,3.6,0,0,4370.9,36049
+vihuela_release_1_2_tile_1100mhz,2495c4f,tile,grade signoff,102.4,0.0,4.8,0,0,5062.9,25081
+vihuela_release_1_2_top_1100mhz,2495c4f,top,grade signoff,13.0,0.0,9.9,0,0,4547.2,37979
