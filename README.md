@@ -41,14 +41,15 @@ G6), and the top was implemented again from its floorplan script at 909 ps,
 three times, with a scripted hold ECO on the routed database (run
 grade_1100mhz_top). No RTL change was needed.
 
-In the main build, with the flow of commit df1ccb2, both grade levels ended a whole
-run with **SIGNOFF PASS** (run grade_1100mhz_signoff), and the project's
-checks passed on the grade's netlists. A clean-checkout `make signoff` that
-signs off release 1.1 and then the grade in one invocation has **not been
-run** yet. It takes some five hours, and `make signoff` holds both. Release
-1.2 therefore has no release run. `make grade-top` into an empty folder of
-the main checkout reproduced the grade top's DEF byte for byte in 6 minutes
-(run grade_1100mhz_top).
+Release 1.2 is commit 2495c4f, whose `make signoff` in a clean checkout
+ran to the end in one invocation (run vihuela_release_1_2): release 1.0
+rebuilt byte for byte, release 1.1 signed off as before, the grade's tile
+and top built with the DEFs of the main build, both grade levels
+**SIGNOFF PASS** (28 and 30 items passed), the project's checks passing on
+the grade's netlists, and the hand-off of both releases, in 4 hours
+35 minutes. The grade's first whole runs, in the main build, gave the same
+figures (run grade_1100mhz_signoff). Later commits add the directed tile
+testbench and documents, and change no file that a release builds from.
 
 The grade's top has 5,416 hold cells against release 1.1's 3,478 and 54,722
 instances against 52,792. The hold ECO pads every end to 20 ps as the router
@@ -154,29 +155,30 @@ described above, and run vihuela_eco1 the record of the ECO.
 | Hold cells at the top | fewer than 4,000 | 3,478 (19,740 before) | vihuela_top_hold_closure |
 
 The following table gives the same targets for the 1,100 MHz grade, beside
-release 1.1's. Run grade_1100mhz_signoff holds the whole runs of both grade
-levels and the project's checks on their netlists, in the main build.
+release 1.1's. Run vihuela_release_1_2 is the release run of the grade, and
+run grade_1100mhz_signoff holds the first whole runs of both grade levels
+in the main build, with the same figures.
 
 | Target | Required | Release 1.1 at 1.0 GHz | Grade at 1,100 MHz | Run (grade) |
 |---|---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (27 passed) | grade_1100mhz_signoff |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) | grade_1100mhz_signoff |
-| Release run from a clean checkout | `make signoff` passes | passed (run vihuela_release_1_1) | **not run** | -- |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz; 1,100 MHz | tile +193.4 ps; top +49.3 ps; flat +61.9 ps | tile +102.4 ps; top +13.0 ps; flat +2.1 ps | grade_1100mhz_signoff |
-| Hold at SS and FF | not negative | tile +4.8 ps; top +3.6 ps; flat +0.9 ps | tile +4.8 ps; top +9.9 ps; flat +5.6 ps | grade_1100mhz_signoff |
-| Stimulus to frame write | at most 5 cycles | 5 | 5 | grade_1100mhz_signoff (tile bench at 0.909 ns) |
-| Compare rate, load of a session | 2,048 bits per cycle; 4,096 cycles | 2,048; 4,096 | 2,048; 4,096 | grade_1100mhz_signoff (top bench at 0.909 ns) |
-| Tile and top outlines, channels | as release 1.1 | 8,895.1 um2; 191,038.1 um2; 8.316 um | the same | grade_1100mhz_signoff |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (28 passed) | vihuela_release_1_2 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (30 passed) | vihuela_release_1_2 |
+| Release run from a clean checkout | `make signoff` passes | passed (run vihuela_release_1_1) | **passed**, release 1.1 and the grade in one invocation | vihuela_release_1_2 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz; 1,100 MHz | tile +193.4 ps; top +49.3 ps; flat +61.9 ps | tile +102.4 ps; top +13.0 ps; flat +2.1 ps | vihuela_release_1_2 |
+| Hold at SS and FF | not negative | tile +4.8 ps; top +3.6 ps; flat +0.9 ps | tile +4.8 ps; top +9.9 ps; flat +5.6 ps | vihuela_release_1_2 |
+| Stimulus to frame write | at most 5 cycles | 5 | 5 | vihuela_release_1_2 (tile bench at 0.909 ns) |
+| Compare rate, load of a session | 2,048 bits per cycle; 4,096 cycles | 2,048; 4,096 | 2,048; 4,096 | vihuela_release_1_2 (top bench at 0.909 ns) |
+| Tile and top outlines, channels | as release 1.1 | 8,895.1 um2; 191,038.1 um2; 8.316 um | the same | vihuela_release_1_2 |
 | Clock insertion and skew at SS, top's registers | -- | 659 to 703 ps, 44.6 ps | 618 to 676 ps, 58.1 ps | grade_1100mhz_top |
-| Scan shift through every chain | every chain | 24 of 24; 210 of 210 | 24 of 24; 210 of 210 | grade_1100mhz_signoff |
-| No unknown control output after reset | none | none | none | grade_1100mhz_signoff |
-| Flops behind clock gates, SLVT share | at least 92%; at most 35% | 100.0% and 98.6%; 0% | 100.0% and 98.6%; 0% | grade_1100mhz_signoff |
-| March BIST on the final netlist | passes, fails in the right group | passes | passes | grade_1100mhz_signoff |
-| Full-load power at TT (SRAM model) | -- | top 134.2 mW, tile 7.13 mW | top 148.1 mW, tile 7.83 mW | grade_1100mhz_signoff |
-| Idle and one-tile power | at most 15% and 25% | 2.3%; 22.0% | 2.5%; 21.9% | grade_1100mhz_signoff |
-| Static IR drop at full load | tile 0.6%, top 1.8% | tile 0.298/0.316%; top 0.734/0.971% | tile 0.327/0.347%; top 0.804/1.065% | grade_1100mhz_signoff |
-| IR drop of the hierarchy at 1.25 times full load | at most 3% per rail | 1.29%; 1.61% | 1.41%; 1.77% | grade_1100mhz_signoff |
-| SRAM clock lead on the read bus | at most 150 ps at SS, 101 ps at FF | lags of 2 to 23 ps at SS, leads of at most 17.8 ps at FF | leads of at most 50.5 ps at SS and 32.3 ps at FF | grade_1100mhz_signoff |
+| Scan shift through every chain | every chain | 24 of 24; 210 of 210 | 24 of 24; 210 of 210 | vihuela_release_1_2 |
+| No unknown control output after reset | none | none | none | vihuela_release_1_2 |
+| Flops behind clock gates, SLVT share | at least 92%; at most 35% | 100.0% and 98.6%; 0% | 100.0% and 98.6%; 0% | vihuela_release_1_2 |
+| March BIST on the final netlist | passes, fails in the right group | passes | passes | vihuela_release_1_2 |
+| Full-load power at TT (SRAM model) | -- | top 134.2 mW, tile 7.13 mW | top 148.1 mW, tile 7.83 mW | vihuela_release_1_2 |
+| Idle and one-tile power | at most 15% and 25% | 2.3%; 22.0% | 2.5%; 21.9% | vihuela_release_1_2 |
+| Static IR drop at full load | tile 0.6%, top 1.8% | tile 0.298/0.316%; top 0.734/0.971% | tile 0.327/0.347%; top 0.804/1.065% | vihuela_release_1_2 |
+| IR drop of the hierarchy at 1.25 times full load | at most 3% per rail | 1.29%; 1.61% | 1.41%; 1.77% | vihuela_release_1_2 |
+| SRAM clock lead on the read bus | at most 150 ps at SS, 101 ps at FF | lags of 2 to 23 ps at SS, leads of at most 17.8 ps at FF | leads of at most 50.5 ps at SS and 32.3 ps at FF | vihuela_release_1_2 |
 | Hold cells and instances of the top | -- | 3,478; 52,792 | 5,416; 54,722 | grade_1100mhz_top |
 
 ## Status
@@ -223,7 +225,9 @@ Closed:
   909 ps with a scripted hold ECO, and both grade levels SIGNOFF PASS with
   the project's checks passing on their netlists (runs
   grade_1100mhz_measure, grade_1100mhz_top, grade_1100mhz_signoff), and the
-  grade's hand-off views beside release 1.1's.
+  grade's hand-off views beside release 1.1's. The release run of 1.2
+  repeated all of it from a clean checkout, after release 1.1's sign-off, in
+  one `make signoff` (run vihuela_release_1_2).
 - Whole sign-off of both release 1.0 levels with SIGNOFF PASS (run
   vihuela_release), and of both ECO levels with SIGNOFF PASS in the release
   run of 1.1 (run vihuela_release_1_1), and the project's checks on the ECO
@@ -244,18 +248,15 @@ Closed:
   has no tile placement of its own, so it adds no early check.
 
 Open and weaknesses (figures of release 1.1 from commit 6fffa05, of the
-grade from the flow of commit df1ccb2):
+grade from commit 2495c4f in run vihuela_release_1_2):
 
-- Release 1.2 has no release run: `make signoff` from a clean checkout,
-  which signs off release 1.1 and then the grade in one invocation, has not
-  been run with the grade.
 - The grade's margins are thin on the stream inputs: flat setup at SS is
   +2.1 ps, and the grade's top needs 5,416 hold cells against release 1.1's
   3,478 (run grade_1100mhz_top).
-- The grade top's GDS in the hand-off was merged again after its whole run
-  and differs from the one that the whole run judged only in its time
-  stamps. Sign-off's DRC and LVS passed on it in a run of their own (run
-  grade_1100mhz_signoff, section 3), but no whole run has judged it.
+- The top testbench's runs take 57 s together at the grade (46 s at
+  1.0 GHz), over the 40 s that the sign-off command advises for its
+  gate-level and mutant checks. The testbench is locked (run
+  vihuela_release_1_2).
 - The SRAM model is typical only and the kit ships no layout of it (see the
   release section).
 - The tile's port budgets assume the top's registers at the tile's mean.
