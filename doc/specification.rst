@@ -623,6 +623,9 @@ Read latency changed           Release 1.1 testbench patch: ``READ_LATENCY`` low
                                each value to each other value in each cycle of a word's flight, under
                                random traffic with fails, ``rst`` in each cycle of a write and of a
                                word's flight
+Directed corner runs           Directed tile testbench, an extra bench of the function checks: a raise  E4
+                               and a lower value after a reset removed a word, a lower value while a
+                               word is held, a drain with ``select`` at 0, ``CLEAR`` at the last slot
 =============================  =======================================================================  ========
 
 11.3 Top testbench

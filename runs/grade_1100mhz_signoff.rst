@@ -118,6 +118,7 @@ DRC and LVS then ran on the second (``--only drc,lvs``) and passed::
 4 Not run
 =========
 
-No clean-checkout ``make signoff`` has run with the grade, so the grade has
-no release run. Sign-off's DRC judged a sample of the top's windows, as in
-every run.
+These runs were made in the main build. The release run of 1.2 (run
+vihuela_release_1_2) later repeated them from a clean checkout with the same
+figures. Sign-off's DRC judged a sample of the top's windows, as in every
+run.
