@@ -259,4 +259,6 @@ FORCE:
 -include flow/signoff_checks/checks.mk
 -include flow/eco/eco.mk
 -include flow/grade/grade.mk
+-include flow/spares/spares.mk
+-include flow/eco2/eco2.mk
 -include flow/handoff/handoff.mk
