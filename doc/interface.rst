@@ -488,10 +488,16 @@ The BIST runs March C- on all eight SRAMs in parallel, with all-zero and
 all-one words: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0),
 up(r0), where up counts addresses 0 to 255 and down 255 to 0. It takes one SRAM
 access a cycle, 2,560 accesses in all, and sets ``BIST_DONE`` when it ends. A
-checker beside each SRAM compares every read with its expected word, and a
-mismatch sets the SRAM's bit in ``BIST_FAIL_MAP`` and ``BIST_FAIL``. Both
-collect over BISTs until a ``CLEAR``, so a map read after two BISTs shows the
-SRAMs that failed either. The input stream is closed and the tiles idle while
+checker beside each SRAM compares every read with its expected word and
+registers the result. A registered mismatch sets the SRAM's bit in
+``BIST_FAIL_MAP`` and ``BIST_FAIL`` at the second ``core_clk`` edge after it,
+while ``BIST_BUSY`` is still 1, so software can see a failing SRAM before the
+BIST ends. Releases 1.0 to 1.2 set both only at the BIST's end (Vihuela-DFT
+ECO 2, section 1). Both collect over BISTs until a ``CLEAR``, so a map read
+after two BISTs shows the SRAMs that failed either. A ``CLEAR`` written while
+a BIST runs removes the results of earlier BISTs, and ``BIST_FAIL_MAP`` and
+``BIST_FAIL`` then show the SRAMs that the running BIST has found failing so
+far. The input stream is closed and the tiles idle while
 the BIST runs. Each SRAM has its own March sequencer beside its checker, and
 the eight run in step.
 
@@ -590,6 +596,7 @@ Ring write to a tile register during compare     Takes effect at its edge; the s
 Lower ``READ_LATENCY`` with a word in flight     Dropped; ``CONTROL`` reads back the value held (section 3)
 Ring read of a tile register during compare      Returns the value at its sample edge
 Command during load, compare, drain or BIST      Not accepted; sets ``COMMAND_ERROR``
+``CLEAR`` during a BIST                          Earlier BISTs' fails removed, the running BIST's fails kept
 ``TILE_ENABLE`` or ``FRAME_BASE`` in a compare   Applies to the next compare
 Drain during compare                             Records leave as they are logged; the compare never waits
 Output back-pressure                             The fail logs fill, then ``OVERFLOW_COUNT`` counts
