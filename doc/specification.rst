@@ -407,6 +407,16 @@ The eight read buses land 2,048 wires on the tiles' north edges side by side.
 Tiles route signals on M1 to M6. The top routes signals on M1 to M7 and uses M8
 and M9 for power only.
 
+5.4 Spare cells
+---------------
+
+From release 1.3 both levels carry clusters of spare cells, so that a late
+fix needs new metal masks only. Every cluster holds the same 15 cells, with
+its own tie cells, and the clusters are spread so that every logic cell has
+one within 25 um in the tile and within 50 um at the top. The spares are 1 to
+2% of each level's logic cells. The mix, the placement and the cost are
+derived in Vihuela-DFT ECO 2, section 3.
+
 6 Power grid and IR drop
 ========================
 
@@ -453,6 +463,10 @@ The tile's 8,020 flops (estimate) need at least 8,020 / 400 = 21 chains. The
 ``ring_clk`` flops (mainly the ring sides of the nine nodes) stay below 800.
 The block has 8 x 24 + 16 + 2 = 210 scan ports, and a chain loads in at most
 400 shift cycles (4 us).
+
+From release 1.3 each level also holds spare registers (section 5.4). They
+are on no chain, their clock, data, scan input and scan enable are tied low,
+and the chain counts and lengths above are unchanged.
 
 8 Clock gating and power
 ========================
@@ -646,6 +660,9 @@ One tile                                    One enabled group, no strobe or SRAM
 Idle                                        No session, activity for power
 BIST                                        ``BIST_DONE``, ``BIST_FAIL_MAP`` and the cleared ``LOADED``,
                                             also on the final netlist
+BIST report while running (ECO 2)           ``BIST_FAIL`` and the stuck SRAM's map bit seen while
+                                            ``BIST_BUSY`` is 1, ``CLEAR`` during a BIST that follows a
+                                            failing one, the union over two BISTs
 Resets alone and together                   Each reset at its minimum length, alone and overlapping in both     R2, S6
                                             orders, ending in the reset state
 Resets in mid-traffic                       Core reset during load and compare, ring reset during accesses      R2, R4

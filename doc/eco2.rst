@@ -1,0 +1,188 @@
+.. ------------------------------------------------------------------------
+.. eco2.rst    Spare cells and ECO 2 of release 1.3
+.. ------------------------------------------------------------------------
+
+==========================================================
+Vihuela-DFT ECO 2: BIST failures reported while it runs
+==========================================================
+
+1 Change
+========
+
+Release 1.3 is release 1.1, the 1.0 GHz part, with spare cells added to the
+routed databases of both levels and ECO 2 made on them with metal alone. The
+1,100 MHz grade keeps the databases of release 1.2.
+
+In releases 1.0 to 1.2 ``BIST_FAIL`` and ``BIST_FAIL_MAP`` change only at the
+BIST's end, although each SRAM's checker finds its first mismatch as soon as
+the failing word is read. Software therefore waits 2,560 cycles and more to
+learn that an SRAM has failed. After ECO 2 a checker's registered mismatch
+sets its SRAM's bit in ``BIST_FAIL_MAP``, and ``BIST_FAIL``, at the second
+``core_clk`` edge after it, and both hold until ``CLEAR`` as before. A
+``CLEAR`` written while a BIST runs removes the results of earlier BISTs and
+keeps those of the running BIST found so far. ``BIST_DONE``, the collection
+over several BISTs and every other register behave as in release 1.1. The
+interface description, section 10, states the rule at the ring.
+
+2 Logic
+=======
+
+The status registers take each checker's ``failed`` output in every cycle
+of a BIST from its second cycle on, which the sequencer marks as
+``bist_collect`` (``bist_busy`` and not ``bist_start``). In the first cycle
+the checkers still show the last BIST's fails, because they clear them at the
+edge that ends it. That edge is the one that samples ``start``, one earlier
+than in release 1.1, which sampled ``started``. Without this a BIST that
+follows a failing one, after a ``CLEAR``, would pick up the old fails in its
+first two cycles.
+
+The change is planned on release 1.1's routed netlist of the top, whose names
+the spare base keeps. Each ``BIST_FAIL_MAP`` bit is an OAI21 whose inputs are
+the bit itself, a NAND2 of the clear term with the end of the BIST, and an
+AO21 of the checker's fail, the bit and the end of the BIST. ``BIST_DONE``
+shares the last two nets and must keep them, so the map bits move to new nets
+rather than the shared gates changing. The following table lists the cells
+that the change takes from the spares and what each drives.
+
+======================  =======  ==================================================================
+Function                Spares   Inputs and loads
+======================  =======  ==================================================================
+``bist_collect``        NOR2     ``bist_busy`` inverted and the start pulse, into the NAND2 below
+Collect or reset        NAND2    ``bist_collect`` and the reset inverted; into the AO21 of each map
+                                 bit and the ``BIST_FAIL`` gate, in place of the end of the BIST
+Constant 1              TIEHI    The AO21 input that held the map bit, since the OAI21 keeps it
+Start inverted (x8)     INV      Each checker's start pulse, into its ``failed`` gate in place of
+                                 ``started``
+======================  =======  ==================================================================
+
+The OAI21 of each map bit takes the existing inverted clear term in place of
+the shared NAND2. The change uses 11 spare cells (one NOR2, one NAND2, eight
+inverters and one tie cell), adds no register and changes no clock gate. The
+registers that it changes sit behind the status clock gate of the sequencer
+and the clock gate of each checker, whose enables are on throughout a BIST
+(``bist_busy`` and ``start``, ``started``, ``check`` and ``mismatch_valid``).
+About 45 pins change nets. The nets are short: the NOR2, the NAND2 and the
+tie cell are taken from the cluster nearest the status registers above
+groups 3 and 4, and each inverter from the cluster nearest its checker
+beside its SRAM, so the change is planned on M1 to M4 with every layer from
+V4 up held.
+
+3 Spare cells
+=============
+
+3.1 Mix
+-------
+
+Every cluster holds the same set of cells, all RVT, as listed in the
+following table. A metal-only change adds no cell, so the buffers and the
+delay cell are there to fix a hold miss as well as to drive.
+
+=============  =====  ====================================================
+Cell           Count  Use
+=============  =====  ====================================================
+``INVx2``      2      Inversion
+``BUFx2``      2      Buffering, hold
+``HB4xp67``    1      Delay for a hold fix
+``NAND2x1``    2      Logic
+``NOR2x1``     2      Logic
+``AOI21x1``    1      Logic
+``OAI21x1``    1      Logic
+``XOR2x1``     1      Parity and compare logic
+``SDFHx1``     1      Spare register, of the design's scan flop type
+``TIEHIx1``    1      Tie high
+``TIELOx1``    1      Tie low
+=============  =====  ====================================================
+
+A cluster is 15 cells, 108 placement sites and 1.57 um2. ``HB4xp67`` lies
+outside the repair's cell set, which leaves out every ``xp`` cell for its weak
+drive, and is meant only for a hold fix by hand on a short net.
+
+3.2 Count and placement
+-----------------------
+
+Clusters are placed on a regular grid over each level's logic area, each at
+the nearest place with enough free sites in adjacent rows, and never over a
+macro, its halo or the port strips' buffers. The pitch is chosen so that
+every logic cell has a cluster within 25 um in the tile and within 50 um at
+the top, counted as the Manhattan distance between the centres. At the top
+the logic lies in the band above the tiles, east of each SRAM and in the north
+strip, and in the south port strip under the tiles. The count that this
+gives is 1 to 2% of each level's logic cells, taps and fill aside: 25,081 in
+the tile and 36,049 at the top of release 1.1, so 251 to 502 and 361 to 721
+spare cells. The spare report (section 5) gives the count, the share, the
+reach from every logic cell and the cost of each level, and its figures name
+their run.
+
+3.3 Ties and scan
+-----------------
+
+Each cluster has its own ``TIEHIx1`` and ``TIELOx1``. Every input of every
+spare gate and register is tied to the cluster's tie-low net, so every spare
+output is static and draws leakage only. The spare register has its clock,
+data, scan input and scan enable tied low. It is on no scan chain, is never
+clocked, and the chain definitions of the hand-off list no spare. Spare
+outputs are left unconnected. The spares carry names beginning ``spare_`` and
+are marked don't-touch, so that no later repair uses or moves them.
+
+3.4 Cost
+--------
+
+The spares cost area, leakage and utilization only, since their inputs never
+switch. The spare report gives their cell area and the utilization of each
+level before and after, and the leakage at SS and TT from the cells'
+Liberty.
+
+4 Physical method
+=================
+
+4.1 Spare base
+--------------
+
+The spares are added by ``make spares`` to the routed and filled databases
+of release 1.1, in a build folder of their own. The fill is removed only where
+a cluster goes and placed again in every gap afterwards. Every released cell
+keeps its place, and every released net keeps its wires, which the stage
+proves net by net against the released DEF. Only the tie nets are routed. The
+tile's spares reach all eight copies at the top through its GDS and views, and
+the top's spare base is built on them.
+
+4.2 ECO 2
+---------
+
+``make eco2`` starts from the spare base's routed top, checked by the DEF's
+checksum, and adds, moves and removes no cell. It disconnects the chosen
+spares' inputs from their tie nets and connects them as planned, moves the
+pins that the change takes from their old nets, and routes only the changed
+nets, with the router's top layer at the highest layer that the change needs.
+Every other net keeps its wires. Every layer above that layer, and its vias,
+keeps every shape, so only the masks of the layers that the change needs are
+made again. The tile of release 1.3 is the spare base's tile, which make
+checks by its DEF's checksum.
+
+5 Tests
+=======
+
+The spare report counts each level's spares by type, checks that every
+cluster is whole, and measures the reach from every logic cell and the spare
+share against the limits of section 3.2. It is seen failing on an
+incomplete cluster and on a cell out of reach. It also writes the spare-cell
+list of the hand-off.
+
+The top testbench gets a run of its own through a patch, beside ECO 1's. It
+polls ``STATUS`` and ``BIST_FAIL_MAP`` during a BIST with a stuck bit, and
+expects the stuck SRAM's bit and ``BIST_FAIL`` while ``BIST_BUSY`` is still 1,
+and it writes ``CLEAR`` during a BIST that follows a failing one. The run is
+expected to fail on release 1.1's RTL.
+
+6 Sign-off
+==========
+
+The spare base of each level and the ECO 2 top have sign-off configurations
+of their own, which include the locked limits of release 1.1. The spare
+base's ``[frozen]`` tables compare its layouts with release 1.1's and keep
+placement, pins and outline, with the spares excepted, and its goal on cells
+added equals the spare count. The ECO 2 top's compares its layout with the
+spare base's and keeps the base layers, the pins, the outline and the held
+layers. Equivalence proves the ECO netlist against the synthesis of the
+patched RTL. The project's own checks run on the ECO 2 netlists as on the
+earlier releases', with a BIST case that reads the report while the BIST runs.
