@@ -73,6 +73,30 @@ def test_chain_that_differs_from_the_stitch_fails(tmp_path):
     assert "chain 0: 3 flops inverted, the stitch gave 3 upright" in text
 
 
+def with_flop(tmp_path, name):
+    path = tmp_path / "tile_flop.v"
+    with open(os.path.join(ROOT, CHECKS, "tile_good.v")) as handle:
+        text = handle.read()
+    cells = (f"  TIELOx1_ASAP7_75t_R {name}_tie (.L({name}_low));\n"
+             f"  SDFHx1_ASAP7_75t_R {name} (.D({name}_low), .SE({name}_low), .SI({name}_low), "
+             f".CLK({name}_low), .QN());\nendmodule")
+    path.write_text(text.replace("endmodule", f"  wire {name}_low;\n" + cells, 1))
+    return chains(tmp_path, str(path), "vihuela_tile", "--clock", "clk=10", "--hold", "rst=0",
+                  "--stitch", f"{CHECKS}/tile_chains.txt")
+
+
+def test_spare_flop_is_listed_off_the_chains(tmp_path):
+    code, text, written = with_flop(tmp_path, "spare_c00_sdfh")
+    assert code == 0, text
+    assert "spare SDFHx1_ASAP7_75t_R spare_c00_sdfh" in written
+
+
+def test_scan_flop_on_no_chain_fails(tmp_path):
+    code, text, _ = with_flop(tmp_path, "lost_reg")
+    assert code != 0, text
+    assert "1 scan flops are on no chain and are not spares: lost_reg" in text
+
+
 def test_top_chains_pass_through_the_tiles(tmp_path):
     code, text, written = top_chains(tmp_path)
     assert code == 0, text

@@ -87,6 +87,8 @@ class Design:
             fail(f"no LEF macro for {instance.cell} ({instance.name})")
         found = {}
         for pin, bits in instance.pins.items():
+            if not bits:
+                continue
             names = [pin]
             if len(bits) > 1:
                 indices = sorted((int(name[len(pin) + 1:-1]) for name in cell
@@ -104,7 +106,7 @@ class Design:
 
     def is_scan_flop(self, name):
         pins = self.nets[name]
-        return "SI" in pins and "SE" in pins and ("QN" in pins or "Q" in pins)
+        return "SI" in pins and "SE" in pins
 
 
 # ------------------------------------------------------------------------
@@ -381,6 +383,18 @@ def write(args, level, stitch, block_stitch, out):
     if misses:
         fail("the chains differ from the scan stitch's lists:\n  " + "\n  ".join(misses[:20]))
 
+    # Scan flops of the module itself that no chain reaches must be spares,
+    # whose clock and scan pins are tied low.
+    chained = {flop["name"] for chain in chains for flop in chain["flops"]}
+    design = level.design
+    unchained = sorted(name for name in design.cells
+                       if design.cells[name] not in design.blocks and design.is_scan_flop(name) and name not in chained)
+    stray = [name for name in unchained if not name.lstrip("\\").startswith(args.spare_prefix)]
+    if stray:
+        fail(f"{len(stray)} scan flops are on no chain and are not spares: {', '.join(stray[:8])}")
+    for name in unchained:
+        lines.append(f"spare {design.cells[name]} {name}")
+
     longest = max(len(chain["flops"]) for chain in chains)
     flops = sum(len(chain["flops"]) for chain in chains)
     sources = " ".join([args.netlist] + [path for _, path in args.block_netlists])
@@ -393,13 +407,15 @@ def write(args, level, stitch, block_stitch, out):
         "# protocol NAME VALUE...    shift settings",
         "# chain INDEX SCAN_IN SCAN_OUT CLOCK EDGE DOMAIN LENGTH POLARITY",
         "# flop INDEX POSITION LOAD UNLOAD CELL INSTANCE",
+        "# spare CELL INSTANCE",
         "#",
         "# Flops are listed from scan_in (position 0) to scan_out. LOAD tells",
         "# whether a flop holds the bit shifted in at scan_in or its inverse,",
         "# UNLOAD whether scan_out shows the flop's state or its inverse, and",
         "# POLARITY whether scan_out gives scan_in back inverted after LENGTH",
         "# shifts. A flop's state is the value that it captured, the inverse of",
-        "# its QN output.",
+        "# its QN output. A spare is a scan flop on no chain, with its clock,",
+        "# data, scan input and scan enable tied low, kept for a metal-only fix.",
         "",
     ]
     period = args.period_ns
@@ -431,6 +447,7 @@ def main():
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE held through the test")
     parser.add_argument("--stitch", help="chain list of the scan stitch for the module's own chains")
     parser.add_argument("--block-stitch", help="chain list of the scan stitch for each block's chains")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare flops, which are on no chain")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
