@@ -222,7 +222,7 @@ HANDOFF_TOP_SIGNOFF  = $(ECO_SIGNOFF_TOP_OUT)
 HANDOFF_TILE_STITCH  = $(TILE)/scan_chains.txt
 HANDOFF_TOP_STITCH   = $(TOP_BUILD)/scan_chains.txt
 
-handoff: eco
+handoff-views: eco
 
 # ------------------------------------------------------------------------
 # Project checks on the ECO's netlists

@@ -188,7 +188,7 @@ grade-handoff: grade
 	    HANDOFF_TILE_STITCH=$(TILE)/scan_chains.txt HANDOFF_TOP_STITCH=$(GRADE_TOP)/scan_chains.txt \
 	    HANDOFF_SDC_tile="$(GRADE_TILE_SDC) constraints/$(DESIGN).shift.sdc" \
 	    TOP_SDC=$(GRADE_TOP_SDC) TOP_SHIFT_SDC=$(GRADE_TOP_SHIFT_SDC) TILE_VIEWS=$(GRADE_TILE)/views \
-	    handoff
+	    handoff-views
 
 handoff: grade-handoff
 

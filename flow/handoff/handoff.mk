@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------
 # Included at the end of the Makefile, after the tile's and the top's rules.
 
-.PHONY: handoff signoff
+.PHONY: handoff handoff-views signoff
 
 HANDOFF      = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)_work
@@ -206,7 +206,8 @@ HANDOFF_TILE = \
     $(HANDOFF_SPEF_tile):$(DESIGN).spef \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/tile/$(DESIGN).$(mode).sdc:$(DESIGN).$(mode).sdc) \
     $(HANDOFF_WORK)/tile/$(DESIGN).timing.txt:$(DESIGN).timing.txt \
-    $(HANDOFF_WORK)/tile/$(DESIGN).scan.txt:$(DESIGN).scan.txt
+    $(HANDOFF_WORK)/tile/$(DESIGN).scan.txt:$(DESIGN).scan.txt \
+    $(HANDOFF_TILE_EXTRA)
 
 HANDOFF_TOP = \
     $(HANDOFF_TOP_SOURCE)/final.gds:$(TOP_DESIGN).gds \
@@ -216,7 +217,8 @@ HANDOFF_TOP = \
     $(HANDOFF_SPEF_top):$(TOP_DESIGN).spef \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/top/$(TOP_DESIGN).$(mode).sdc:$(TOP_DESIGN).$(mode).sdc) \
     $(HANDOFF_WORK)/top/$(TOP_DESIGN).timing.txt:$(TOP_DESIGN).timing.txt \
-    $(HANDOFF_WORK)/top/$(TOP_DESIGN).scan.txt:$(TOP_DESIGN).scan.txt
+    $(HANDOFF_WORK)/top/$(TOP_DESIGN).scan.txt:$(TOP_DESIGN).scan.txt \
+    $(HANDOFF_TOP_EXTRA)
 
 handoff_sources = $(foreach entry,$(1),$(firstword $(subst :, ,$(entry))))
 
@@ -230,30 +232,48 @@ define handoff_copy
 @echo "hand-off views -> $(1)"
 endef
 
-handoff: $(call handoff_sources,$(HANDOFF_TILE) $(HANDOFF_TOP))
+# Files that a release adds to each level's folder, as source:name
+HANDOFF_TILE_EXTRA ?=
+HANDOFF_TOP_EXTRA  ?=
+
+# the views of the sources set above; make handoff collects every release's
+handoff-views: $(call handoff_sources,$(HANDOFF_TILE) $(HANDOFF_TOP))
 	$(call handoff_copy,$(HANDOFF)/$(DESIGN),$(HANDOFF_TILE))
 	$(call handoff_copy,$(HANDOFF)/$(TOP_DESIGN),$(HANDOFF_TOP))
+
+handoff: handoff-views
 
 # ------------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------------
 
-# Release 1.0 is built to GDS, the ECO is applied, each ECO level gets a
-# whole run of the sign-off command (the tile first, since the top's run
-# reads its report), the project's own checks run on the ECO's netlists,
-# with the power and IR reports of the three workloads, the 1,100 MHz grade
-# is built and signed off in the same way, and the hand-off views of both
-# are collected beside the runs that they are compared with. The first
-# failure stops the target.
+# Release 1.3: release 1.0 is built to GDS, ECO 1 is applied, the spares are
+# added to both levels and ECO 2 is made on them. The spare base's levels
+# and the ECO 2 top each get a whole run of the sign-off command (the tile
+# first, since the top's runs read its report), the project's own checks run
+# on the ECO 2 netlists, and release 1.3's views are collected. The first
+# failure stops the target. make signoff-1.1 and make signoff-1.2 sign off
+# the earlier releases as they were signed off.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_TILE_OUT = $(BUILD)/signoff_tile_whole
 SIGNOFF_TOP_OUT  = $(BUILD)/signoff_top_whole
 
-.PHONY: signoff-1.0
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
 signoff:
+	$(MAKE) --no-print-directory spares-signoff
+	$(MAKE) --no-print-directory eco2-signoff
+	$(MAKE) --no-print-directory handoff-1.3
+
+# ECO 1 on release 1.0, both ECO levels, their checks and views
+signoff-1.1:
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory handoff-views
+
+# release 1.1 and then the 1,100 MHz grade, with the views of both
+signoff-1.2:
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory grade-signoff
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-views grade-handoff
 
 # the levels of release 1.0 as they were signed off, with their checks
 signoff-1.0: route-tile views-tile route-top views-top
@@ -263,3 +283,52 @@ signoff-1.0: route-tile views-tile route-top views-top
 	    -D tile_report=$(SIGNOFF_TILE_OUT)/report.json
 	$(MAKE) netlist-checks flat-timing power-ratios
 	$(MAKE) -j 3 power-reports
+
+# ------------------------------------------------------------------------
+# Release 1.3
+# ------------------------------------------------------------------------
+
+# The spare base's tile is release 1.3's tile, and the ECO 2 top its top.
+SPARES_TILE_DIR ?= $(BUILD)/spares/$(DESIGN)
+SPARES_TOP_DIR  ?= $(BUILD)/spares/$(TOP_DESIGN)
+ECO2_TOP_DIR    ?= $(BUILD)/eco2/$(TOP_DESIGN)
+
+SPARES_SIGNOFF_TILE_OUT = $(BUILD)/signoff_tile_spares_whole
+SPARES_SIGNOFF_TOP_OUT  = $(BUILD)/signoff_top_spares_whole
+ECO2_SIGNOFF_OUT        = $(BUILD)/signoff_top_eco2_whole
+
+.PHONY: spares-signoff eco2-signoff handoff-1.3
+
+ifeq ($(ECO_SUBMAKE),)
+
+spares-signoff: spares eco-sources
+	signoff lock
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN)_spares.toml --out $(SPARES_SIGNOFF_TILE_OUT)
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP_DESIGN)_spares.toml --out $(SPARES_SIGNOFF_TOP_OUT) \
+	    -D tile_report=$(SPARES_SIGNOFF_TILE_OUT)/report.json
+
+eco2-signoff: eco2 eco2-sources
+	signoff lock
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP_DESIGN)_eco2.toml --out $(ECO2_SIGNOFF_OUT) \
+	    -D tile_report=$(SPARES_SIGNOFF_TILE_OUT)/report.json
+	$(MAKE) --no-print-directory eco2-checks
+
+# Release 1.3's views go beside release 1.1's, by the same rules, with the
+# spare-cell list of each level. The chains are release 1.0's, since no
+# spare register is on a chain.
+HANDOFF_1_3 = $(HANDOFF)/release_1_3
+
+handoff-1.3: spares eco2
+	@$(MAKE) --no-print-directory ECO_SUBMAKE=1 HANDOFF=$(HANDOFF_1_3) TOP_BUILD=$(ECO2_TOP_DIR) \
+	    -o $(SPARES_TILE_DIR)/final.odb -o $(ECO2_TOP_DIR)/final.odb -o $(ECO2_TOP_DIR)/final.gds \
+	    TOP_TILE_GDS=$(SPARES_TILE_DIR)/$(DESIGN).gds TILE_VIEWS=$(SPARES_TILE_DIR)/views \
+	    HANDOFF_TILE_SOURCE=$(SPARES_TILE_DIR) HANDOFF_TOP_SOURCE=$(ECO2_TOP_DIR) \
+	    HANDOFF_TILE_SIGNOFF=$(SPARES_SIGNOFF_TILE_OUT) HANDOFF_TOP_SIGNOFF=$(ECO2_SIGNOFF_OUT) \
+	    HANDOFF_TILE_STITCH=$(TILE)/scan_chains.txt HANDOFF_TOP_STITCH=$(TOP_BUILD)/scan_chains.txt \
+	    HANDOFF_TILE_EXTRA=$(SPARES_TILE_DIR)/spare_cells.txt:$(DESIGN).spares.txt \
+	    HANDOFF_TOP_EXTRA=$(SPARES_TOP_DIR)/spare_cells.txt:$(TOP_DESIGN).spares.txt \
+	    handoff-views
+
+handoff: handoff-1.3
+
+endif
