@@ -153,6 +153,7 @@ def ring_tasks(ring_clock, polls):
     endtask
 
     task automatic read_register(input string name, input logic [5:0] address, output logic [15:0] value);
+        $display("start %s at core %0d", name, core_cycles);
         access({OP_READ}, address, 16'h0, value);
         $display("read %s %b at core %0d ring %0d", name, value, core_cycles, ring_cycles);
     endtask
@@ -234,8 +235,8 @@ def sram_monitor(core_clock, names):
                 if (read_pending[group]) begin
                     if (sram_rd_out[group] !== {{256{{read_expect[group]}}}}) begin
                         sram_misreads[group]++;
-                        $display("misread sram %0d word %0d expected all %b, read %h", group,
-                                 read_address[group], read_expect[group], sram_rd_out[group]);
+                        $display("misread sram %0d word %0d expected all %b, read %h at core %0d", group,
+                                 read_address[group], read_expect[group], sram_rd_out[group], core_cycles);
                     end
                     read_pending[group] = 1'b0;
                 end
@@ -310,6 +311,10 @@ def prepare(args):
     lines.append(ring_tasks(ring_clock, args.polls))
     lines += sram_monitor(core_clock, names)
     bist_command = COMMAND_BIST | COMMAND_CLEAR
+    # A running report is read as the BIST goes, so each poll reads the map too.
+    poll_map = ""
+    if args.running:
+        poll_map = f'\n            read_register("BIST_FAIL_MAP", 6\'h{BIST_FAIL_MAP:02x}, value);'
     lines.append(f"""
     // Software's sequence: STATUS, BIST with CLEAR, STATUS until BIST_DONE
     // without BIST_BUSY, then BIST_FAIL_MAP and STATUS.
@@ -327,7 +332,7 @@ def prepare(args):
         write_register("COMMAND", 6'h{COMMAND:02x}, 16'h{bist_command:04x});
         for (polls = 1; polls <= POLLS; polls++) begin
             read_register("STATUS", 6'h{STATUS:02x}, value);
-            if (value[3] === 1'b1 && value[2] === 1'b0) break;
+            if (value[3] === 1'b1 && value[2] === 1'b0) break;{poll_map}
         end
         $display("done after %0d polls at core %0d ring %0d", polls, core_cycles, ring_cycles);
         read_register("BIST_FAIL_MAP", 6'h{BIST_FAIL_MAP:02x}, value);
@@ -360,6 +365,7 @@ endmodule""")
     with open(os.path.join(args.out, "bist.json"), "w") as handle:
         json.dump({"top": top.name, "case": args.case, "seed": args.seed, "netlists": args.netlist,
                    "srams": names, "stuck": stuck, "expected": sorted(expected), "groups": args.groups,
+                   "running": args.running,
                    "clocks": clocks}, handle)
     # written last: its time starts the wall clock of the run
     with open(os.path.join(args.out, "plusargs.f"), "w") as handle:
@@ -410,6 +416,7 @@ def judge(args):
     stuck = table["stuck"]
 
     reads = []
+    starts = {}
     marks = {}
     srams = {}
     faults = []
@@ -423,7 +430,9 @@ def judge(args):
             if not words:
                 continue
             if words[0] == "read" and len(words) == 8:
-                reads.append((words[1], words[2].lower(), int(words[5]), int(words[7])))
+                reads.append((words[1], words[2].lower(), int(words[5]), int(words[7]), starts.pop(words[1], None)))
+            elif words[0] == "start" and len(words) == 5:
+                starts[words[1]] = int(words[4])
             elif words[0] in ("released", "command") and len(words) == 6:
                 marks[words[0]] = (int(words[3]), int(words[5]))
             elif words[0] == "done" and words[1] == "after":
@@ -470,8 +479,8 @@ def judge(args):
         problems.append(f"the SRAM model took a stuck bit in a clean run: {stuck_lines[0]}")
 
     # registers read over the ring
-    status_before = next((bits for name, bits, _, _ in reads if name == "STATUS"), None)
-    map_bits = next((bits for name, bits, _, _ in reads if name == "BIST_FAIL_MAP"), None)
+    status_before = next((bits for name, bits, *_ in reads if name == "STATUS"), None)
+    map_bits = next((bits for name, bits, *_ in reversed(reads) if name == "BIST_FAIL_MAP"), None)
     status_after = reads[-1][1] if reads and reads[-1][0] == "STATUS" and map_bits is not None else None
     if status_before is None or map_bits is None or status_after is None:
         problems.append("the ring did not return STATUS, BIST_FAIL_MAP and STATUS")
@@ -493,6 +502,50 @@ def judge(args):
                  for name, value in wanted.items() if field(status_after, name) != value]
         if re.search(r"[^01]", status_after) or wrong:
             problems.append(f"STATUS {status_after} after the BIST: " + (", ".join(wrong) or "unknown bits"))
+
+    # The running report: a registered mismatch reaches BIST_FAIL_MAP and
+    # BIST_FAIL at the second edge after it, and the checker registers the
+    # read data at the edge after the misread cycle, so every read that
+    # starts three cycles after it must show the failure, as must one read
+    # of each register while BIST_BUSY is still 1.
+    if table.get("running") and status_before is not None and map_bits is not None:
+        failing = [int(line.split()[-1]) for line in misreads
+                   if int(line.split()[2]) in expected and line.split()[-2] == "core"]
+        if not expected or not failing:
+            problems.append("the running report needs a failing SRAM, and none misread")
+        else:
+            due = min(failing) + 3
+            # A map read counts as taken during the BIST only when the STATUS
+            # read after it still shows BIST_BUSY.
+            candidate = False
+            seen_status = seen_map = False
+            for name, bits, core, _, started in reads[1:]:
+                if started is None:
+                    problems.append(f"{name} read at core {core} has no start")
+                    continue
+                if name == "STATUS":
+                    busy = field(bits, "BIST_BUSY") == 1
+                    seen_map |= candidate and busy
+                    candidate = False
+                    if started > due and field(bits, "BIST_FAIL") != 1:
+                        problems.append(f"STATUS {bits} read from core {started}, after the failure was "
+                                        f"due at core {due}, without BIST_FAIL")
+                    seen_status |= busy and started > due and field(bits, "BIST_FAIL") == 1
+                elif name == "BIST_FAIL_MAP" and not re.search(r"[^01]", bits):
+                    shown = {group for group in range(groups) if int(bits, 2) >> group & 1}
+                    if shown - expected:
+                        problems.append(f"BIST_FAIL_MAP {bits} read from core {started} shows groups "
+                                        f"{sorted(shown - expected)}, which never misread")
+                    if started > due and shown != expected:
+                        problems.append(f"BIST_FAIL_MAP {bits} read from core {started}, after the failure "
+                                        f"was due at core {due}, shows groups {sorted(shown) or 'none'}")
+                    candidate = started > due and shown == expected
+            print(f"running report: first misread at core {min(failing)}, due in the registers at core {due}, "
+                  f"seen while BIST_BUSY in STATUS {'yes' if seen_status else 'no'}, "
+                  f"in BIST_FAIL_MAP {'yes' if seen_map else 'no'}")
+            unseen = [name for name, seen in (("STATUS", seen_status), ("BIST_FAIL_MAP", seen_map)) if not seen]
+            if unseen:
+                problems.append(f"the failure was not read in {' or '.join(unseen)} while BIST_BUSY was 1")
 
     # accesses at the SRAM pins
     firsts = {sram["first"] for sram in srams.values()}
@@ -560,6 +613,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--expect-groups", nargs="*", type=int, help="groups that must fail, in place of the "
                         "stuck bit's")
+    parser.add_argument("--running", action="store_true", help="read BIST_FAIL_MAP with every STATUS poll, and "
+                        "judge the failure as reported while the BIST runs")
     parser.add_argument("--polls", type=int, default=100, help="STATUS reads before the BIST counts as hung")
     parser.add_argument("--until", type=float, default=200000.0, help="ns")
     parser.add_argument("--models", nargs="+", default=[])

@@ -173,10 +173,14 @@ BIST_PULSE      = core_rst_n=0:100 ring_rst_n=0:100
 # fail. BIST_EXPECT names the failing groups in place of the drawn one, to
 # see the check fail.
 BIST_SEED       ?= 2607
-BIST_CASES       = clean low high
+BIST_CASES      ?= clean low high
 BIST_DRAW_clean  =
 BIST_DRAW_low    = --draw 0 1 2 3
 BIST_DRAW_high   = --draw 4 5 6 7
+
+# From release 1.3 a failure is reported while the BIST runs, which this
+# case reads at every poll.
+BIST_DRAW_running = --draw 0 1 2 3 4 5 6 7 --running
 BIST_TARGETS     = $(addprefix bist-netlist-,$(BIST_CASES))
 
 .PHONY: $(BIST_TARGETS)
