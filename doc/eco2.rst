@@ -19,53 +19,66 @@ the failing word is read. Software therefore waits 2,560 cycles and more to
 learn that an SRAM has failed. After ECO 2 a checker's registered mismatch
 sets its SRAM's bit in ``BIST_FAIL_MAP``, and ``BIST_FAIL``, at the second
 ``core_clk`` edge after it, and both hold until ``CLEAR`` as before. A
-``CLEAR`` written while a BIST runs removes the results of earlier BISTs and
-keeps those of the running BIST found so far. ``BIST_DONE``, the collection
+``CLEAR`` written while a BIST runs leaves both as they are. ``BIST_DONE``, the collection
 over several BISTs and every other register behave as in release 1.1. The
 interface description, section 10, states the rule at the ring.
 
 2 Logic
 =======
 
-The status registers take each checker's ``failed`` output in every cycle
-of a BIST from its second cycle on, which the sequencer marks as
-``bist_collect`` (``bist_busy`` and not ``bist_start``). In the first cycle
-the checkers still show the last BIST's fails, because they clear them at the
-edge that ends it. That edge is the one that samples ``start``, one earlier
-than in release 1.1, which sampled ``started``. Without this a BIST that
-follows a failing one, after a ``CLEAR``, would pick up the old fails in its
-first two cycles.
+The status registers take each checker's ``failed`` output at every edge of
+a BIST from the third on, which the sequencer marks as ``bist_collect``
+(``bist_busy`` set, and neither ``bist_start`` nor the ``started`` register of
+a March sequencer). In the first two cycles the checkers still show the last
+BIST's fails, since they clear them at the edge that ends the second cycle.
+Without the two terms a BIST that follows a failing one, after a ``CLEAR``,
+would take up the old fails again. The eight March sequencers start together,
+and group 4's lies next to the status registers, so its ``started`` register
+becomes an output of its module and an input of the sequencer. A ``CLEAR``
+performed while the fails are collected leaves ``BIST_FAIL`` and
+``BIST_FAIL_MAP`` as they are. At every other edge it clears them, as in
+release 1.1. The checkers and ``BIST_DONE`` do not change.
 
 The change is planned on release 1.1's routed netlist of the top, whose names
 the spare base keeps. Each ``BIST_FAIL_MAP`` bit is an OAI21 whose inputs are
 the bit itself, a NAND2 of the clear term with the end of the BIST, and an
-AO21 of the checker's fail, the bit and the end of the BIST. ``BIST_DONE``
-shares the last two nets and must keep them, so the map bits move to new nets
-rather than the shared gates changing. The following table lists the cells
-that the change takes from the spares and what each drives.
+AO21 of the checker's fail, the bit and a term of the end of the BIST and the
+reset. ``BIST_DONE`` shares the NAND2 and the AO21's last input, and keeps
+them. Each map bit's OAI21 takes the clear-or-reset term in place of the
+NAND2, and its AO21 takes ``bist_collect`` inverted or the reset in place of
+the end of the BIST. Then a ``CLEAR`` outside the collection clears a map
+bit, and during it the bit keeps its value and gains its checker's fail. ``BIST_FAIL`` needs the
+same rule on the OR of the eight fails, and takes a new gate pair in place of
+its old next-state gate, which is left driving nothing. The following table
+lists the cells that the change takes from the spares.
 
-======================  =======  ==================================================================
-Function                Spares   Inputs and loads
-======================  =======  ==================================================================
-``bist_collect``        NOR2     ``bist_busy`` inverted and the start pulse, into the NAND2 below
-Collect or reset        NAND2    ``bist_collect`` and the reset inverted; into the AO21 of each map
-                                 bit and the ``BIST_FAIL`` gate, in place of the end of the BIST
-Constant 1              TIEHI    The AO21 input that held the map bit, since the OAI21 keeps it
-Start inverted (x8)     INV      Each checker's start pulse, into its ``failed`` gate in place of
-                                 ``started``
-======================  =======  ==================================================================
+==========================  =====  ==============================================================
+Function                    Spare  Inputs and loads
+==========================  =====  ==============================================================
+Start or started            NAND2  ``bist_start`` inverted and group 4's ``started`` inverted
+``bist_collect``            NOR2   ``bist_busy`` inverted and the NAND2 above
+Not collect, or reset       NAND2  ``bist_collect`` and the reset inverted; into the AO21 of each
+                                   map bit and the ``BIST_FAIL`` gate
+``BIST_FAIL`` upright       INV    The register's inverted output
+Any fail                    INV    The AND of the eight inverted fails
+Fail kept or taken          AOI21  Any fail and ``bist_collect``, or ``BIST_FAIL``
+Next ``BIST_FAIL``          AOI21  Clear or reset and not collect, or the AOI21 above; into the
+                                   register's data pin
+==========================  =====  ==============================================================
 
-The OAI21 of each map bit takes the existing inverted clear term in place of
-the shared NAND2. The change uses 11 spare cells (one NOR2, one NAND2, eight
-inverters and one tie cell), adds no register and changes no clock gate. The
-registers that it changes sit behind the status clock gate of the sequencer
-and the clock gate of each checker, whose enables are on throughout a BIST
-(``bist_busy`` and ``start``, ``started``, ``check`` and ``mismatch_valid``).
-About 45 pins change nets. The nets are short: the NOR2, the NAND2 and the
-tie cell are taken from the cluster nearest the status registers above
-groups 3 and 4, and each inverter from the cluster nearest its checker
-beside its SRAM, so the change is planned on M1 to M4 with every layer from
-V4 up held.
+The change uses 7 spare cells from the two clusters nearest the status
+registers above groups 3 and 4, adds no register and changes no clock gate.
+The registers that it changes sit behind the sequencer's status clock gate,
+whose enable holds ``bist_busy`` and ``bist_start`` and so is on at every
+edge that the collection needs. 31 pins change nets, 17 of release cells and
+14 of spares, and the gates lie within about 60 um of one another.
+
+Every net that gains or loses a pin was chosen with wires on M1 to M4 only in
+release 1.1, so that the change can be routed with every layer from V4 up
+held. Several nets of the same function are routed higher (the buffered
+reset, the inverted clear term, the start pulse and each map bit's buffered
+output) and are left alone. The inverted map bits of groups 0 and 1 reach
+M5, which is why the AO21's map input stays where it is.
 
 3 Spare cells
 =============

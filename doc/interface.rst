@@ -494,10 +494,13 @@ registers the result. A registered mismatch sets the SRAM's bit in
 while ``BIST_BUSY`` is still 1, so software can see a failing SRAM before the
 BIST ends. Releases 1.0 to 1.2 set both only at the BIST's end (Vihuela-DFT
 ECO 2, section 1). Both collect over BISTs until a ``CLEAR``, so a map read
-after two BISTs shows the SRAMs that failed either. A ``CLEAR`` written while
-a BIST runs removes the results of earlier BISTs, and ``BIST_FAIL_MAP`` and
-``BIST_FAIL`` then show the SRAMs that the running BIST has found failing so
-far. The input stream is closed and the tiles idle while
+after two BISTs shows the SRAMs that failed either. They collect at every edge
+from the third after the one that performs the ``BIST`` command up to the edge
+that sets ``BIST_DONE``, and a ``CLEAR`` performed at one of these edges leaves
+them as they are while it clears the other fields as usual. A ``CLEAR``
+written while a BIST runs therefore keeps ``BIST_FAIL`` and ``BIST_FAIL_MAP``.
+Near the BIST's end the order is free: a ``CLEAR`` performed after the edge
+that sets ``BIST_DONE`` clears all three. The input stream is closed and the tiles idle while
 the BIST runs. Each SRAM has its own March sequencer beside its checker, and
 the eight run in step.
 
@@ -596,7 +599,7 @@ Ring write to a tile register during compare     Takes effect at its edge; the s
 Lower ``READ_LATENCY`` with a word in flight     Dropped; ``CONTROL`` reads back the value held (section 3)
 Ring read of a tile register during compare      Returns the value at its sample edge
 Command during load, compare, drain or BIST      Not accepted; sets ``COMMAND_ERROR``
-``CLEAR`` during a BIST                          Earlier BISTs' fails removed, the running BIST's fails kept
+``CLEAR`` during a BIST                          ``BIST_FAIL`` and ``BIST_FAIL_MAP`` kept; at the end the order is free
 ``TILE_ENABLE`` or ``FRAME_BASE`` in a compare   Applies to the next compare
 Drain during compare                             Records leave as they are logged; the compare never waits
 Output back-pressure                             The fail logs fill, then ``OVERFLOW_COUNT`` counts
