@@ -106,9 +106,9 @@ Cell           Count  Use
 ``TIELOx1``    1      Tie low
 =============  =====  ====================================================
 
-A cluster is 15 cells, 108 placement sites and 1.57 um2. ``HB4xp67`` lies
-outside the repair's cell set, which leaves out every ``xp`` cell for its weak
-drive, and is meant only for a hold fix by hand on a short net.
+A cluster is 15 cells, 108 placement sites and 1.57 um2. ``HB4xp67`` is the
+delay cell that the top's hold repair takes most. The count of the top's hold
+cells leaves the spares out.
 
 3.2 Count and placement
 -----------------------
@@ -133,9 +133,17 @@ Each cluster has its own ``TIEHIx1`` and ``TIELOx1``. Every input of every
 spare gate and register is tied to the cluster's tie-low net, so every spare
 output is static and draws leakage only. The spare register has its clock,
 data, scan input and scan enable tied low. It is on no scan chain, is never
-clocked, and the chain definitions of the hand-off list no spare. Spare
-outputs are left unconnected. The spares carry names beginning ``spare_`` and
-are marked don't-touch, so that no later repair uses or moves them.
+clocked, and the chain definitions of the hand-off list each spare register
+apart from the chains. Spare outputs are left unconnected. The spares carry
+names beginning ``spare_`` and are marked don't-touch, so that no later repair
+uses or moves them.
+
+A spare is in use once an input has left its tie net. A change that takes a
+spare register into use must clock it from a leaf of the clock gate that its
+function sits behind, and stitch it into the nearest chain of its clock
+domain, with that chain's length and polarity in the chain lists changed and
+the scan shift check run again. The chain definitions fail on a spare
+register whose clock, data or scan pins are no longer tied low.
 
 3.4 Cost
 --------
@@ -179,7 +187,9 @@ The spare report counts each level's spares by type, checks that every
 cluster is whole, and measures the reach from every logic cell and the spare
 share against the limits of section 3.2. It is seen failing on an
 incomplete cluster and on a cell out of reach. It also writes the spare-cell
-list of the hand-off.
+list of the hand-off, in which a spare in use is marked as such. Whole
+clusters are required of the spare base alone, since ECO 2 takes cells from
+two of them.
 
 The top testbench gets a run of its own through a patch, beside ECO 1's. It
 polls ``STATUS`` and ``BIST_FAIL_MAP`` during a BIST with a stuck bit, and

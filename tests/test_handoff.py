@@ -91,6 +91,20 @@ def test_spare_flop_is_listed_off_the_chains(tmp_path):
     assert "spare SDFHx1_ASAP7_75t_R spare_c00_sdfh" in written
 
 
+def test_used_spare_flop_fails(tmp_path):
+    path = tmp_path / "tile_used.v"
+    with open(os.path.join(ROOT, CHECKS, "tile_good.v")) as handle:
+        text = handle.read()
+    cells = ("  TIELOx1_ASAP7_75t_R spare_c00_tielo (.L(spare_low));\n"
+             "  SDFHx1_ASAP7_75t_R spare_c00_sdfh (.D(spare_low), .SE(spare_low), .SI(spare_low), "
+             ".CLK(gated_clk_buffered), .QN());\nendmodule")
+    path.write_text(text.replace("endmodule", "  wire spare_low;\n" + cells, 1))
+    code, text, _ = chains(tmp_path, str(path), "vihuela_tile", "--clock", "clk=10", "--hold", "rst=0",
+                           "--stitch", f"{CHECKS}/tile_chains.txt")
+    assert code != 0, text
+    assert "spare flop spare_c00_sdfh has CLK on gated_clk_buffered, not tied low" in text
+
+
 def test_scan_flop_on_no_chain_fails(tmp_path):
     code, text, _ = with_flop(tmp_path, "lost_reg")
     assert code != 0, text

@@ -392,6 +392,17 @@ def write(args, level, stitch, block_stitch, out):
     stray = [name for name in unchained if not name.lstrip("\\").startswith(args.spare_prefix)]
     if stray:
         fail(f"{len(stray)} scan flops are on no chain and are not spares: {', '.join(stray[:8])}")
+
+    # A spare flop that a later change has taken into use must be stitched
+    # into a chain, so every one of these pins must still be tied low.
+    for name in unchained:
+        for pin in ("CLK", "SE", "SI", "D"):
+            bit = design.nets[name].get(pin)
+            driver = design.drivers.get(bit) if bit else None
+            tied = bit == "1'b0" or (driver is not None and driver[0] is not None and
+                                      design.cells.get(driver[0], "").startswith("TIELO"))
+            if not tied:
+                fail(f"spare flop {name} has {pin} on {bit}, not tied low: a used spare must be on a chain")
     for name in unchained:
         lines.append(f"spare {design.cells[name]} {name}")
 

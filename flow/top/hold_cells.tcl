@@ -7,10 +7,13 @@ set ::env(TOP_KEEP_CASES) 1
 source flow/top/open_stage.tcl
 
 # A hold cell is one that hold repair inserted (named hold*) or any of the
-# kit's delay cells (HB*), which only hold repair takes. Each is counted
-# once, in the first group of the list below that one of its endpoints
-# falls in.
+# kit's delay cells (HB*), which only hold repair takes, spare cells aside.
+# Each is counted once, in the first group of the list below that one of
+# its endpoints falls in.
 proc is_hold_cell {inst} {
+    if {[string match spare_* [$inst getName]]} {
+        return 0
+    }
     expr {[string match hold* [$inst getName]] || [string match HB* [[$inst getMaster] getName]]}
 }
 
