@@ -377,3 +377,100 @@ of the reading.
 The reading also found the tile's port budgets, the SRAM read bus's lead
 limits and setup window, the crossings' 909 ps bound, the scaled SRAM power
 and the power and IR allowances sound at the grade.
+
+The plan of release 1.3 (Vihuela-DFT ECO 2, sections 2 and 3) was read
+against the requirements, the specification and release 1.1's routed
+netlist and DEF by an engineer with no part in it. The cases of the following
+table came out of the reading, and the plan was changed as each fix says
+before any layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The first plan moved pins onto the start pulse's branches and off the
+       end-of-BIST term and two map bits' buffered outputs, nets with wires
+       on M5 to M7. Routing them again with the router's top layer at M4
+       removes shapes from the layers that the change must hold, so the
+       frozen layer check would fail.
+     - High
+     - The change is planned again so that every net that gains or loses a
+       pin lies on M1 to M4 in release 1.1: the checkers keep their RTL,
+       the collection starts at the third edge of a BIST by group 4's March
+       ``started`` register, and the map bits keep their AO21's map input.
+       Only the changed nets are routed, with every other net held.
+     - ECO 2 top sign-off, frozen layers against the spare base
+   * - P2
+     - Reach of 50 um from every logic cell at the top, over the band and the
+       south port strip, needs 56 to 69 clusters against the 48 that 2% of
+       the top's 36,049 logic cells allows, and the channels between tiles
+       hold 135 logic cells that the plan's areas leave out.
+     - Medium
+     - See the spare base's record for the figures taken and the reach
+       reached in each area.
+     - Spare report of the spare base
+   * - P3
+     - No planned test covered the checker half of the first RTL patch: with
+       it reverted, every planned step still passed, since the stuck bit of a
+       run fails the same SRAM in every BIST.
+     - Medium
+     - The checkers no longer change. The testbench runs a BIST with
+       ``CLEAR`` after a failing BIST and reads ``BIST_FAIL_MAP`` before the
+       new BIST's first failing read, which must show 0.
+     - Top testbench, ECO 2 run
+   * - P4
+     - The plan did not say how a used spare is treated: the spare report
+       would fail on the ECO 2 top, the hand-off list would show used cells
+       as spares, and a spare register taken into use would pass the chain
+       definitions off every chain.
+     - Medium
+     - A spare is in use once an input has left its tie net. Whole clusters
+       are required of the spare base alone, the hand-off list marks used
+       spares, and the chain definitions fail on a spare register whose
+       pins are not tied low. The plan says how a spare register is taken
+       into use.
+     - Spare report; chain definitions' test of a used spare register
+   * - P5
+     - The plan placed the checkers beside their SRAMs, but those of groups
+       0 to 2 and 5 to 7 lie up to 387 um from them, near the centre, and
+       three inverters would have come from one cluster of two.
+     - Low
+     - No cell of the change now lies at the checkers.
+     - --
+   * - P6
+     - A ``CLEAR`` performed at the edge that ends a BIST and one performed
+       an edge later give different outcomes, and the interface stated
+       neither.
+     - Low
+     - The interface description states the edges of the collection and
+       that the order near the end is free.
+     - Top testbench, ECO 2 run
+   * - P7
+     - The plan's inverted clear term named two nets of opposite polarity,
+       called ``HB4xp67`` unused by repair although hold repair placed 605
+       of them at the top, and the count of hold cells would have taken the
+       spares in.
+     - Low
+     - The plan names the clear-or-reset term, the text is corrected, and
+       the count of hold cells leaves spares out.
+     - Hold cell report of the ECO 2 top
+   * - P8
+     - The ECO 2 configuration had no ``[frozen]`` table, and nothing held the
+       spare base's upper layers to release 1.1's.
+     - Low
+     - The ECO 2 configuration compares with the spare base and holds its
+       upper layers, and the spare base's configurations hold the layers
+       that the tie nets do not reach.
+     - Frozen checks of the spare base and the ECO 2 top
+
+The reading also found sound the patched RTL's cycles at every position of
+a ``CLEAR``, the clock gates' enables, the ring's read crossing (the read
+data is a copy taken at the read strobe and held through the handshake), the
+gate-level functions against the RTL, the cluster's contents, the tile's
+reach, the tie cells' loads and the gated share with the spares.
