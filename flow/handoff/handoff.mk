@@ -313,6 +313,16 @@ eco2-signoff: eco2 eco2-sources
 	    -D tile_report=$(SPARES_SIGNOFF_TILE_OUT)/report.json
 	$(MAKE) --no-print-directory eco2-checks
 
+# Flat timing of the spare base across both levels, for its record, by
+# the same rules as the releases' checks
+SPARES_CHECKS_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 TILE=$(SPARES_TILE_DIR) TOP_BUILD=$(SPARES_TOP_DIR) \
+    CHECK_TOP_STAGE=final -o $(SPARES_TILE_DIR)/final.odb -o $(SPARES_TOP_DIR)/final.odb \
+    TILE_VIEWS=$(SPARES_TILE_DIR)/views CHECKS_OUT=$(BUILD)/spares/signoff_checks
+
+.PHONY: spares-checks
+spares-checks: spares
+	$(SPARES_CHECKS_MAKE) flat-timing
+
 # Release 1.3's views go beside release 1.1's, by the same rules, with the
 # spare-cell list of each level. The chains are release 1.0's, since no
 # spare register is on a chain.
