@@ -9,7 +9,7 @@
      case_name = name;
      line = case_lines[AT_HEAD];
      case_enable  = line[7:0];
-@@ -1453,6 +1453,272 @@
+@@ -1453,6 +1453,277 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -63,15 +63,14 @@
 +    return clear_from_ns >= 0.0 && to_ns >= clear_from_ns;
 +  endfunction
 +
-+  // map bits that a read sampled between from_ns and to_ns must show, and
-+  // those that it may show
++  // Map bits that a read sampled between from_ns and to_ns must show, and
++  // those that it may show. A CLEAR while the BIST collects leaves the map
++  // and BIST_FAIL as they are, so it has no part here.
 +  function automatic void map_window(input realtime from_ns, input realtime to_ns, output logic [7:0] must,
 +                                     output logic [7:0] may);
 +    for (int g = 0; g < 8; g++) begin
-+      must[g] = (held_map[g] && !clearing_by(to_ns)) ||
-+                (stuck_map[g] && from_ns >= bit_latest(failing_access(g, 0)));
-+      may[g]  = (held_map[g] && !cleared_by(from_ns)) ||
-+                (stuck_map[g] && to_ns >= bit_earliest(failing_access(g, 0)));
++      must[g] = held_map[g] || (stuck_map[g] && from_ns >= bit_latest(failing_access(g, 0)));
++      may[g]  = held_map[g] || (stuck_map[g] && to_ns >= bit_earliest(failing_access(g, 0)));
 +    end
 +  endfunction
 +
@@ -89,7 +88,8 @@
 +    ended_may  = to_ns >= bist_from_ns + 2560.0 * period_ns;
 +    ended_must = from_ns > bist_to_ns + 2624.0 * period_ns;
 +
-+    // SESSION_DONE and the error bits go with the CLEAR, LOADED with the BIST
++    // BIST_DONE, SESSION_DONE and the error bits go with the CLEAR, LOADED
++    // with the BIST
 +    expected = expected_status(PHASE_IDLE);
 +    care     = 16'hFFE3;
 +    if (cleared_by(from_ns)) expected[8:6] = 3'b000;
@@ -119,7 +119,8 @@
 +  // One batch to node 8: the command in entry 0, then BIST_FAIL_MAP and
 +  // STATUS by turns, with a CLEAR in entry clear_entry unless that is 0.
 +  // The reads that tell the outcome are those after the CLEAR, or after
-+  // the command, and before the next bit that the March can set.
++  // the command where an earlier BIST has left a map, and before the next
++  // bit that the March can set.
 +  task automatic do_watch_bist(input logic [15:0] bits, input int clear_entry, input int clear_case,
 +                               input string what);
 +    logic [15:0] data;
@@ -181,7 +182,7 @@
 +      clear_to_ns   = u_ring.time_of_edge(u_ring.batch_accept[clear_entry] + 8);
 +    end
 +
-+    // the CLEAR where it was meant to be
++    // the CLEAR where it was meant to be, and at an edge of the collection
 +    first_earliest  = 2560;
 +    first_latest    = 0;
 +    second_earliest = 2560;
@@ -191,6 +192,10 @@
 +      if (failing_access(g, 0) > first_latest) first_latest = failing_access(g, 0);
 +      if (failing_access(g, 1) < second_earliest) second_earliest = failing_access(g, 1);
 +    end
++    if (clear_entry > 0 && (clear_from_ns < bist_to_ns + 3.0 * period_ns ||
++                            clear_to_ns >= bist_from_ns + 2560.0 * period_ns))
++      fail($sformatf("%s: the CLEAR may come %0.1f to %0.1f ns after the command's earliest edge, outside the collection",
++                     what, clear_from_ns - bist_from_ns, clear_to_ns - bist_from_ns));
 +    telling_from_ns = clear_entry > 0 ? clear_to_ns : bist_to_ns;
 +    telling_to_ns   = -1.0;
 +    case (clear_case)
@@ -206,7 +211,7 @@
 +                         what, clear_from_ns - bist_from_ns, first_latest));
 +        telling_to_ns = bit_earliest(second_earliest);
 +      end
-+      default: if (held_map != 8'h00) telling_to_ns = bit_earliest(first_earliest);
++      default: if (shown_map != 8'h00) telling_to_ns = bit_earliest(first_earliest);
 +    endcase
 +
 +    bound = $sformatf("first failing reads set their bits from %0.1f to %0.1f ns",
@@ -282,7 +287,7 @@
    // Steps
    // ----------------------------------------------------------------------
  
-@@ -1477,6 +1743,7 @@
+@@ -1477,6 +1748,7 @@
    localparam int STEP_REPEAT_SESSION      = 17;
    localparam int STEP_SPREAD_CONTROL      = 18;
    localparam int STEP_FIRST_CONTROL       = 19;
@@ -290,7 +295,7 @@
  
    bit          step_pending = 1'b0;
    int          step_id      = 0;
-@@ -1515,6 +1782,7 @@
+@@ -1515,6 +1787,7 @@
          STEP_REPEAT_SESSION: do_repeat_session(step_limit);
          STEP_SPREAD_CONTROL: do_spread_control(step_kind, step_offset, step_real_a);
          STEP_FIRST_CONTROL: do_first_control(step_kind);
@@ -298,7 +303,7 @@
          default: fail($sformatf("no step %0d", step_id));
        endcase
        step_pending = 1'b0;
-@@ -1631,6 +1899,15 @@
+@@ -1631,6 +1904,15 @@
      step(STEP_FIRST_CONTROL);
    endtask
  
@@ -314,7 +319,7 @@
    // ----------------------------------------------------------------------
    // Runs
    // ----------------------------------------------------------------------
-@@ -1833,6 +2110,47 @@
+@@ -1833,6 +2115,52 @@
      expect_top(TOP_BIST_FAIL_MAP, 16'h0, 16'hFFFF, "BIST_FAIL_MAP after the last CLEAR");
    endtask
  
@@ -330,12 +335,12 @@
 +    shown_map = 8'h00;
 +
 +    // found while BIST_BUSY is 1
-+    watch_bist(CMD_CLEAR | CMD_BIST, 0, CLEAR_NONE, "BIST with CLEAR");
-+    wait_bist("BIST with CLEAR");
-+    expect_bist_result("BIST with CLEAR");
++    watch_bist(CMD_BIST, 0, CLEAR_NONE, "first BIST");
++    wait_bist("first BIST");
++    expect_bist_result("first BIST");
 +    shown_map = stuck_map;
 +
-+    // CLEAR right after the command: the earlier BIST's bits go first
++    // CLEAR right after the command: the earlier BIST's bits stay
 +    watch_bist(CMD_BIST, 1, CLEAR_BEFORE, "BIST with a CLEAR before its first failing read");
 +    wait_bist("BIST with a CLEAR before its first failing read");
 +    expect_bist_result("BIST with a CLEAR before its first failing read");
@@ -354,6 +359,11 @@
 +    wait_bist("second BIST without CLEAR");
 +    expect_bist_result("second BIST without CLEAR");
 +
++    // a CLEAR with the command empties the map before the March finds the bits again
++    watch_bist(CMD_CLEAR | CMD_BIST, 0, CLEAR_NONE, "BIST with CLEAR");
++    wait_bist("BIST with CLEAR");
++    expect_bist_result("BIST with CLEAR");
++
 +    command(CMD_CLEAR);
 +    expect_status(PHASE_IDLE, "after the last CLEAR");
 +    expect_top(TOP_BIST_FAIL_MAP, 16'h0, 16'hFFFF, "BIST_FAIL_MAP after the last CLEAR");
@@ -362,7 +372,7 @@
    // Stuck bits in the SRAMs that the bist run leaves whole: the BIST finds
    // exactly these, and the sessions see them as fails of the expected
    // slices. The session then repeats until COMPARE_COUNT saturates in
-@@ -2396,6 +2714,7 @@
+@@ -2396,6 +2724,7 @@
        "one_tile":     run_one_tile();
        "idle":         run_idle();
        "bist":         run_bist();
