@@ -77,7 +77,7 @@
       "+test=workload +seed=1",
       "+test=one_tile +seed=2",
       "+test=idle +seed=3",
-      "+test=bist +seed=4 +sram_stuck0=group[6]:156:205:1",
+      "+test=bist,bist_running +seed=4 +sram_stuck0=group[6]:156:205:1",
       "+test=resets +seed=5",
       "+test=random_start +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=gaps +seed=7",
