@@ -9,9 +9,14 @@ design   = "$design"
 # tool of the run gets three times its usual time.
 patience = 3
 
-# The tile of release 1.3 is the spare base's, with its whole run
+# The tile of release 1.3 is the spare base's, with its whole run. The
+# layout is the ECO's own build; -D build=... and -D synth=... judge a
+# trial layout against the same configuration.
 [vars]
 design      = "designs/vihuela_eco2.json"
+build       = "build/eco2/vihuela"
+synth       = "build/eco2/synth/synth.v"
+base        = "build/spares/vihuela"
 tile_views  = "build/spares/vihuela_tile/views"
 tile_gds    = "build/spares/vihuela_tile/vihuela_tile.gds"
 tile_report = "build/signoff_tile_spares_whole/report.json"
@@ -30,9 +35,43 @@ macros      = "signoff/vihuela.macros_full.toml"
 # The ECO's layout, and the synthesis of the patched RTL that equivalence
 # compares it with
 [files]
-synth = "build/eco2/synth/synth.v"
-def   = "build/eco2/vihuela/final.def"
-gds   = "build/eco2/vihuela/final.gds"
+synth = "$synth"
+def   = "$build/final.def"
+gds   = "$build/final.gds"
+
+# ------------------------------------------------------------------------
+# Frozen layout and ECO goals
+# ------------------------------------------------------------------------
+
+# ECO 2 is made with metal alone on the spare base: the same cells and fill
+# in the same places, the same pins and outline, and every shape of the
+# layers above the change's. The pin changes are routed up to M3 and the
+# stubs that they leave are trimmed up to M4, so the layers from V4 up are
+# held. The change adds, moves and removes no cell.
+[frozen]
+start  = "$base/final.def"
+keep   = ["base_layers", "ports", "pins", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "ECO 2 reconnects spare cells with metal alone on the spare base, on the layers up to M4"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# 19 nets change: 7 new, 7 that gain pins, the clear and end terms and the
+# fail register's old next state that lose pins, and the tie nets of the
+# two clusters. The bound leaves room for a third cluster's tie net.
+[[goal]]
+figure = "nets_rerouted"
+max    = 22
 
 # ------------------------------------------------------------------------
 # Power
