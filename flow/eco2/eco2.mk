@@ -229,11 +229,12 @@ eco2: eco2-synth eco2-top
 # ------------------------------------------------------------------------
 
 # The same checks as for release 1.1, by the same rules, on the spare
-# tile and the ECO 2 top. No spare flop is on a chain, so the chains are
-# release 1.0's.
+# tile and the ECO 2 top, with the BIST case that reads the report while
+# the BIST runs. No spare flop is on a chain, so the chains are release
+# 1.0's.
 ECO2_CHECKS_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 TILE=$(ECO2_BASE_TILE) TOP_BUILD=$(ECO2_TOP) \
     CHECK_TOP_STAGE=final -o $(ECO2_BASE_TILE)/final.odb -o $(ECO2_TOP)/final.odb \
-    TILE_VIEWS=$(ECO2_BASE_TILE)/views \
+    TILE_VIEWS=$(ECO2_BASE_TILE)/views BIST_CASES="clean low high running" \
     CHECKS_TILE_CHAINS=$(TILE)/scan_chains.txt CHECKS_TOP_CHAINS=$(TOP_BUILD)/scan_chains.txt \
     CHECKS_BUILD=$(ECO2)/netlist_checks CHECKS_OUT=$(ECO2)/signoff_checks REPORTS_OUT=$(ECO2)/power_reports \
     POWER_DESIGN=designs/$(TOP_DESIGN)_eco2.json \
