@@ -59,10 +59,10 @@ SPARES_BOX       = --rows 4 --box-width 4
 SPARES_TILE_PLAN = $(SPARES_TILE_GRID) $(SPARES_BOX) --search 8 --reach 25
 SPARES_TOP_PLAN  = $(SPARES_TOP_GRID) $(SPARES_BOX) --search 20 --reach 50
 
-# The top's three rows over the band take 2.5% of its logic cells, over the
-# 2% that was planned: reach of 50 um over a band 97 um high, with the
-# SRAMs in it, and the strip take 61 clusters, and a set cover of the cells
-# alone needed 55.
+# The top's grid takes 2.5% of its logic cells, over the 2% that was
+# planned, so its report fails on the share: a reach of 50 um over a band
+# 97 um high and along the strip took 61 clusters on a regular grid, and a
+# greedy cover of the cells alone 55.
 SPARES_TILE_CHECK = --reach 25 --share 0.01 0.02
 SPARES_TOP_CHECK  = --reach 50 --share 0.01 0.02 \
                     --near 'u_sequencer\.bist_fail|u_checker\.failed'
@@ -139,16 +139,25 @@ $(SPARES_TILE)/final.odb: $(SPARES_TILE)/final.sig
 	@export LIB_FILES="$(LIBS_SS)" SDC_FILE=$(SYNTH_SDC) TILE_DIR=$(SPARES_TILE); \
 	$(call spares_stage,flow/tile/final.tcl,$(SPARES_TILE)/route.odb,$@,final)
 
-# GDS, views, wires and reports by the tile's own rules
+# GDS, views and wires by the tile's own rules
 SPARES_TILE_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 TILE=$(SPARES_TILE) -o $(SPARES_TILE)/final.odb
 
 SPARES_TILE_VIEWS   = $(SPARES_TILE)/views/$(DESIGN).lef $(SPARES_TILE)/views/$(DESIGN).spef \
                       $(foreach corner,SS TT FF,$(SPARES_TILE)/views/$(DESIGN)_$(corner).lib)
-SPARES_TILE_RESULTS = $(SPARES_TILE)/$(DESIGN).gds $(SPARES_TILE_VIEWS) \
-                      $(foreach corner,SS TT FF,$(SPARES_TILE)/final_$(corner).rpt)
+SPARES_TILE_REPORTS = $(foreach corner,SS TT FF,$(SPARES_TILE)/final_$(corner).rpt)
+SPARES_TILE_RESULTS = $(SPARES_TILE)/$(DESIGN).gds $(SPARES_TILE_VIEWS) $(SPARES_TILE_REPORTS)
 
-$(SPARES_TILE_RESULTS): $(SPARES_TILE)/final.odb FORCE
+$(SPARES_TILE)/$(DESIGN).gds $(SPARES_TILE_VIEWS): $(SPARES_TILE)/final.odb FORCE
 	@$(SPARES_TILE_MAKE) $@
+
+# The final reports run the levels' own report scripts in a session that
+# leaves the spare flops, whose clocks are tied, out of the register
+# clock pins.
+$(SPARES_TILE)/final_%.rpt: $(SPARES_TILE)/final.odb flow/spares/report.tcl flow/tile/report_timing.tcl
+	@export CORNER=$* LIB_FILES="$(LIBS_$*)" SDC_FILE=$(SYNTH_SDC) REPORT=$@ PARASITICS=extracted \
+	    CLOCK_TREE_BUILT=1 LEVEL_REPORT=flow/tile/report_timing.tcl; \
+	$(call spares_stage,flow/spares/report.tcl,$<,-,final_$*)
+	@paste -sd ' ' $@
 
 $(SPARES_TILE)/final.v $(SPARES_TILE)/final.def: $(SPARES_TILE)/final.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
@@ -174,12 +183,20 @@ $(SPARES_TOP)/final.odb: $(SPARES_TOP)/route.odb flow/top/final.tcl $(SPARES_TIL
 SPARES_TOP_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 -o $(SPARES_TOP)/final.odb TOP_BUILD=$(SPARES_TOP) \
                   TILE_VIEWS=$(SPARES_TILE)/views TOP_TILE_GDS=$(SPARES_TILE)/$(DESIGN).gds
 
-SPARES_TOP_RESULTS = $(SPARES_TOP)/final.gds $(foreach corner,SS TT FF,$(SPARES_TOP)/final_$(corner).rpt) \
-                     $(foreach corner,SS TT FF,$(SPARES_TOP)/views/$(TOP_DESIGN)_$(corner).lib) \
-                     $(SPARES_TOP)/views/$(TOP_DESIGN).v
+SPARES_TOP_MADE    = $(SPARES_TOP)/final.gds $(SPARES_TOP)/views/$(TOP_DESIGN).v \
+                     $(foreach corner,SS TT FF,$(SPARES_TOP)/views/$(TOP_DESIGN)_$(corner).lib)
+SPARES_TOP_REPORTS = $(foreach corner,SS TT FF,$(SPARES_TOP)/final_$(corner).rpt)
+SPARES_TOP_RESULTS = $(SPARES_TOP_MADE) $(SPARES_TOP_REPORTS)
 
-$(SPARES_TOP_RESULTS): $(SPARES_TOP)/final.odb $(SPARES_TILE)/$(DESIGN).gds $(SPARES_TILE_VIEWS) FORCE
+$(SPARES_TOP_MADE): $(SPARES_TOP)/final.odb $(SPARES_TILE)/$(DESIGN).gds $(SPARES_TILE_VIEWS) FORCE
 	@$(SPARES_TOP_MAKE) $@
+
+$(SPARES_TOP)/final_%.rpt: $(SPARES_TOP)/final.odb flow/spares/report.tcl flow/top/report.tcl $(SPARES_TILE_VIEWS)
+	@$(TOP_ENV) $(SPARES_TOP_ENV) TOP_CORNER=$* STAGE_IN=$< TOP_PARASITICS=extracted TOP_REPORT=$@ \
+	    LEVEL_REPORT=flow/top/report.tcl \
+	    $(PNR_RUN) -log $(SPARES_TOP)/final_$*.log flow/spares/report.tcl > /dev/null || \
+	    { grep -E 'ERROR|Error' $(SPARES_TOP)/final_$*.log | tail -n 5; exit 1; }
+	@echo "final $*: $$(paste -sd ' ' $@)"
 
 $(SPARES_TOP)/final.v $(SPARES_TOP)/final.def: $(SPARES_TOP)/final.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
@@ -198,7 +215,8 @@ spares: spares-tile spares-top
 # The report fails on an incomplete cluster, a cell out of reach or a
 # share out of bounds, and writes the level's spare-cell list, spares.txt,
 # which the hand-off copies, in any case.
-SPARES_LEAKAGE = $(foreach corner,SS TT,--liberty $(corner) $(filter %_RVT_$(corner)_nldm_%,$(LIBS_$(corner))))
+SPARES_LEAKAGE = $(foreach corner,SS TT,--liberty $(corner) \
+                     $(foreach lib,$(LIBS_$(corner)),$(if $(findstring _RVT_$(corner)_,$(lib)),$(lib))))
 
 $(SPARES)/%/spare_report.txt: $(SPARES)/%/final.def flow/spares/spare_report.py $(SPARES_FLOW)
 	@python3 flow/spares/spare_report.py --def $< \
