@@ -119,6 +119,12 @@ $(1)/route.odb: $(1)/splice.def flow/spares/read_back.tcl $(SPARES_PNR_HOOKS) $(
 	    ANTENNA_REPORT=$(1)/antenna.rpt SPARES_PNR_HOOKS=$(SPARES_PNR_HOOKS); \
 	$$(call spares_stage,flow/spares/read_back.tcl,-,$$@,read_back)
 	@grep '^spares:' $(1)/read_back.log
+
+# The final DEF must still hold every released net exactly as released.
+$(1)/nets.txt: $(1)/final.def flow/spares/splice_ties.py flow/eco/splice_def.py
+	@python3 flow/spares/splice_ties.py --start $(2)/final.def --placed $(1)/final.def \
+	    --routed $(1)/final.def --nets $$@.new | tee $(1)/nets.log
+	@mv $$@.new $$@
 endef
 
 $(eval $(call spares_level,$(SPARES_TILE),$(SPARES_TILE_START),$(SPARES_TILE_PLAN),$(LEF_FILES),$(LEF_FILES),M1-$(TOP_LAYER)))
@@ -162,7 +168,7 @@ $(SPARES_TILE)/final_%.rpt: $(SPARES_TILE)/final.odb flow/spares/report.tcl flow
 $(SPARES_TILE)/final.v $(SPARES_TILE)/final.def: $(SPARES_TILE)/final.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
-spares-tile: $(SPARES_TILE_RESULTS)
+spares-tile: $(SPARES_TILE_RESULTS) $(SPARES_TILE)/nets.txt
 
 # ------------------------------------------------------------------------
 # Top
@@ -204,7 +210,7 @@ $(SPARES_TOP)/final.v $(SPARES_TOP)/final.def: $(SPARES_TOP)/final.odb
 $(SPARES_TOP)/views/$(TOP_DESIGN).lef $(SPARES_TOP)/views/$(TOP_DESIGN)_SS.spef: $(SPARES_TOP)/views/$(TOP_DESIGN)_SS.lib
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
-spares-top: $(SPARES_TOP_RESULTS)
+spares-top: $(SPARES_TOP_RESULTS) $(SPARES_TOP)/nets.txt
 
 spares: spares-tile spares-top
 

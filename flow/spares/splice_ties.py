@@ -4,7 +4,9 @@
 # ------------------------------------------------------------------------
 
 import argparse
+import collections
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
@@ -19,7 +21,7 @@ def main(argv=None):
     parser.add_argument("--routed", required=True, help="DEF of the held-wire route")
     parser.add_argument("--prefix", default="spare_", help="start of every new net's name")
     parser.add_argument("--nets", required=True, help="file that gets the routed nets, one a line")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", help="spliced DEF; without it the placed DEF is only checked")
     args = parser.parse_args(argv)
 
     _, start, _, _ = read_nets(args.start)
@@ -50,11 +52,15 @@ def main(argv=None):
     if missing:
         raise SystemExit(f"splice_ties: released nets are gone: {', '.join(missing[:5])}")
 
-    with open(args.out, "w") as handle:
-        handle.write("\n".join(head + [line for name in order for line in placed[name]] + tail))
+    if args.out:
+        with open(args.out, "w") as handle:
+            handle.write("\n".join(head + [line for name in order for line in placed[name]] + tail))
+    layers = collections.Counter(layer for name in new for line in placed[name]
+                                 for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)", line))
     with open(args.nets, "w") as handle:
         handle.write("".join(name + "\n" for name in new))
-    print(f"splice_ties: {kept} released nets as released, {len(new)} tie nets routed")
+    print(f"splice_ties: {kept} released nets as released, {len(new)} tie nets routed on "
+          f"{', '.join(f'{layer} ({count})' for layer, count in sorted(layers.items()))}")
     return 0
 
 
