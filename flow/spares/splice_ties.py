@@ -55,12 +55,20 @@ def main(argv=None):
     if args.out:
         with open(args.out, "w") as handle:
             handle.write("\n".join(head + [line for name in order for line in placed[name]] + tail))
-    layers = collections.Counter(layer for name in new for line in placed[name]
-                                 for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)", line))
+    # wire lengths in database units by layer; vias and patches aside
+    layers = collections.Counter()
+    for name in new:
+        for line in placed[name]:
+            wire = re.search(r"(?:ROUTED|NEW) (M\d+) \( (-?\d+) (-?\d+)(?: \d+)? \) \( (\S+) (\S+)", line)
+            if wire:
+                layer, x0, y0, x1, y1 = wire.groups()
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                layers[layer] += abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))
     with open(args.nets, "w") as handle:
         handle.write("".join(name + "\n" for name in new))
-    print(f"splice_ties: {kept} released nets as released, {len(new)} tie nets routed on "
-          f"{', '.join(f'{layer} ({count})' for layer, count in sorted(layers.items()))}")
+    print(f"splice_ties: {kept} released nets as released, {len(new)} tie nets routed with "
+          f"{', '.join(f'{length / 1000:.1f} um on {layer}' for layer, length in sorted(layers.items()))}")
     return 0
 
 
