@@ -51,7 +51,7 @@ def test_complete_cluster_within_reach_passes(tmp_path):
 def test_nearest_cluster_is_listed(tmp_path):
     code, text, _ = report(tmp_path, None, "--share", "1.0", "2.0", "--near", "u_logic_7")
     assert code == 0, text
-    assert "nearest cluster to u_logic_7: c00 at" in text
+    assert "nearest clusters to u_logic_7: c00 at" in text
 
 
 # ------------------------------------------------------------------------

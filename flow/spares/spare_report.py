@@ -135,13 +135,13 @@ def main(argv=None):
     for component in logic:
         x0, y0, x1, y1 = box(component, macros, dbu)
         x, y = (x0 + x1) / 2 / dbu, (y0 + y1) / 2 / dbu
-        distance, number = min((abs(x - cx) + abs(y - cy), number) for number, (cx, cy) in centres.items()) \
-            if centres else (float("inf"), None)
+        ranked = sorted((abs(x - cx) + abs(y - cy), number) for number, (cx, cy) in centres.items())
+        distance = ranked[0][0] if ranked else float("inf")
         worst = max(worst, distance)
         if distance > args.reach:
             beyond.append((distance, component.name))
         if args.near and re.search(args.near, component.name.replace("\\", "")):
-            near.append((component.name.replace("\\", ""), number, distance))
+            near.append((component.name.replace("\\", ""), ranked[:2]))
     if beyond:
         beyond.sort(reverse=True)
         faults.append(f"{len(beyond)} logic cells beyond {args.reach:g} um of a cluster, "
@@ -168,8 +168,9 @@ def main(argv=None):
     print(f"  reach: worst {worst:.1f} um, {len(beyond)} cells beyond {args.reach:g} um")
     print(f"  spare area {spare_area:.2f} um2, utilization {before:.2%} before and {after:.2%} after "
           f"(cells but fill, taps included, over the rows)")
-    for name, number, distance in near:
-        print(f"  nearest cluster to {name}: c{number:02d} at {distance:.1f} um")
+    for name, ranked in near:
+        print(f"  nearest clusters to {name}: "
+              + ", ".join(f"c{number:02d} at {distance:.1f} um" for distance, number in ranked))
     for corner, *paths in args.liberty:
         leakage = read_leakage(paths, set(counts))
         missing = sorted(set(counts) - set(leakage))

@@ -228,7 +228,9 @@ $(SPARES)/%/spare_report.txt: $(SPARES)/%/final.def flow/spares/spare_report.py 
 	@python3 flow/spares/spare_report.py --def $< \
 	    --lef $(if $(filter $(DESIGN),$*),$(LEF_FILES),$(SPARES_TOP_LEFS)) \
 	    $(if $(filter $(DESIGN),$*),$(SPARES_TILE_CHECK),$(SPARES_TOP_CHECK)) $(SPARES_LEAKAGE) \
-	    --list $(@D)/spares.txt --generator "make spares-report (flow/spares/spare_report.py)" | tee $@
+	    --list $(@D)/spares.txt --generator "make spares-report (flow/spares/spare_report.py)" \
+	    | tee $(@D)/spare_report.log
+	@cp $(@D)/spare_report.log $@
 
 spares-report: $(SPARES_TILE)/spare_report.txt $(SPARES_TOP)/spare_report.txt
 
