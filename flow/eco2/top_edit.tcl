@@ -21,6 +21,7 @@ proc db_name {name} {
 set instances [llength [$block getInsts]]
 set created 0
 set touched {}
+set held_nets {}
 foreach entry $eco2_changes {
     lassign $entry inst_name master pin before after
     set inst [$block findInst [db_name $inst_name]]
@@ -43,6 +44,10 @@ foreach entry $eco2_changes {
     }
     $inst setDoNotTouch 0
     if {$net ne "NULL"} {
+        if {![dict exists $held_nets $net]} {
+            dict set held_nets $net [$net isDoNotTouch]
+        }
+        $net setDoNotTouch 0
         $iterm disconnect
     }
     set target [$block findNet [db_name $after]]
@@ -55,6 +60,9 @@ foreach entry $eco2_changes {
 }
 dict for {inst flag} $touched {
     $inst setDoNotTouch $flag
+}
+dict for {net flag} $held_nets {
+    $net setDoNotTouch $flag
 }
 
 if {[llength [$block getInsts]] != $instances} {
