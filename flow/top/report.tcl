@@ -42,7 +42,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {$ref in {vihuela_tile fakeram7_256x256} || [string match ICG* $ref]} {
         continue
     }
-    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    # spare registers have their clock pins tied and no clock
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} {
+        continue
+    }
+    set clock [get_name [lindex $clocks 0]]
     set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
     dict lappend arrivals $clock $arrival
     dict lappend arrival_pins $clock [list $arrival [get_full_name $pin]]
