@@ -45,8 +45,8 @@ $(SPARES)/start.txt: $(call spares_missing,$(SPARES_TILE_START)/final.odb $(SPAR
 # Each grid is X0 Y0 X1 Y1 in um, its pitch in x and y, and the shift of
 # its first row and of every other row as shares of the x pitch. A cluster
 # takes the free sites of a box of four rows and 4 um nearest its grid
-# point. The tile's grid of 6 by 3 over the core leaves at most 21.7 um to
-# a cluster's centre. The top's logic lies in the band above the tiles and
+# point. The tile's grid of 6 by 3 over the core leaves at most 21.7 um
+# from a cell to a grid point, and 24.7 um to a placed cluster. The top's logic lies in the band above the tiles and
 # in the south port strip under them: three rows of clusters at half the
 # tile pitch over the band (at 78, 118 and 156 um, the first on the
 # channels between tiles), and one row along the strip.
