@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------------
-# report.tcl    A level's own timing report, spare flops left out
+# report.tcl    The tile's own timing report, spare flops left out
 # ------------------------------------------------------------------------
 
-# The spare flops' clocks are tied low, and the levels' reports take the
-# clock of every register's clock pin (and its arrival for the spread), so
-# registers without a clock are left out of all_registers here before the
-# level's own report script runs.
+# The spare flops' clocks are tied low, and the tile's report takes the
+# clock arrival of every register's clock pin for its spread, so registers
+# without a clock are left out of all_registers here before the tile's own
+# report script runs.
 rename all_registers level_all_registers
 
 proc all_registers {args} {

@@ -156,9 +156,9 @@ SPARES_TILE_RESULTS = $(SPARES_TILE)/$(DESIGN).gds $(SPARES_TILE_VIEWS) $(SPARES
 $(SPARES_TILE)/$(DESIGN).gds $(SPARES_TILE_VIEWS): $(SPARES_TILE)/final.odb FORCE
 	@$(SPARES_TILE_MAKE) $@
 
-# The final reports run the levels' own report scripts in a session that
-# leaves the spare flops, whose clocks are tied, out of the register
-# clock pins.
+# The final reports run the tile's own report script in a session that
+# leaves the spare flops, whose clocks are tied, out of the register clock
+# pins, which the script would read as an unbounded spread.
 $(SPARES_TILE)/final_%.rpt: $(SPARES_TILE)/final.odb flow/spares/report.tcl flow/tile/report_timing.tcl
 	@export CORNER=$* LIB_FILES="$(LIBS_$*)" SDC_FILE=$(SYNTH_SDC) REPORT=$@ PARASITICS=extracted \
 	    CLOCK_TREE_BUILT=1 LEVEL_REPORT=flow/tile/report_timing.tcl; \
@@ -189,20 +189,12 @@ $(SPARES_TOP)/final.odb: $(SPARES_TOP)/route.odb flow/top/final.tcl $(SPARES_TIL
 SPARES_TOP_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 -o $(SPARES_TOP)/final.odb TOP_BUILD=$(SPARES_TOP) \
                   TILE_VIEWS=$(SPARES_TILE)/views TOP_TILE_GDS=$(SPARES_TILE)/$(DESIGN).gds
 
-SPARES_TOP_MADE    = $(SPARES_TOP)/final.gds $(SPARES_TOP)/views/$(TOP_DESIGN).v \
-                     $(foreach corner,SS TT FF,$(SPARES_TOP)/views/$(TOP_DESIGN)_$(corner).lib)
-SPARES_TOP_REPORTS = $(foreach corner,SS TT FF,$(SPARES_TOP)/final_$(corner).rpt)
-SPARES_TOP_RESULTS = $(SPARES_TOP_MADE) $(SPARES_TOP_REPORTS)
+SPARES_TOP_RESULTS = $(SPARES_TOP)/final.gds $(foreach corner,SS TT FF,$(SPARES_TOP)/final_$(corner).rpt) \
+                     $(foreach corner,SS TT FF,$(SPARES_TOP)/views/$(TOP_DESIGN)_$(corner).lib) \
+                     $(SPARES_TOP)/views/$(TOP_DESIGN).v
 
-$(SPARES_TOP_MADE): $(SPARES_TOP)/final.odb $(SPARES_TILE)/$(DESIGN).gds $(SPARES_TILE_VIEWS) FORCE
+$(SPARES_TOP_RESULTS): $(SPARES_TOP)/final.odb $(SPARES_TILE)/$(DESIGN).gds $(SPARES_TILE_VIEWS) FORCE
 	@$(SPARES_TOP_MAKE) $@
-
-$(SPARES_TOP)/final_%.rpt: $(SPARES_TOP)/final.odb flow/spares/report.tcl flow/top/report.tcl $(SPARES_TILE_VIEWS)
-	@$(TOP_ENV) $(SPARES_TOP_ENV) TOP_CORNER=$* STAGE_IN=$< TOP_PARASITICS=extracted TOP_REPORT=$@ \
-	    LEVEL_REPORT=flow/top/report.tcl \
-	    $(PNR_RUN) -log $(SPARES_TOP)/final_$*.log flow/spares/report.tcl > /dev/null || \
-	    { grep -E 'ERROR|Error' $(SPARES_TOP)/final_$*.log | tail -n 5; exit 1; }
-	@echo "final $*: $$(paste -sd ' ' $@)"
 
 $(SPARES_TOP)/final.v $(SPARES_TOP)/final.def: $(SPARES_TOP)/final.odb
 	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
