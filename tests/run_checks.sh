@@ -52,6 +52,14 @@ step grade_sdc make grade-sdc-check
 step tile_grade_design signoff run -j "$jobs" signoff/vihuela_tile_1100mhz.toml --only lock,design --out "$out/tile_grade_design"
 step top_grade_design signoff run -j "$jobs" signoff/vihuela_1100mhz.toml --only lock,design --out "$out/top_grade_design"
 
+# Release 1.3: the spare base's configurations, and ECO 2's with the top
+# testbench's BIST run, on the ECO 2 sources
+step spares_design signoff run -j "$jobs" signoff/vihuela_tile_spares.toml --only lock,design --out "$out/spares_design"
+step top_spares_design signoff run -j "$jobs" signoff/vihuela_spares.toml --only lock,design --out "$out/top_spares_design"
+step eco2_sources make eco2-sources
+step top_eco2_design signoff run -j "$jobs" signoff/vihuela_eco2.toml --only lock,design --out "$out/top_eco2_design"
+step top_eco2_bist signoff run -j "$jobs" signoff/vihuela_eco2.toml --only lock,design,bench -D design=designs/vihuela_eco2_bist.json --out "$out/top_eco2_bist"
+
 # Tile through placement, with equivalence and its gates
 step tile_flow make ci-tile
 step tile_gates make ci-gates-tile
