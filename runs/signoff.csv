@@ -104,3 +104,18 @@ vihuela_tile_eco1,setup_slack_ns,0.193382
 vihuela_tile_eco1,synth_cells,18406
 vihuela_tile_eco1,timed_endpoints,47211
 vihuela_tile_eco1,wire_length_um,169514
+vihuela_tile_spares,bench_compare_end_ns,584.5
+vihuela_tile_spares,bench_compare_start_ns,72.5
+vihuela_tile_spares,bench_stim_latency_cycles,5
+vihuela_tile_spares,cell_area_um2,5091.28
+vihuela_tile_spares,core_area_um2,8467.63
+vihuela_tile_spares,die_area_um2,8895.11
+vihuela_tile_spares,excepted_endpoints,0
+vihuela_tile_spares,exceptions,2
+vihuela_tile_spares,hold_slack_ns,0.003671
+vihuela_tile_spares,period_ns,1
+vihuela_tile_spares,power_mw,7.1282
+vihuela_tile_spares,setup_slack_ns,0.193381
+vihuela_tile_spares,synth_cells,18406
+vihuela_tile_spares,timed_endpoints,47211
+vihuela_tile_spares,wire_length_um,169638
