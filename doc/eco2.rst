@@ -70,8 +70,19 @@ The change uses 7 spare cells from the two clusters nearest the status
 registers above groups 3 and 4, adds no register and changes no clock gate.
 The registers that it changes sit behind the sequencer's status clock gate,
 whose enable holds ``bist_busy`` and ``bist_start`` and so is on at every
-edge that the collection needs. 31 pins change nets, 17 of release cells and
-14 of spares, and the gates lie within about 60 um of one another.
+edge that the collection needs.
+
+The edited top's flat timing read -0.1 ps of hold at SS on the stream
+input ``s_axis_tvalid`` into ``u_stream.beat_count[7]``, where the spare
+base reads +2.4 ps and release 1.1 +0.9 ps. The extraction of the edited
+top, whose database is read back from its DEF, gives the top's clock tree
+8 ps more delay to that register than the spare base's, from the same clock
+wires. ECO 2 therefore also puts a spare ``BUFx2`` in front of that
+register's data pin, from the cluster 20 um north of it, and its data net,
+which moves at both ends, is drawn again from its pins. A second pad, on
+``beat_count[9]`` at +0.4 ps, left that register 4.6 ps of setup and was
+taken out again. The change then takes 8 spares, and 41 pins change nets:
+18 of release cells, and 15 inputs and 8 outputs of spares.
 
 Every net that gains or loses a pin was chosen with wires on M1 to M4 only in
 release 1.1, so that the change can be routed with every layer from V4 up

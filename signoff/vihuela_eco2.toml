@@ -45,9 +45,10 @@ gds   = "$build/final.gds"
 
 # ECO 2 is made with metal alone on the spare base: the same cells and fill
 # in the same places, the same pins and outline, and every shape of the
-# layers above the change's. The pin changes are routed up to M3 and the
-# stubs that they leave are trimmed up to M4, so the layers from V4 up are
-# held. The change adds, moves and removes no cell.
+# layers above the change's. The pin changes and the two hold pads are
+# routed up to M3 and the stubs that they leave are trimmed up to M4, so
+# the layers from V4 up are held. The change adds, moves and removes no
+# cell.
 [frozen]
 start  = "$base/final.def"
 keep   = ["base_layers", "ports", "pins", "outline"]
@@ -66,12 +67,13 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# 19 nets change: 7 new, 7 that gain pins, the clear and end terms and the
-# fail register's old next state that lose pins, and the tie nets of the
-# two clusters. The bound leaves room for a third cluster's tie net.
+# 22 nets change: 8 new, 7 that gain pins, the clear and end terms, the
+# fail register's old next state and the tie nets of three clusters that
+# lose pins, and the data net of the hold pad, drawn again. The bound
+# leaves room for two more tie nets.
 [[goal]]
 figure = "nets_rerouted"
-max    = 22
+max    = 24
 
 # ------------------------------------------------------------------------
 # Power

@@ -142,7 +142,7 @@ def main(argv=None):
     # nets
     with open(args.changed) as handle:
         changed = {line.split()[-1].replace("\\", "") for line in handle
-                   if line.strip() and not line.startswith("#") and line.split()[0] in ("losing", "new")}
+                   if line.strip() and not line.startswith("#") and line.split()[0] in ("losing", "new", "redrawn")}
     with open(args.changed) as handle:
         changed |= {line.split()[2].replace("\\", "") for line in handle if line.startswith("gaining ")}
     before, after = entries(base["NETS"]), entries(final["NETS"])

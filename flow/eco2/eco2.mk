@@ -101,12 +101,19 @@ eco2_stage = echo "$(3)"; \
 
 # The plan traces the release logic from its registers, checks it by
 # function and picks the nearest unused spares.
+# Flat timing of the edited top read -0.1 ps of hold at SS into this
+# stream-input register, whose clock the ECO's extraction reads 8 ps later
+# than the spare base's, so it takes a spare buffer in front of its data
+# pin. A pad on beat_count[9] too (+0.4 ps) left it 4.6 ps of setup.
+ECO2_HOLD_PADS = u_stream.beat_count[7]
+
 $(ECO2_TOP)/plan.sig: $(ECO2)/start.txt FORCE
-	$(call signature,$(call top_libs,SS),$(ECO2_BASE_TOP)/final.v $(ECO2_BASE_TOP)/final.def flow/eco2/plan.py)
+	$(call signature,$(call top_libs,SS) $(ECO2_HOLD_PADS),$(ECO2_BASE_TOP)/final.v $(ECO2_BASE_TOP)/final.def flow/eco2/plan.py)
 
 $(ECO2_TOP)/plan.tcl: $(ECO2_TOP)/plan.sig
 	@python3 flow/eco2/plan.py --netlist $(ECO2_BASE_TOP)/final.v --def $(ECO2_BASE_TOP)/final.def \
-	    --libs $(call top_libs,SS) --tcl $@ --changes $(ECO2_TOP)/eco2_changes.txt --nets $(ECO2_TOP)/nets.txt
+	    --libs $(call top_libs,SS) --hold-pads $(ECO2_HOLD_PADS) \
+	    --tcl $@ --changes $(ECO2_TOP)/eco2_changes.txt --nets $(ECO2_TOP)/nets.txt
 
 $(ECO2_TOP)/eco2_edit.odb: $(ECO2_TOP)/plan.tcl flow/eco2/top_edit.tcl
 	@STAGE_IN=$(ECO2_BASE_TOP)/final.odb STAGE_OUT=$@ ECO2_PLAN=$<; \

@@ -349,6 +349,9 @@ def main(argv=None):
     parser.add_argument("--highest", type=int, default=4, help="highest metal of any net that gains or loses a pin")
     parser.add_argument("--prefix", default="eco2_", help="prefix of new nets")
     parser.add_argument("--reach", type=float, default=15.0, help="um within which a net's new pins share one tap")
+    parser.add_argument("--hold-pads", nargs="*", default=[],
+                        help="registers whose data pin takes a spare buffer for hold, by their RTL names")
+    parser.add_argument("--pad-cell", default=r"BUFx2_", help="spare cell family of the hold pads")
     parser.add_argument("--tcl", required=True, help="pin changes for the layout session")
     parser.add_argument("--changes", required=True, help="list of spares used and pins changed")
     parser.add_argument("--nets", required=True, help="nets by how they change")
@@ -390,6 +393,17 @@ def main(argv=None):
         gates = {role: nearest(free, netlist, family, control, taken) for role, family in (
             ("starting", r"NAND2x1_"), ("collect", r"NOR2x1_"), ("collect_n", r"NAND2x1_"),
             ("fail", r"INVx"), ("fail_any", r"INVx"), ("fail_kept_n", r"AOI21x1_"), ("fail_next", r"AOI21x1_"))}
+
+        # Each hold pad is the unused spare buffer nearest its register,
+        # between the register's data pin and its old net.
+        pads = []
+        for number, register in enumerate(args.hold_pads, 1):
+            inst = netlist.register(register + "$")
+            data = netlist.pin(inst, "D")
+            require(levels.get(data, 0) <= args.highest,
+                    f"{register}'s data net {data} reaches M{levels.get(data)}, above M{args.highest}")
+            pads.append((f"pad_{number}", inst, data, nearest(free, netlist, args.pad_cell, place(inst), taken)))
+            gates[f"pad_{number}"] = pads[-1][3]
     except PlanError as error:
         sys.exit(f"plan: {error}")
 
@@ -411,6 +425,8 @@ def main(argv=None):
     for entry in found["maps"]:
         plan += [(entry["next"], "A2", clear), (entry["hold"], "B", new("collect_n"))]
     plan.append((found["fail"], "D", new("fail_next")))
+    for role, inst, data, pad in pads:
+        plan += [(pad, "A", data), (pad, "Y", new(role)), (inst, "D", new(role))]
 
     old = set(netlist.driver) | set(netlist.loads)
     changes = []
@@ -436,15 +452,21 @@ def main(argv=None):
     expect = ~rst & ((collect & (fail_bit | any_failed)) | (~collect & fail_bit & clear_n)) & MASK
     if value(netlist.pin(found["fail"], "D")) != expect:
         sys.exit(f"plan: the new next state of {found['fail']} is not the patched RTL's")
+    for role, inst, data, pad in pads:
+        if value(netlist.pin(inst, "D")) != value(data):
+            sys.exit(f"plan: the hold pad {pad} changes the next state of {inst}")
 
     # nets by how they change
-    losing = sorted({before for _, _, before, after in changes if before != "-" and before != after})
+    # A hold pad's data net moves both its ends, so it is drawn again from
+    # its pins rather than trimmed and tapped.
+    redrawn = sorted({data for _, _, data, _ in pads})
+    losing = sorted({before for _, _, before, after in changes if before != "-" and before != after} - set(redrawn))
     gaining = defaultdict(list)
     for inst, pin, before, after in changes:
-        if after in old and after != before:
+        if after in old and after != before and after not in redrawn:
             gaining[after].append((inst, pin))
     created = sorted({after for _, _, _, after in changes if after not in old})
-    for net in losing + sorted(gaining):
+    for net in losing + sorted(gaining) + redrawn:
         require(levels.get(net, 0) <= args.highest or net.startswith("spare_"),
                 f"{net} reaches M{levels.get(net)}, above M{args.highest}")
 
@@ -454,6 +476,7 @@ def main(argv=None):
         for inst, pin, before, after in changes:
             handle.write(f"    {{{{{inst}}} {netlist.master(inst)} {pin} {before} {after}}}\n")
         handle.write("}\n")
+        handle.write("set eco2_redrawn {" + " ".join(redrawn) + "}\n")
 
     # A net's new pins that lie far apart are tapped in rounds of their own,
     # each from the net's own wire nearest to it.
@@ -473,11 +496,14 @@ def main(argv=None):
                 handle.write(f"gaining {number} {net} " + " ".join(f"{inst}/{pin}" for inst, pin in group) + "\n")
         for net in created:
             handle.write(f"new {net}\n")
+        for net in redrawn:
+            handle.write(f"redrawn {net}\n")
 
     roles = {"starting": "bist_start or group 4's started", "collect": "bist_collect",
              "collect_n": "bist_collect inverted, or the reset", "fail": "BIST_FAIL upright",
              "fail_any": "any checker's fail", "fail_kept_n": "BIST_FAIL kept or taken, inverted",
              "fail_next": "next BIST_FAIL"}
+    roles.update({role: f"hold pad of {inst}" for role, inst, _, _ in pads})
     spare_inputs = sum(1 for inst, pin, before, _ in changes if inst.startswith("spare_") and before != "-")
     with open(args.changes, "w") as handle:
         handle.write("# generated by flow/eco2/plan.py from the spare base's netlist and DEF\n")

@@ -65,6 +65,14 @@ dict for {net flag} $held_nets {
     $net setDoNotTouch $flag
 }
 
+# A hold pad's data net loses its wires, since both its ends move.
+foreach name $eco2_redrawn {
+    set net [$block findNet [db_name $name]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
 if {[llength [$block getInsts]] != $instances} {
     error "top_edit: the instance count changed"
 }
