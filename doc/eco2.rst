@@ -74,10 +74,11 @@ edge that the collection needs.
 
 The edited top's flat timing read -0.1 ps of hold at SS on the stream
 input ``s_axis_tvalid`` into ``u_stream.beat_count[7]``, where the spare
-base reads +2.4 ps and release 1.1 +0.9 ps. The extraction of the edited
-top, whose database is read back from its DEF, gives the top's clock tree
-8 ps more delay to that register than the spare base's, from the same clock
-wires. ECO 2 therefore also puts a spare ``BUFx2`` in front of that
+base reads +2.4 ps and release 1.1 +0.9 ps. The edited top's extraction
+gives the top's clock tree 8 ps more delay to that register than the spare
+base's, from the same clock wires, with the same wire capacitance on the
+leaf net (9.704 fF against 9.703 fF) but its wires cut into more resistor
+segments. The cause of that difference was not found. ECO 2 therefore also puts a spare ``BUFx2`` in front of that
 register's data pin, from the cluster 20 um north of it, and its data net,
 which moves at both ends, is drawn again from its pins. A second pad, on
 ``beat_count[9]`` at +0.4 ps, left that register 4.6 ps of setup and was

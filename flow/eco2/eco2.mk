@@ -102,9 +102,9 @@ eco2_stage = echo "$(3)"; \
 # The plan traces the release logic from its registers, checks it by
 # function and picks the nearest unused spares.
 # Flat timing of the edited top read -0.1 ps of hold at SS into this
-# stream-input register, whose clock the ECO's extraction reads 8 ps later
-# than the spare base's, so it takes a spare buffer in front of its data
-# pin. A pad on beat_count[9] too (+0.4 ps) left it 4.6 ps of setup.
+# stream-input register, whose clock the edited top's extraction reads 8 ps
+# later than the spare base's, so it takes a spare buffer in front of its
+# data pin. A pad on beat_count[9] too (+0.4 ps) left it 4.6 ps of setup.
 ECO2_HOLD_PADS = u_stream.beat_count[7]
 
 $(ECO2_TOP)/plan.sig: $(ECO2)/start.txt FORCE
