@@ -210,6 +210,11 @@ $(ECO2_TOP)/layers.txt: $(ECO2_TOP)/final.odb flow/eco2/compare_base.py
 	    --lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef --changed $(ECO2_TOP)/nets.txt \
 	    --top-layer $$(cat $(ECO2_TOP)/top_layer.txt) --out $@ | tail -n 4
 
+# The hand-off's spare-cell list of the top, with the spares in use marked
+$(ECO2_TOP)/spare_cells.txt: $(ECO2_TOP)/final.odb $(ECO2_BASE_TOP)/spare_report.txt flow/eco2/spare_use.py
+	@python3 flow/eco2/spare_use.py --list $(ECO2_BASE_TOP)/spares.txt --def $(ECO2_TOP)/final.def \
+	    --generator "make eco2 (flow/eco2/spare_use.py)" --out $@
+
 # GDS, views and reports by the top's own rules, on the spare tile
 ECO2_TOP_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 -o $(ECO2_TOP)/final.odb TOP_BUILD=$(ECO2_TOP) \
                 TILE_VIEWS=$(ECO2_BASE_TILE)/views TOP_TILE_GDS=$(ECO2_BASE_TILE)/$(DESIGN).gds

@@ -301,7 +301,7 @@ ECO2_SIGNOFF_OUT        = $(BUILD)/signoff_top_eco2_whole
 
 ifeq ($(ECO_SUBMAKE),)
 
-spares-signoff: spares eco-sources
+spares-signoff: spares spares-report eco-sources
 	signoff lock
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN)_spares.toml --out $(SPARES_SIGNOFF_TILE_OUT)
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP_DESIGN)_spares.toml --out $(SPARES_SIGNOFF_TOP_OUT) \
@@ -328,15 +328,15 @@ spares-checks: spares
 # spare register is on a chain.
 HANDOFF_1_3 = $(HANDOFF)/release_1_3
 
-handoff-1.3: spares eco2
+handoff-1.3: spares eco2 $(SPARES_TILE_DIR)/spare_report.txt $(ECO2_TOP_DIR)/spare_cells.txt
 	@$(MAKE) --no-print-directory ECO_SUBMAKE=1 HANDOFF=$(HANDOFF_1_3) TOP_BUILD=$(ECO2_TOP_DIR) \
 	    -o $(SPARES_TILE_DIR)/final.odb -o $(ECO2_TOP_DIR)/final.odb -o $(ECO2_TOP_DIR)/final.gds \
 	    TOP_TILE_GDS=$(SPARES_TILE_DIR)/$(DESIGN).gds TILE_VIEWS=$(SPARES_TILE_DIR)/views \
 	    HANDOFF_TILE_SOURCE=$(SPARES_TILE_DIR) HANDOFF_TOP_SOURCE=$(ECO2_TOP_DIR) \
 	    HANDOFF_TILE_SIGNOFF=$(SPARES_SIGNOFF_TILE_OUT) HANDOFF_TOP_SIGNOFF=$(ECO2_SIGNOFF_OUT) \
 	    HANDOFF_TILE_STITCH=$(TILE)/scan_chains.txt HANDOFF_TOP_STITCH=$(TOP_BUILD)/scan_chains.txt \
-	    HANDOFF_TILE_EXTRA=$(SPARES_TILE_DIR)/spare_cells.txt:$(DESIGN).spares.txt \
-	    HANDOFF_TOP_EXTRA=$(SPARES_TOP_DIR)/spare_cells.txt:$(TOP_DESIGN).spares.txt \
+	    HANDOFF_TILE_EXTRA=$(SPARES_TILE_DIR)/spares.txt:$(DESIGN).spares.txt \
+	    HANDOFF_TOP_EXTRA=$(ECO2_TOP_DIR)/spare_cells.txt:$(TOP_DESIGN).spares.txt \
 	    handoff-views
 
 handoff: handoff-1.3
