@@ -412,9 +412,10 @@ before any layout work.
        the top's 36,049 logic cells allows, and the channels between tiles
        hold 135 logic cells that the plan's areas leave out.
      - Medium
-     - See the spare base's record for the figures taken and the reach
-       reached in each area.
-     - Spare report of the spare base
+     - The reach is kept, over the band, the channels and the strip, and
+       the top's share is bounded at 3%: 61 clusters on a regular grid,
+       2.54% of the logic cells, with every cell within 49.1 um.
+     - Spare report of the spare base (run vihuela_spares)
    * - P3
      - No planned test covered the checker half of the first RTL patch: with
        it reverted, every planned step still passed, since the stuck bit of a

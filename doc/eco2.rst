@@ -134,9 +134,12 @@ the logic lies in the band above the tiles, east of each SRAM and in the north
 strip, and in the south port strip under the tiles. The count that this
 gives is 1 to 2% of each level's logic cells, taps and fill aside: 25,081 in
 the tile and 36,049 at the top of release 1.1, so 251 to 502 and 361 to 721
-spare cells. The spare report (section 5) gives the count, the share, the
-reach from every logic cell and the cost of each level, and its figures name
-their run.
+spare cells. At the top the reach took more: 50 um over the band, the
+channels between the tiles and the south port strip needs 55 clusters even
+in a free cover of the cells and 61 on a regular grid, so the top's share is
+bounded at 3% (design review, case P2). The spare report (section 5) gives
+the count, the share, the reach from every logic cell and the cost of each
+level, and its figures name their run.
 
 3.3 Ties and scan
 -----------------
