@@ -452,10 +452,15 @@ flop      ``INDEX POSITION LOAD UNLOAD CELL    One flop of chain ``INDEX``, from
           INSTANCE``                           ``scan_in``. ``LOAD`` tells whether the flop holds the bit
                                                shifted in or its inverse, and ``UNLOAD`` whether
                                                ``scan_out`` shows the flop's state or its inverse
+spare     ``CELL INSTANCE``                    From release 1.3, a spare scan flop on no chain, with its
+                                               clock, data, scan input and scan enable tied low
 ========  ===================================  ==========================================================
 
 A flop's state is the value that it captured, the inverse of its ``QN``
-output. The chains of release 1.0 have no inverter between their flops, so
+output. The trace fails on a scan flop that no chain reaches unless it is a
+spare whose pins are still tied low, so a spare flop that a later change
+takes into use must be stitched into a chain first (Vihuela-DFT ECO 2,
+section 3.3). The chains of release 1.0 have no inverter between their flops, so
 the flop at an odd position holds the inverse of the bit shifted in, and its
 neighbours hold the bit itself.
 
@@ -608,3 +613,24 @@ The stream inputs carry the least margin: their clock gates' enables are
 met by a tree that clocks the gates late, and their hold then needs cells,
 so flat setup at SS is +2.1 ps there. At the grade the SoC must keep to the
 stream ports' 500 ps budget exactly.
+
+12 Release 1.3
+==============
+
+Release 1.3 is release 1.1 with spare cells in both levels and ECO 2 made
+on them with metal alone (Vihuela-DFT ECO 2). The ports, pins, outlines,
+clock trees, scan chains and supply bumps are release 1.1's. From release
+1.3 ``BIST_FAIL`` and ``BIST_FAIL_MAP`` report a failing SRAM while the BIST
+runs, and a ``CLEAR`` during a BIST keeps them (interface description,
+section 10), so software can stop a BIST early or read the map at any time.
+
+The tile holds 18 clusters of 15 spare cells and the top 61 (run
+vihuela_spares). Every spare is named ``spare_*``, every input is tied low
+and every spare flop is on no chain. ``make handoff`` collects release 1.3's
+views in build/handoff/release_1_3 by the rules of section 2, with the
+spare-cell list of each level (``vihuela_tile.spares.txt`` and
+``vihuela.spares.txt``: instance, cell, place in um and orientation). The
+top's list marks the 8 spares that ECO 2 uses (run vihuela_eco2). A later
+metal-only change takes its cells from these lists, and a change that uses a
+spare flop must also stitch it into a chain of its clock domain.
+

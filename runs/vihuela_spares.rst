@@ -50,8 +50,9 @@ between the tiles and the south port strip, and the 50 um reach over all of
 them took 61 clusters, so the plan bounds the top's share at 3% (design
 review, case P2). The report first ran with the 2% bound and failed on it::
 
-    FAIL spare share 2.54% is outside 1.0% to 2.0% The leakage is each cell's
-Liberty leakage in its tied state. The report fails on an incomplete
+    FAIL spare share 2.54% is outside 1.0% to 2.0%
+
+The leakage is each cell's Liberty leakage in its tied state. The report fails on an incomplete
 cluster, a cell beyond the reach, a share outside its bounds, a layout
 without spares and a missing leakage figure, which its tests show on small
 cases.
