@@ -13,9 +13,47 @@ frame interface, checks the readback against expected slices held in eight
 16-bit register ring on its own clock configures it and runs a March C- BIST
 of the SRAMs. The top level `vihuela` holds eight copies of the hardened tile
 `vihuela_tile`, the SRAMs and its own logic, in ASAP7 at 1.0 GHz, with a
-speed grade at 1,100 MHz.
+speed grade at 1,100 MHz. From release 1.3 both levels carry spare cells for
+metal-only changes.
 
 ![Routed top level, tiles along the south edge and SRAMs above them](runs/vihuela_routed.png)
+
+## Release 1.3: spare cells and ECO 2
+
+Release 1.3 is release 1.1, the 1.0 GHz part, with spare cells added to the
+routed databases of both levels and then ECO 2 made on them with metal
+alone (Vihuela-DFT ECO 2). The 1,100 MHz grade keeps release 1.2's
+databases. Every target and locked limit is release 1.1's.
+
+Every cluster of spares holds the same 15 cells: two inverters, two
+buffers, a delay cell, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2, a
+scan flop and its own tie-high and tie-low cells. Every spare input is tied
+low, and the spare flops are on no scan chain, with their clock and scan
+pins tied (specification, sections 5.4 and 7). `make spares` places the
+clusters on fill sites of release 1.1's routed tile and top, keeps every
+released cell and every released net's wiring, and routes only the tie nets
+(run vihuela_spares). The tile holds 18 clusters (270 cells, 1.08% of its
+logic cells), each logic cell within 24.7 um of one, and the top 61 clusters
+(915 cells, 2.54%), each logic cell within 49.1 um. The top's share is above
+the 1 to 2% first planned, since a 50 um reach over its band, channels and
+south port strip took 61 clusters, and the plan bounds it at 3% (design
+review, case P2). The spares cost 28.3 um2
+and 0.34 points of utilization in the tile and 96.1 um2 at the top, and
+356 nW of leakage at SS in each tile and 1,208 nW at the top.
+
+ECO 2 reports BIST failures while the BIST runs: an SRAM's bit in
+`BIST_FAIL_MAP`, and `BIST_FAIL`, are set at the second core cycle after
+its checker's registered mismatch, and a `CLEAR` written during a BIST
+keeps them (interface description, section 10). The RTL, model and
+testbench changes are patches in eco/ beside ECO 1's, applied on top of
+them in build/eco2/src. `make eco2` reconnects 8 spare cells on the spare
+base's routed top: 7 make the new next state of `BIST_FAIL` and
+`BIST_FAIL_MAP`, and one buffer is a hold pad that flat timing asked for.
+41 pins change nets, 22 nets are routed, and no cell is added, moved or
+removed. The change is routed on M1 to M3, with stubs trimmed on M3 and M4,
+so only the seven masks of M1 to M4 and V1 to V3 change, and V4 to M9
+keep every shape. The tile is the spare base's tile, which make checks by its DEF's
+checksum (run vihuela_eco2).
 
 ## Release 1.2: the 1,100 MHz grade
 
@@ -309,7 +347,9 @@ and mutant checks at both levels, its lock, design and bench checks of both
 ECO levels on the patched sources, the directed tile testbench on the
 patched sources (through the coverage check, which runs an extra bench),
 the grade's constraints against their
-generator and the lock and design checks of both grade levels, the tile's
+generator and the lock and design checks of both grade levels, the lock and
+design checks of both spare-base levels and of the ECO 2 top with the ECO 2
+testbench's BIST run on the patched sources, the tile's
 flow through placement with its
 equivalence check and its gates, the tile's routing and views, the top's
 placement on them, the floorplan rules of both levels, and the early
@@ -329,18 +369,24 @@ The main make targets are listed in the following table.
 | `make grade` | The 1,100 MHz grade: release 1.1's tile with views from the grade's constraints, and the top implemented at 909 ps with its ECO stage, in build/grade_1100mhz |
 | `make grade-signoff` | `make grade`, the whole sign-off of both grade levels, and the project's checks on the grade's netlists (`make grade-checks`) |
 | `make grade-sdc`, `make grade-sdc-check` | The grade's constraints written from the 1.0 GHz files, or compared with them |
-| `make handoff` | Release 1.1's hand-off views collected in build/handoff, and the grade's in build/handoff/grade_1100mhz (`make grade-handoff`), with their checks and a checksum manifest |
-| `make signoff` | Release 1.0 built, `make eco-signoff`, `make grade-signoff`, then `make handoff` |
+| `make spares` | Release 1.3's spare base: spare clusters on release 1.1's routed tile and top, with the tile's GDS and views and the top's GDS and views on them, in build/spares, and the spare report (`make spares-report`) |
+| `make eco2` | ECO 2 on the spare base's routed top: the patched top's synthesis, the pin plan on the spares, the routes with every other wire held, GDS and views, in build/eco2 |
+| `make spares-signoff`, `make eco2-signoff` | The whole sign-off of both spare-base levels, and of the ECO 2 top with the project's checks on its netlists (`make eco2-checks`) |
+| `make handoff` | The hand-off views of release 1.1 in build/handoff, of the grade in build/handoff/grade_1100mhz (`make grade-handoff`) and of release 1.3 with each level's spare-cell list in build/handoff/release_1_3 (`make handoff-1.3`), with their checks and a checksum manifest |
+| `make signoff` | Release 1.3: release 1.0 built, ECO 1, `make spares-signoff`, `make eco2-signoff`, then `make handoff-1.3` |
+| `make signoff-1.1`, `make signoff-1.2` | Release 1.1 (`make eco-signoff` and its views), and release 1.2 (release 1.1, `make grade-signoff` and the views of both), as they were signed off |
 | `make signoff-1.0` | The whole sign-off of the release 1.0 levels with their checks |
 | `make netlist-checks`, `make flat-timing`, `make power-ratios` | The project's own checks on the newest netlists of both levels (the netlist checks include `make bist-netlist`) |
 | `make power-reports` | Sign-off's power and IR over the idle, one-tile and full-load windows of both levels, with one table per level and a picture of the top's drop |
 | `make ci-gates-tile`, `make ci-gates-top` | The flow's own gates on constraints, endpoints, macros and supplies |
-| `make` | Every result: both levels and the grade to their hand-off views and the routed pictures |
+| `make` | Every result: both levels, the grade and release 1.3 to their hand-off views, and the routed pictures |
 
 Sign-off is the installed command `signoff`, configured in signoff/ for each
 level (`signoff run signoff/vihuela_tile_eco1.toml`, then `signoff run
 signoff/vihuela_eco1.toml`, which reads the tile's report, the same for
-release 1.0 without `_eco1` and for the grade with `_1100mhz`). The
+release 1.0 without `_eco1`, for the grade with `_1100mhz` and for release
+1.3's spare base with `_spares`, and signoff/vihuela_eco2.toml for the ECO 2
+top, which reads the spare tile's report). The
 configurations ending in `_directed` add the directed tile testbench for
 `--only` runs of the function checks. The locked limits are
 in signoff/*.limits.toml, and open items in signoff/pending, which holds
@@ -359,14 +405,14 @@ step each one runs.
 
 | Folder | Contents |
 |---|---|
-| doc/ | Specification, interface description, constraints, design review and integration notes |
+| doc/ | Specification, interface description, constraints, design review, ECO 1 and ECO 2 descriptions and integration notes |
 | rtl/ | SystemVerilog of the tile (rtl/tile), the top (rtl/top) and the cell wrappers (rtl/common) |
 | model/ | Python reference model and the generators of the testbench vectors |
 | tb/ | Testbenches of both levels and the SRAM's behavioural model |
-| eco/ | ECO 1 patches of the RTL, the model and the testbenches |
+| eco/ | ECO 1 patches of the RTL, the model and the testbenches, and ECO 2's patches of the RTL and the top testbench |
 | tests/ | Project tests, with their inputs in tests/cases, and the directed tile testbench in tests/benches |
 | constraints/ | SDC of each level and mode |
-| flow/ | Floorplan, scan, power grid, placement, clock tree, routing, ECO and hand-off scripts |
+| flow/ | Floorplan, scan, power grid, placement, clock tree, routing, spare, ECO and hand-off scripts |
 | tools/ | Tool commands and their notes |
 | signoff/ | Sign-off configurations, locked limits and pending items |
 | runs/ | Runs table, run records and layout pictures |
