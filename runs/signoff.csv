@@ -59,6 +59,26 @@ vihuela_eco1,setup_slack_ns,0.049328
 vihuela_eco1,synth_cells,16771
 vihuela_eco1,timed_endpoints,43715
 vihuela_eco1,wire_length_um,906789
+vihuela_spares,bench_compare_bits_per_cycle,2048
+vihuela_spares,bench_compare_end_ns,9203.5
+vihuela_spares,bench_compare_start_ns,8947.5
+vihuela_spares,bench_idle_end_ns,3372
+vihuela_spares,bench_idle_start_ns,372
+vihuela_spares,bench_load_cycles,4096
+vihuela_spares,bench_records_sent,65792
+vihuela_spares,cell_area_um2,4466.99
+vihuela_spares,core_area_um2,190426
+vihuela_spares,die_area_um2,191038
+vihuela_spares,excepted_endpoints,764
+vihuela_spares,exceptions,13
+vihuela_spares,hold_slack_ns,0.003634
+vihuela_spares,max_delays_ns,1
+vihuela_spares,period_ns,1
+vihuela_spares,power_mw,134.238
+vihuela_spares,setup_slack_ns,0.049325
+vihuela_spares,synth_cells,16771
+vihuela_spares,timed_endpoints,43715
+vihuela_spares,wire_length_um,907161
 vihuela_tile,bench_compare_end_ns,584.5
 vihuela_tile,bench_compare_start_ns,72.5
 vihuela_tile,bench_stim_latency_cycles,5
