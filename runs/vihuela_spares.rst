@@ -67,6 +67,12 @@ PASS** (28 passed), with its frozen table against release 1.1's DEF::
     PASS  goals        7 of 7 items passed
     figures: ... setup_slack_ns=0.19338 hold_slack_ns=0.003671 ...
 
+The top's whole run of signoff/vihuela_spares.toml, on the spare tile's
+views, GDS and report, gave **SIGNOFF PASS** (30 passed)::
+
+    SIGNOFF PASS vihuela_spares: 30 passed; not applicable: antenna, rebuilt, faults, record
+    figures: ... power_mw=134.24 period_ns=1 setup_slack_ns=0.049325 hold_slack_ns=0.003634 ...
+
 Sign-off counts 252 added cells in the tile and 854 at the top: the TIEHI
 cells, 18 and 61, drive no net, since every spare input is tied low, and the
 command leaves cells on no net out of its count. Its goal on ``cells_added``
@@ -85,15 +91,18 @@ Tile utilization (sign-off)         60.16%              60.50%
 Tile full-load power, leakage (TT)  7.128 mW, 5.44 uW   7.128 mW, 5.46 uW
 Tile worst drop                     0.316%              0.316%
 Top setup, hold (router, SS/FF)     +51.4, +0.5 ps      +51.4, +0.5 ps
-Top setup, hold (sign-off slack)    +49.3, +3.6 ps      +49.3, +3.6 ps
+Top setup, hold (sign-off)          +49.3, +3.6 ps      +49.3, +3.6 ps
+Top full-load power (TT)            134.2 mW            134.2 mW
+Top worst drop                      0.971%              0.971%
 Top instances                       52,792              53,707
 Flat func SS setup, hold            +61.9, +0.9 ps      +63.5, +2.4 ps
 Flat func FF hold                   +4.7 ps             +4.9 ps
 ==================================  ==================  ==================
 
-The tile's hold fell by 1.1 ps, from the coupling of the spares and their tie
-wires to the nets beside them. The top's figures are those of a partial run
-of the slack check (build/signoff_spares_top_slack), ahead of its whole run.
+The tile's hold at SS fell from +6.0 to +3.7 ps on the path from
+``scan_in[2]`` into a delay-line register, from the coupling of the spares
+and their tie wires to the nets beside them, and its hold at FF stayed at
++4.8 ps. Both whole runs wrote their figures to runs/signoff.csv.
 
 4 Not run or open
 =================
