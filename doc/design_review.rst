@@ -443,7 +443,7 @@ before any layout work.
        three inverters would have come from one cluster of two.
      - Low
      - No cell of the change now lies at the checkers.
-     - --
+     - ECO 2's list of spares used and pins changed (run vihuela_eco2)
    * - P6
      - A ``CLEAR`` performed at the edge that ends a BIST and one performed
        an edge later give different outcomes, and the interface stated
@@ -460,15 +460,18 @@ before any layout work.
      - Low
      - The plan names the clear-or-reset term, the text is corrected, and
        the count of hold cells leaves spares out.
-     - Hold cell report of the ECO 2 top
+     - Hold cell report of the ECO 2 top, 3,478 as in release 1.1 (run
+       vihuela_eco2)
    * - P8
      - The ECO 2 configuration had no ``[frozen]`` table, and nothing held the
        spare base's upper layers to release 1.1's.
      - Low
-     - The ECO 2 configuration compares with the spare base and holds its
-       upper layers, and the spare base's configurations hold the layers
-       that the tie nets do not reach.
-     - Frozen checks of the spare base and the ECO 2 top
+     - The ECO 2 configuration compares with the spare base and holds V4 to
+       Pad. The spare base's tables hold no layer, since its tie nets reach
+       M4 at the top, and its stage compares every released net's DEF text
+       with release 1.1's instead.
+     - Frozen check of the ECO 2 top; the spare stage's net comparison
+       (run vihuela_spares)
 
 The reading also found sound the patched RTL's cycles at every position of
 a ``CLEAR``, the clock gates' enables, the ring's read crossing (the read
