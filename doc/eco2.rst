@@ -218,8 +218,10 @@ expected to fail on release 1.1's RTL.
 The spare base of each level and the ECO 2 top have sign-off configurations
 of their own, which include the locked limits of release 1.1. The spare
 base's ``[frozen]`` tables compare its layouts with release 1.1's and keep
-placement, pins and outline, with the spares excepted, and its goal on cells
-added equals the spare count. The ECO 2 top's compares its layout with the
+placement, pins, pin order, outline and clock tree, with the spares excepted.
+Their goal on cells added is the spare count less the TIEHI cells, which
+drive no net, since every spare input is tied low, and which the sign-off
+command therefore does not count. The ECO 2 top's compares its layout with the
 spare base's and keeps the base layers, the pins, the outline and the held
 layers. Equivalence proves the ECO netlist against the synthesis of the
 patched RTL. The project's own checks run on the ECO 2 netlists as on the

@@ -85,6 +85,37 @@ in each tile (build/eco2/netlist_checks, build/eco2/signoff_checks)::
     PASS flat timing
 
 The 18 spare flops of each tile and the 61 of the top count as flops
-without a gate. The running case read the failure in ``STATUS`` and in
+without a gate. The top's hold cells number 3,478 as in release 1.1, since
+the count leaves the spares' delay cells out::
+
+    final hold cells: fabric_rdata 2052 sram_pins 27 crossings 667 tile_inputs 12 ports 0 rest 720 total 3478 The running case read the failure in ``STATUS`` and in
 ``BIST_FAIL_MAP`` while ``BIST_BUSY`` was 1, and on release 1.1's netlists
 it failed, with no read during the BIST showing the failure.
+
+4 Before and after
+==================
+
+The following table compares release 1.1, the spare base (run
+vihuela_spares) and ECO 2. The sign-off figures of ECO 2 are those of its
+whole run, @ECO2SOURCE@, and its flat, power and drop figures those of the
+project's checks on its netlists.
+
+=================================  ===============  ===============  ===============
+Figure                             Release 1.1      Spare base       ECO 2
+=================================  ===============  ===============  ===============
+Tile setup, hold (sign-off)        +193.4, +4.8 ps  +193.4, +3.7 ps  tile of the base
+Top setup, hold (sign-off)         +49.3, +3.6 ps   +49.3, +3.6 ps   @ECO2SLACK@
+Flat func SS setup, hold           +61.9, +0.9 ps   +63.5, +2.4 ps   +29.8, +1.0 ps
+Flat func FF hold                  +4.7 ps          +4.9 ps          +3.4 ps
+Instances, tile and top            26,161, 52,792   26,431, 53,707   26,431, 53,707
+Top utilization (sign-off)         --               51.70%           @ECO2UTIL@
+Leakage at TT, tile and top        5.44, 1,047 uW   5.46, 1,047 uW   5.46, 1,047 uW
+Full-load power at TT, top         134.24 mW        134.24 mW        134.24 mW
+Worst drop, top (VDD, VSS)         0.734, 0.971%    --, 0.971%       0.734, 0.971%
+Hierarchy drop at 1.25 times load  1.29, 1.61%      --               1.29, 1.61%
+=================================  ===============  ===============  ===============
+
+The setup of the ECO 2 top fell to +13.3 ps at SS on the new ``BIST_FAIL``
+path, through the two spare AOI21 gates of clusters 8 and 24, 40 um apart.
+Its power and drops stay as release 1.1's, since the change switches only
+during a BIST. The top's leakage includes the SRAM model's, an estimate.

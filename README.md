@@ -156,6 +156,35 @@ still run, by `make signoff-1.0`.
 
 ## Targets and results
 
+The following table gives the targets for release 1.3 beside release 1.1's.
+Run vihuela_spares is the record of the spare base and its whole runs, and
+run vihuela_eco2 that of ECO 2, its whole run and the project's checks on
+its netlists, all in the main build at the commits that runs/runs.csv
+names. Release 1.3 has not yet had its release run from a clean checkout.
+
+| Target | Required | Release 1.1 | Release 1.3 | Run |
+|---|---|---|---|---|
+| Tile sign-off (spare base) | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (28 passed) | vihuela_spares |
+| Top sign-off (spare base) | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (30 passed) | vihuela_spares |
+| Top sign-off (ECO 2) | SIGNOFF PASS | -- | @TOPECO2@ | vihuela_eco2 |
+| Frozen against the start | spare base against release 1.1, ECO 2 against the spare base | -- | placement, pins, pin order, outline and clock tree kept (both spare levels); base layers, ports, pins, outline and V4 to Pad kept (ECO 2) | vihuela_spares, vihuela_eco2 |
+| Cells added, removed, moved; nets rerouted | spares only; then none | -- | tile 252, 0, 0, 18; top 854, 0, 0, 61 (the TIEHI cells drive no net and are not counted); ECO 2 0, 0, 0, 22 | vihuela_spares, vihuela_eco2 |
+| Spares, share of logic cells | about 1 to 2% (top bounded at 3%) | -- | tile 270 (1.08%); top 915 (2.54%) | vihuela_spares |
+| Reach from every logic cell | 25 um tile, 50 um top | -- | 24.7 um; 49.1 um | vihuela_spares |
+| Masks changed by ECO 2 | only those of the layers it needs | -- | M1 to M4 and V1 to V3 (seven); V4 to Pad held | vihuela_eco2 |
+| Core clock, setup at SS | 1.0 GHz | tile +193.4 ps; top +49.3 ps; flat +61.9 ps | tile +193.4 ps; top @SETUP@; flat +29.8 ps | vihuela_spares, vihuela_eco2 |
+| Hold at SS and FF | not negative | tile +4.8 ps; top +3.6 ps; flat +0.9 ps | tile +3.7 ps; top @HOLD@; flat +1.0 ps | vihuela_spares, vihuela_eco2 |
+| BIST failure reported while running | within two cycles of the checker's mismatch | at the end only | RTL bench run `bist_running` passes, fails on release 1.1's RTL; netlist check's running case passes, fails on release 1.1's netlists | vihuela_eco2 |
+| Scan shift through every chain | every chain | 24 of 24; 210 of 210 | 24 of 24; 210 of 210 | vihuela_eco2 |
+| No unknown control output after reset | none | none | none | vihuela_eco2 |
+| Flops behind clock gates, SLVT share | at least 92%; at most 35% | 100.0% and 98.6%; 0% | 99.8% and 97.4% (spare flops count as ungated); 0% | vihuela_eco2 |
+| March BIST on the final netlist | passes, fails in the right group | passes | clean, two stuck-bit cases and the running report pass | vihuela_eco2 |
+| Idle and one-tile power | at most 15% and 25% | 2.3%; 22.0% | 2.3%; 22.0% | vihuela_eco2 |
+| Full-load power at TT (SRAM model) | -- | top 134.2 mW, tile 7.13 mW | top 134.2 mW, tile 7.13 mW | vihuela_eco2 |
+| Static IR drop at full load | tile 0.6%, top 1.8% | tile 0.298/0.316%; top 0.734/0.971% | tile 0.298/0.316%; top 0.734/0.971% | vihuela_eco2 |
+| IR drop of the hierarchy at 1.25 times full load | at most 3% per rail | 1.29%; 1.61% | 1.29%; 1.61% | vihuela_eco2 |
+| Instances | about 200,000 | 8 x 26,161 + 52,792 = 262,080 | 8 x 26,431 + 53,707 = 265,155 | vihuela_spares |
+
 The following table compares the targets with what has been measured on
 release 1.1. Every figure names the run that gave it, and runs/runs.csv lists
 the runs with their commits. Run vihuela_release_1_1 is the release run
@@ -223,6 +252,34 @@ in the main build, with the same figures.
 
 Closed:
 
+- Release 1.3's plan (Vihuela-DFT ECO 2, and the specification, sections
+  5.4 and 7), read by an engineer with no part in it (design review, cases
+  P1 to P8), and the plan fixed before any layout: ECO 2 replanned so that
+  every net it touches lies on M1 to M4.
+- The spare base (`make spares`, run vihuela_spares): 18 clusters in the
+  tile and 61 at the top, every released cell and every released net's
+  wiring kept, only the tie nets routed, with no DRC, wiring or antenna
+  fault, and both levels **SIGNOFF PASS** in whole runs of
+  signoff/vihuela_tile_spares.toml (28 passed) and signoff/vihuela_spares.toml
+  (30 passed), with their frozen tables against release 1.1's DEFs. The
+  spare report passes at both levels and is seen failing on bad cases in its
+  tests.
+- ECO 2's RTL and top testbench patches: the testbench's `bist_running`
+  passes on the ECO 2 RTL and fails on release 1.1's, and two copies of the
+  RTL with a term of the collection left out fail it too (run vihuela_eco2).
+- ECO 2 on the spare base (`make eco2`, run vihuela_eco2): 8 spares
+  reconnected, 41 pins and 22 nets changed, no cell added, moved or
+  removed, V4 to Pad held, and the sign-off command's frozen, equivalence,
+  structure and slack checks passing in a partial run. The project's checks
+  pass on the ECO 2 netlists: scan shift through all 210 chains, no unknown
+  control output after reset, gated and SLVT shares, the BIST's clean,
+  stuck-bit and running cases, flat timing in both modes at SS and FF, the
+  power ratios and the power and IR reports of the three workloads.
+- `make signoff` for release 1.3, `make signoff-1.1` and `make signoff-1.2`
+  for the earlier releases, release 1.3's hand-off with the spare-cell
+  lists, and chain definitions that list the spare flops apart and fail on
+  one taken into use. The landing checks run the lock and design checks of
+  the new configurations and the ECO 2 testbench's BIST run.
 - Specification, interface description, constraints derivation, design
   review table (findings R1 to R8 of the first review, S1 to S6 of the
   second, C1 to C3 of the review of the changed clock plan and E1 to E9 of
@@ -278,16 +335,42 @@ Closed:
   configurations, the directed tile testbench on the ECO sources, the lock
   and design checks of both grade configurations, a check that the grade's
   constraints are what their generator writes, and a check that every
-  document renders cleanly. A trial of the landing checks on commit c2181d9
-  in a clean clone with an empty HOME passed all 18 steps in 22.3 minutes,
-  beside a release run on the same machine, against 17 steps in
-  22.7 minutes on commit bf3a2a5 before the directed step and 14 steps in
-  21.6 minutes on commit 5b3bd65 before the grade's three steps. The grade
+  document renders cleanly. A trial of the landing checks on commit d1293f2
+  in a clean clone with an empty HOME passed all 23 steps in 29.6 minutes,
+  with 6 jobs beside a whole sign-off run and the power reports on the same
+  machine. Release 1.3's five steps took 100 s of it, 66 s of them the ECO 2
+  testbench's run. The trial of commit c2181d9 passed 18 steps in
+  22.3 minutes beside a release run, that of bf3a2a5 17 steps in
+  22.7 minutes and that of 5b3bd65 14 steps in 21.6 minutes. The grade
   has no tile placement of its own, so it adds no early check.
 
 Open and weaknesses (figures of release 1.1 from commit 6fffa05, of the
-grade from commit 2495c4f in run vihuela_release_1_2):
+grade from commit 2495c4f in run vihuela_release_1_2, of release 1.3 from
+the main build in runs vihuela_spares and vihuela_eco2):
 
+- Release 1.3 has had no release run: `make signoff` has not yet run from a
+  clean checkout, so the byte-for-byte rebuild of the spare base and ECO 2
+  in one invocation is not yet shown. The spare stage gave the same DEFs
+  when built again into an empty folder.
+- @ECO2WHOLE@
+- The top's spares are 2.54% of its logic cells, above the 1 to 2% first
+  planned, since the 50 um reach took 61 clusters (design review, case P2).
+- Sign-off's `cells_added` counts 252 and 854 cells, the spare counts of 270
+  and 915 less the TIEHI cells, whose outputs drive no net since every spare
+  input is tied low.
+- The ECO 2 top's setup at SS is +13.3 ps, on the new `BIST_FAIL` path
+  through two spare AOI21 gates 40 um apart, and flat hold at SS is +1.0 ps
+  into `u_stream.beat_count[9]`. The edited top's extraction reads its clock
+  tree 8 ps slower at those registers than the spare base's, from the same
+  wires, for a reason not found, and `beat_count[7]` took a spare buffer as
+  a hold pad for it.
+- The spare tile's hold at SS fell from +6.0 to +3.7 ps on one scan input
+  path, from the spares' coupling.
+- The spare flops count as flops without a clock gate in the gated share
+  (99.8% in the tile and 97.4% at the top, against 100.0% and 98.6%).
+- The spare base's frozen tables hold no layer against release 1.1. The
+  stage's own comparison of every released net's DEF text stands for the
+  released wires.
 - The grade's margins are thin on the stream inputs: flat setup at SS is
   +2.1 ps, and the grade's top needs 5,416 hold cells against release 1.1's
   3,478 (run grade_1100mhz_top).
@@ -327,9 +410,10 @@ grade from commit 2495c4f in run vihuela_release_1_2):
 - The hand-off SPEF is the router's extraction. Timed on it in OpenSTA, the
   tile has up to 18.3 ps less setup at SS than on sign-off's own extraction,
   and the top up to 2.5 ps more hold (integration notes).
-- The BIST sets BIST_DONE until CLEAR, reports failures only at its end, and
-  ends only when the eight sequencers finish in one cycle, with no timeout
-  (run vihuela_bist_netlist).
+- The BIST sets BIST_DONE until CLEAR, and ends only when the eight
+  sequencers finish in one cycle, with no timeout (run vihuela_bist_netlist).
+  Releases 1.0 to 1.2 report its failures only at its end, which release 1.3
+  changes (run vihuela_eco2).
 - The top's RECORD_COUNT saturation runs inside the backpressure run, since
   the sign-off command accepts at most 12 bench runs.
 - The one-tile power and IR report counts every SRAM at the reading figure,
