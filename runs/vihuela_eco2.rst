@@ -88,7 +88,9 @@ The 18 spare flops of each tile and the 61 of the top count as flops
 without a gate. The top's hold cells number 3,478 as in release 1.1, since
 the count leaves the spares' delay cells out::
 
-    final hold cells: fabric_rdata 2052 sram_pins 27 crossings 667 tile_inputs 12 ports 0 rest 720 total 3478 The running case read the failure in ``STATUS`` and in
+    final hold cells: fabric_rdata 2052 sram_pins 27 crossings 667 tile_inputs 12 ports 0 rest 720 total 3478
+
+The running case read the failure in ``STATUS`` and in
 ``BIST_FAIL_MAP`` while ``BIST_BUSY`` was 1, and on release 1.1's netlists
 it failed, with no read during the BIST showing the failure.
 
