@@ -223,7 +223,10 @@ ECO2_TOP_RESULTS = $(ECO2_TOP)/final.gds $(foreach corner,SS TT FF,$(ECO2_TOP)/f
                    $(foreach corner,SS TT FF,$(ECO2_TOP)/views/$(TOP_DESIGN)_$(corner).lib) \
                    $(ECO2_TOP)/views/$(TOP_DESIGN).v
 
+# The sub-make takes the database as old, so a result older than it is
+# removed first: a GDS left from an earlier edit failed LVS.
 $(ECO2_TOP_RESULTS): $(ECO2_TOP)/final.odb $(ECO2_BASE_TILE)/$(DESIGN).gds $(ECO2_TILE_VIEWS) FORCE
+	@if [ -e $@ ] && [ $@ -ot $(ECO2_TOP)/final.odb ]; then rm -f $@; fi
 	@$(ECO2_TOP_MAKE) $@
 
 $(ECO2_TOP)/views/$(TOP_DESIGN).lef $(ECO2_TOP)/views/$(TOP_DESIGN)_SS.spef: $(ECO2_TOP)/views/$(TOP_DESIGN)_SS.lib

@@ -153,7 +153,10 @@ SPARES_TILE_VIEWS   = $(SPARES_TILE)/views/$(DESIGN).lef $(SPARES_TILE)/views/$(
 SPARES_TILE_REPORTS = $(foreach corner,SS TT FF,$(SPARES_TILE)/final_$(corner).rpt)
 SPARES_TILE_RESULTS = $(SPARES_TILE)/$(DESIGN).gds $(SPARES_TILE_VIEWS) $(SPARES_TILE_REPORTS)
 
+# The sub-makes take the database as old, so a result older than it is
+# removed first.
 $(SPARES_TILE)/$(DESIGN).gds $(SPARES_TILE_VIEWS): $(SPARES_TILE)/final.odb FORCE
+	@if [ -e $@ ] && [ $@ -ot $(SPARES_TILE)/final.odb ]; then rm -f $@; fi
 	@$(SPARES_TILE_MAKE) $@
 
 # The final reports run the tile's own report script in a session that
@@ -194,6 +197,7 @@ SPARES_TOP_RESULTS = $(SPARES_TOP)/final.gds $(foreach corner,SS TT FF,$(SPARES_
                      $(SPARES_TOP)/views/$(TOP_DESIGN).v
 
 $(SPARES_TOP_RESULTS): $(SPARES_TOP)/final.odb $(SPARES_TILE)/$(DESIGN).gds $(SPARES_TILE_VIEWS) FORCE
+	@if [ -e $@ ] && [ $@ -ot $(SPARES_TOP)/final.odb ]; then rm -f $@; fi
 	@$(SPARES_TOP_MAKE) $@
 
 $(SPARES_TOP)/final.v $(SPARES_TOP)/final.def: $(SPARES_TOP)/final.odb
