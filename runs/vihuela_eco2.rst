@@ -99,18 +99,19 @@ it failed, with no read during the BIST showing the failure.
 
 The following table compares release 1.1, the spare base (run
 vihuela_spares) and ECO 2. The sign-off figures of ECO 2 are those of its
-whole run, @ECO2SOURCE@, and its flat, power and drop figures those of the
-project's checks on its netlists.
+partial run of the frozen, equivalence, structure and slack checks
+(build/signoff_eco2_pre) on the final layout, and its flat, power and drop
+figures those of the project's checks on its netlists.
 
 =================================  ===============  ===============  ===============
 Figure                             Release 1.1      Spare base       ECO 2
 =================================  ===============  ===============  ===============
 Tile setup, hold (sign-off)        +193.4, +4.8 ps  +193.4, +3.7 ps  tile of the base
-Top setup, hold (sign-off)         +49.3, +3.6 ps   +49.3, +3.6 ps   @ECO2SLACK@
+Top setup, hold (sign-off)         +49.3, +3.6 ps   +49.3, +3.6 ps   +13.3, +3.6 ps 
 Flat func SS setup, hold           +61.9, +0.9 ps   +63.5, +2.4 ps   +29.8, +1.0 ps
 Flat func FF hold                  +4.7 ps          +4.9 ps          +3.4 ps
 Instances, tile and top            26,161, 52,792   26,431, 53,707   26,431, 53,707
-Top utilization (sign-off)         --               51.70%           @ECO2UTIL@
+Top utilization (sign-off)         --               51.70%           51.70%         
 Leakage at TT, tile and top        5.44, 1,047 uW   5.46, 1,047 uW   5.46, 1,047 uW
 Full-load power at TT, top         134.24 mW        134.24 mW        134.24 mW
 Worst drop, top (VDD, VSS)         0.734, 0.971%    --, 0.971%       0.734, 0.971%
@@ -121,3 +122,24 @@ The setup of the ECO 2 top fell to +13.3 ps at SS on the new ``BIST_FAIL``
 path, through the two spare AOI21 gates of clusters 8 and 24, 40 um apart.
 Its power and drops stay as release 1.1's, since the change switches only
 during a BIST. The top's leakage includes the SRAM model's, an estimate.
+
+5 Whole run
+===========
+
+The whole run of signoff/vihuela_eco2.toml passed the 26 checks that it
+reached, frozen (16 of 16) and slack (36 of 36) among them, and failed
+LVS::
+
+    FAIL  lvs          4 of 7 items passed, 1051 s
+            fail gds/wires: 36 wires, vias or pins of the database are missing from the GDS: on M1 at 604.989 159.921 um, ...
+            fail shorts: 2 shorts: _14742_ to spare_c40_tie_lo ..., _14742_ to eco2_pad_1 ...
+
+The GDS was that of the first edit, without the hold pad. The top's GDS,
+views and reports are written by a sub-make that takes the final database as
+old, so none of them followed the later edits. The ECO 2 and spare stages now
+remove a result older than its database before that sub-make. The run was
+stopped before DRC, mutants, goals, levels and record, the GDS, views and
+reports were made again, and LVS and DRC ran on the new GDS as partial runs:
+LVS passed (7 of 7), and DRC had not finished when these figures were written. A whole run of the ECO 2 top on this layout is still to be made,
+and the release run of 1.3 will make it.
+

@@ -159,21 +159,25 @@ still run, by `make signoff-1.0`.
 The following table gives the targets for release 1.3 beside release 1.1's.
 Run vihuela_spares is the record of the spare base and its whole runs, and
 run vihuela_eco2 that of ECO 2, its whole run and the project's checks on
-its netlists, all in the main build at the commits that runs/runs.csv
-names. Release 1.3 has not yet had its release run from a clean checkout.
+its netlists, all in the main build, from commit 226ea86 (the spare tile's
+whole run) to commit 7a7a049 (the ECO 2 layout that the checks judged), as
+runs/runs.csv names them. Release 1.3 has not yet had its release run from a
+clean checkout. Its hand-off views, collected by `make handoff-1.3` from
+these layouts, read +7.9 ps of setup at SS at the top in plain OpenSTA on
+the router's extraction.
 
 | Target | Required | Release 1.1 | Release 1.3 | Run |
 |---|---|---|---|---|
 | Tile sign-off (spare base) | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (28 passed) | vihuela_spares |
 | Top sign-off (spare base) | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (30 passed) | vihuela_spares |
-| Top sign-off (ECO 2) | SIGNOFF PASS | -- | @TOPECO2@ | vihuela_eco2 |
+| Top sign-off (ECO 2) | SIGNOFF PASS | -- | not yet: a whole run passed the 26 checks that it reached but LVS, which met a stale GDS, and was stopped before DRC, mutants, goals, levels and record; LVS and DRC on the GDS made again: LVS passed (7 of 7), and DRC had not finished when these figures were written | vihuela_eco2 |
 | Frozen against the start | spare base against release 1.1, ECO 2 against the spare base | -- | placement, pins, pin order, outline and clock tree kept (both spare levels); base layers, ports, pins, outline and V4 to Pad kept (ECO 2) | vihuela_spares, vihuela_eco2 |
 | Cells added, removed, moved; nets rerouted | spares only; then none | -- | tile 252, 0, 0, 18; top 854, 0, 0, 61 (the TIEHI cells drive no net and are not counted); ECO 2 0, 0, 0, 22 | vihuela_spares, vihuela_eco2 |
 | Spares, share of logic cells | about 1 to 2% (top bounded at 3%) | -- | tile 270 (1.08%); top 915 (2.54%) | vihuela_spares |
 | Reach from every logic cell | 25 um tile, 50 um top | -- | 24.7 um; 49.1 um | vihuela_spares |
 | Masks changed by ECO 2 | only those of the layers it needs | -- | M1 to M4 and V1 to V3 (seven); V4 to Pad held | vihuela_eco2 |
-| Core clock, setup at SS | 1.0 GHz | tile +193.4 ps; top +49.3 ps; flat +61.9 ps | tile +193.4 ps; top @SETUP@; flat +29.8 ps | vihuela_spares, vihuela_eco2 |
-| Hold at SS and FF | not negative | tile +4.8 ps; top +3.6 ps; flat +0.9 ps | tile +3.7 ps; top @HOLD@; flat +1.0 ps | vihuela_spares, vihuela_eco2 |
+| Core clock, setup at SS | 1.0 GHz | tile +193.4 ps; top +49.3 ps; flat +61.9 ps | tile +193.4 ps; top +13.3 ps (ECO 2); flat +29.8 ps | vihuela_spares, vihuela_eco2 |
+| Hold at SS and FF | not negative | tile +4.8 ps; top +3.6 ps; flat +0.9 ps | tile +3.7 ps; top +3.6 ps (ECO 2); flat +1.0 ps | vihuela_spares, vihuela_eco2 |
 | BIST failure reported while running | within two cycles of the checker's mismatch | at the end only | RTL bench run `bist_running` passes, fails on release 1.1's RTL; netlist check's running case passes, fails on release 1.1's netlists | vihuela_eco2 |
 | Scan shift through every chain | every chain | 24 of 24; 210 of 210 | 24 of 24; 210 of 210 | vihuela_eco2 |
 | No unknown control output after reset | none | none | none | vihuela_eco2 |
@@ -352,7 +356,15 @@ the main build in runs vihuela_spares and vihuela_eco2):
   clean checkout, so the byte-for-byte rebuild of the spare base and ECO 2
   in one invocation is not yet shown. The spare stage gave the same DEFs
   when built again into an empty folder.
-- @ECO2WHOLE@
+- The ECO 2 top has no whole run with SIGNOFF PASS yet. Its whole run
+  passed every check that it reached (bench, coverage, gatesim, equivalence,
+  rtl, structure, crossings, frozen, placement, routing, grid, macros,
+  parasitics, slack, corners, clocks, electrical, sdc, constrained,
+  exceptions, power and ir among them) but LVS, which failed because the GDS
+  was that of the first edit, without the hold pad: the sub-make that writes
+  it took the database as old. The flow now removes such a stale result, the
+  GDS was made again, and LVS and DRC ran on it as partial runs (LVS passed (7 of 7), and DRC had not finished when these figures were written).
+  The whole run was stopped before DRC, mutants, goals, levels and record.
 - The top's spares are 2.54% of its logic cells, above the 1 to 2% first
   planned, since the 50 um reach took 61 clusters (design review, case P2).
 - Sign-off's `cells_added` counts 252 and 854 cells, the spare counts of 270
