@@ -84,14 +84,16 @@ spares_stage = echo "$(4)$(if $(filter -,$(3)),, -> $(3))"; \
 # ------------------------------------------------------------------------
 
 # folder, start folder, plan settings, LEF files of the start and of the
-# spare layout, routing layers; each step saves its database. The route
+# spare layout, routing layers; each step saves its database. A start LEF
+# that is missing, such as release 1.1's tile view in a fresh checkout, is
+# made first. The route
 # runs on a scratch copy from DEF with every released wire held, and only
 # the tie nets' wiring is spliced back.
 define spares_level
 $(1)/plan.sig: $(SPARES)/start.txt FORCE
 	$$(call signature,$(3) $(4),$(2)/final.def $(SPARES_FLOW))
 
-$(1)/plan.tcl: $(1)/plan.sig
+$(1)/plan.tcl: $(1)/plan.sig $(call spares_missing,$(4))
 	@python3 flow/spares/plan.py --def $(2)/final.def --lef $(4) $(3) --tcl $$@ | tee $(1)/plan.txt
 
 $(1)/place.sig: $(1)/plan.tcl FORCE
