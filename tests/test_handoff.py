@@ -2,6 +2,8 @@
 # test_handoff.py    Hand-off constraints and scan chains on small cases
 # ------------------------------------------------------------------------
 
+import hashlib
+import json
 import os
 import subprocess
 import sys
@@ -191,3 +193,42 @@ def test_unknown_command_fails(tmp_path):
     code, text = check(tmp_path, f"{CASES}/unknown_command.sdc")
     assert code != 0, text
     assert 'invalid command name "set_output_delay_budget"' in text
+
+
+# ------------------------------------------------------------------------
+# Sign-off run of the same layout
+# ------------------------------------------------------------------------
+
+def same_layout(tmp_path, inputs, layout):
+    report = tmp_path / "report.json"
+    report.write_text(json.dumps({"inputs": inputs}))
+    return run([sys.executable, "flow/handoff/sdc_report.py", "same-layout", "--signoff", str(report),
+                "--layout", str(layout)])
+
+
+def digest_of(path):
+    return hashlib.sha256(path.read_bytes()).hexdigest()
+
+
+def test_judged_layout_is_found_beside_a_frozen_start(tmp_path):
+    start = tmp_path / "start" / "final.def"
+    final = tmp_path / "final" / "final.def"
+    for path, text in ((start, "DESIGN start ;\n"), (final, "DESIGN final ;\n")):
+        path.parent.mkdir()
+        path.write_text(text)
+    code, text = same_layout(tmp_path, {str(start): digest_of(start), str(final): digest_of(final)}, final)
+    assert code == 0, text
+    assert f"judged the same final.def (sha256 {digest_of(final)[:12]})" in text
+
+
+def test_other_layout_than_judged_is_skipped(tmp_path):
+    start = tmp_path / "start" / "final.def"
+    final = tmp_path / "final" / "final.def"
+    for path, text in ((start, "DESIGN start ;\n"), (final, "DESIGN final ;\n")):
+        path.parent.mkdir()
+        path.write_text(text)
+    judged = digest_of(final)
+    final.write_text("DESIGN changed ;\n")
+    code, text = same_layout(tmp_path, {str(start): digest_of(start), str(final): judged}, final)
+    assert code != 0, text
+    assert f"another final.def (sha256 {judged[:12]}, the hand-off's {digest_of(final)[:12]})" in text

@@ -66,7 +66,12 @@ def same_layout(report, layouts):
     with open(report) as handle:
         inputs = json.load(handle).get("inputs", {})
     for path in layouts:
-        judged = [key for key in inputs if os.path.basename(key) == os.path.basename(path)]
+        # The file of the same path is the one judged. A run with a frozen
+        # table also lists its start layout, under the same file name, so
+        # the name alone decides only where no path matches.
+        judged = [key for key in inputs if os.path.normpath(key) == os.path.normpath(path)]
+        if not judged:
+            judged = [key for key in inputs if os.path.basename(key) == os.path.basename(path)]
         if not judged or not os.path.exists(path):
             continue
         digest = hashlib.sha256()
@@ -74,7 +79,7 @@ def same_layout(report, layouts):
             for block in iter(lambda: handle.read(1 << 20), b""):
                 digest.update(block)
         found = digest.hexdigest()
-        if found == inputs[judged[0]]:
+        if any(found == inputs[key] for key in judged):
             return True, f"the same {os.path.basename(path)} (sha256 {found[:12]})"
         return False, (f"another {os.path.basename(path)} (sha256 {inputs[judged[0]][:12]}, "
                        f"the hand-off's {found[:12]})")
