@@ -59,6 +59,26 @@ vihuela_eco1,setup_slack_ns,0.049328
 vihuela_eco1,synth_cells,16771
 vihuela_eco1,timed_endpoints,43715
 vihuela_eco1,wire_length_um,906789
+vihuela_eco2,bench_compare_bits_per_cycle,2048
+vihuela_eco2,bench_compare_end_ns,9203.5
+vihuela_eco2,bench_compare_start_ns,8947.5
+vihuela_eco2,bench_idle_end_ns,3372
+vihuela_eco2,bench_idle_start_ns,372
+vihuela_eco2,bench_load_cycles,4096
+vihuela_eco2,bench_records_sent,65792
+vihuela_eco2,cell_area_um2,4466.99
+vihuela_eco2,core_area_um2,190426
+vihuela_eco2,die_area_um2,191038
+vihuela_eco2,excepted_endpoints,764
+vihuela_eco2,exceptions,13
+vihuela_eco2,hold_slack_ns,0.003634
+vihuela_eco2,max_delays_ns,1
+vihuela_eco2,period_ns,1
+vihuela_eco2,power_mw,134.239
+vihuela_eco2,setup_slack_ns,0.013295
+vihuela_eco2,synth_cells,16748
+vihuela_eco2,timed_endpoints,43715
+vihuela_eco2,wire_length_um,907678
 vihuela_spares,bench_compare_bits_per_cycle,2048
 vihuela_spares,bench_compare_end_ns,9203.5
 vihuela_spares,bench_compare_start_ns,8947.5
