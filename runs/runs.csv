@@ -70,3 +70,6 @@ vihuela_release_1_2_top_1100mhz,2495c4f,top,grade signoff,13.0,0.0,9.9,0,0,4547.
 vihuela_spares_tile,226ea86,tile,spares signoff,193.4,0.0,3.7,0,0,5091.3,25351
 vihuela_spares_top,6550f54,top,spares signoff,49.3,0.0,3.6,0,0,4467.0,36964
 vihuela_eco2_top,7a7a049,top,eco2 partial signoff,13.3,0.0,3.6,0,,4467.0,36964
+vihuela_release_1_3_tile_spares,872528b,tile,spares signoff,193.4,0.0,3.7,0,0,5091.3,25351
+vihuela_release_1_3_top_spares,872528b,top,spares signoff,49.3,0.0,3.6,0,0,4467.0,36964
+vihuela_release_1_3_top_eco2,872528b,top,eco2 signoff,13.3,0.0,3.6,0,0,4467.0,36964

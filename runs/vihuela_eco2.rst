@@ -139,7 +139,14 @@ views and reports are written by a sub-make that takes the final database as
 old, so none of them followed the later edits. The ECO 2 and spare stages now
 remove a result older than its database before that sub-make. The run was
 stopped before DRC, mutants, goals, levels and record, the GDS, views and
-reports were made again, and LVS and DRC ran on the new GDS as partial runs:
-LVS passed (7 of 7), and DRC had not finished when these figures were written. A whole run of the ECO 2 top on this layout is still to be made,
-and the release run of 1.3 will make it.
+reports were made again, and LVS and DRC ran on the new GDS as partial runs
+in the main build: LVS passed 7 of 7 items, and DRC 3 of 3 on 388 of the
+die's 1,938 windows, with no marker outside the rules that stock blocks
+break too::
 
+    PASS  drc          3 of 3 items passed, 4066 s
+            note: the deck ran on 388 of the die's 1938 windows; --seed draws others
+            note: 295061 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The whole runs of the ECO 2 top in the release runs of 1.3 are described
+in run vihuela_release_1_3.

@@ -55,6 +55,13 @@ so only the seven masks of M1 to M4 and V1 to V3 change, and V4 to M9
 keep every shape. The tile is the spare base's tile, which make checks by its DEF's
 checksum (run vihuela_eco2).
 
+Release 1.3 is commit 872528b. Its release run, `make signoff` in a fresh clone
+of that commit with an empty build folder, rebuilt release 1.0 and ECO 1
+byte for byte, built the spare base and ECO 2 with the main build's DEFs,
+and ended with the whole runs of the spare tile, the spare top and the ECO 2
+top at SIGNOFF PASS, the project's checks on the ECO 2 netlists and the
+hand-off, in 140 minutes (run vihuela_release_1_3).
+
 ## Release 1.2: the 1,100 MHz grade
 
 Release 1.2 is release 1.1's function signed off with `core_clk` at
@@ -157,37 +164,37 @@ still run, by `make signoff-1.0`.
 ## Targets and results
 
 The following table gives the targets for release 1.3 beside release 1.1's.
-Run vihuela_spares is the record of the spare base and its whole runs, and
-run vihuela_eco2 that of ECO 2, its whole run and the project's checks on
-its netlists, all in the main build, from commit 226ea86 (the spare tile's
-whole run) to commit 7a7a049 (the ECO 2 layout that the checks judged), as
-runs/runs.csv names them. Release 1.3 has not yet had its release run from a
-clean checkout. Its hand-off views, collected by `make handoff-1.3` from
-these layouts, read +7.9 ps of setup at SS at the top in plain OpenSTA on
+Run vihuela_release_1_3 is the release run of commit 872528b: its whole runs,
+project checks and hand-off give the sign-off, check and power figures.
+Run vihuela_spares is the record of the spare base (plan, cost and reach,
+from commit 226ea86 to 6550f54 in the main build), and run vihuela_eco2 that
+of ECO 2's plan, edit and tests (to commit 7a7a049), as runs/runs.csv names
+them. Every layout of the release run has the main build's checksum. The
+hand-off views read +7.9 ps of setup at SS at the top in plain OpenSTA on
 the router's extraction.
 
 | Target | Required | Release 1.1 | Release 1.3 | Run |
 |---|---|---|---|---|
-| Tile sign-off (spare base) | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (28 passed) | vihuela_spares |
-| Top sign-off (spare base) | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (30 passed) | vihuela_spares |
-| Top sign-off (ECO 2) | SIGNOFF PASS | -- | not yet: a whole run passed the 26 checks that it reached but LVS, which met a stale GDS, and was stopped before DRC, mutants, goals, levels and record; LVS and DRC on the GDS made again: LVS passed (7 of 7), and DRC had not finished when these figures were written | vihuela_eco2 |
-| Frozen against the start | spare base against release 1.1, ECO 2 against the spare base | -- | placement, pins, pin order, outline and clock tree kept (both spare levels); base layers, ports, pins, outline and V4 to Pad kept (ECO 2) | vihuela_spares, vihuela_eco2 |
-| Cells added, removed, moved; nets rerouted | spares only; then none | -- | tile 252, 0, 0, 18; top 854, 0, 0, 61 (the TIEHI cells drive no net and are not counted); ECO 2 0, 0, 0, 22 | vihuela_spares, vihuela_eco2 |
-| Spares, share of logic cells | about 1 to 2% (top bounded at 3%) | -- | tile 270 (1.08%); top 915 (2.54%) | vihuela_spares |
-| Reach from every logic cell | 25 um tile, 50 um top | -- | 24.7 um; 49.1 um | vihuela_spares |
+| Tile sign-off (spare base) | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) | vihuela_release_1_3 |
+| Top sign-off (spare base) | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (31 passed) | vihuela_release_1_3 |
+| Top sign-off (ECO 2) | SIGNOFF PASS | -- | **SIGNOFF PASS** (31 passed) | vihuela_release_1_3 |
+| Frozen against the start | spare base against release 1.1, ECO 2 against the spare base | -- | placement, pins, pin order, outline and clock tree kept (both spare levels); base layers, ports, pins, outline and V4 to Pad kept (ECO 2, 16 of 16) | vihuela_release_1_3 |
+| Cells added, removed, moved; nets rerouted | spares only; then none | -- | tile 252, 0, 0, 18; top 854, 0, 0, 61 (the TIEHI cells drive no net and are not counted); ECO 2 0, 0, 0, 22 | vihuela_release_1_3 |
+| Spares, share of logic cells | about 1 to 2% (top bounded at 3%) | -- | tile 270 (1.08%); top 915 (2.54%) | vihuela_release_1_3 |
+| Reach from every logic cell | 25 um tile, 50 um top | -- | 24.7 um; 49.1 um | vihuela_release_1_3 |
 | Masks changed by ECO 2 | only those of the layers it needs | -- | M1 to M4 and V1 to V3 (seven); V4 to Pad held | vihuela_eco2 |
-| Core clock, setup at SS | 1.0 GHz | tile +193.4 ps; top +49.3 ps; flat +61.9 ps | tile +193.4 ps; top +13.3 ps (ECO 2); flat +29.8 ps | vihuela_spares, vihuela_eco2 |
-| Hold at SS and FF | not negative | tile +4.8 ps; top +3.6 ps; flat +0.9 ps | tile +3.7 ps; top +3.6 ps (ECO 2); flat +1.0 ps | vihuela_spares, vihuela_eco2 |
-| BIST failure reported while running | within two cycles of the checker's mismatch | at the end only | RTL bench run `bist_running` passes, fails on release 1.1's RTL; netlist check's running case passes, fails on release 1.1's netlists | vihuela_eco2 |
-| Scan shift through every chain | every chain | 24 of 24; 210 of 210 | 24 of 24; 210 of 210 | vihuela_eco2 |
-| No unknown control output after reset | none | none | none | vihuela_eco2 |
-| Flops behind clock gates, SLVT share | at least 92%; at most 35% | 100.0% and 98.6%; 0% | 99.8% and 97.4% (spare flops count as ungated); 0% | vihuela_eco2 |
-| March BIST on the final netlist | passes, fails in the right group | passes | clean, two stuck-bit cases and the running report pass | vihuela_eco2 |
-| Idle and one-tile power | at most 15% and 25% | 2.3%; 22.0% | 2.3%; 22.0% | vihuela_eco2 |
-| Full-load power at TT (SRAM model) | -- | top 134.2 mW, tile 7.13 mW | top 134.2 mW, tile 7.13 mW | vihuela_eco2 |
-| Static IR drop at full load | tile 0.6%, top 1.8% | tile 0.298/0.316%; top 0.734/0.971% | tile 0.298/0.316%; top 0.734/0.971% | vihuela_eco2 |
-| IR drop of the hierarchy at 1.25 times full load | at most 3% per rail | 1.29%; 1.61% | 1.29%; 1.61% | vihuela_eco2 |
-| Instances | about 200,000 | 8 x 26,161 + 52,792 = 262,080 | 8 x 26,431 + 53,707 = 265,155 | vihuela_spares |
+| Core clock, setup at SS | 1.0 GHz | tile +193.4 ps; top +49.3 ps; flat +61.9 ps | tile +193.4 ps; top +13.3 ps (ECO 2); flat +29.8 ps | vihuela_release_1_3 |
+| Hold at SS and FF | not negative | tile +4.8 ps; top +3.6 ps; flat +0.9 ps | tile +3.7 ps; top +3.6 ps (ECO 2); flat +1.0 ps | vihuela_release_1_3 |
+| BIST failure reported while running | within two cycles of the checker's mismatch | at the end only | RTL bench run `bist_running` passes, fails on release 1.1's RTL; netlist check's running case passes (vihuela_release_1_3), fails on release 1.1's netlists | vihuela_eco2, vihuela_release_1_3 |
+| Scan shift through every chain | every chain | 24 of 24; 210 of 210 | 24 of 24; 210 of 210 | vihuela_release_1_3 |
+| No unknown control output after reset | none | none | none | vihuela_release_1_3 |
+| Flops behind clock gates, SLVT share | at least 92%; at most 35% | 100.0% and 98.6%; 0% | 99.8% and 97.4% (spare flops count as ungated); 0% | vihuela_release_1_3 |
+| March BIST on the final netlist | passes, fails in the right group | passes | clean, two stuck-bit cases and the running report pass | vihuela_release_1_3 |
+| Idle and one-tile power | at most 15% and 25% | 2.3%; 22.0% | 2.3%; 22.0% | vihuela_release_1_3 |
+| Full-load power at TT (SRAM model) | -- | top 134.2 mW, tile 7.13 mW | top 134.2 mW, tile 7.13 mW | vihuela_release_1_3 |
+| Static IR drop at full load | tile 0.6%, top 1.8% | tile 0.298/0.316%; top 0.734/0.971% | tile 0.298/0.316%; top 0.734/0.971% | vihuela_release_1_3 |
+| IR drop of the hierarchy at 1.25 times full load | at most 3% per rail | 1.29%; 1.61% | 1.29%; 1.61% | vihuela_release_1_3 |
+| Instances | about 200,000 | 8 x 26,161 + 52,792 = 262,080 | 8 x 26,431 + 53,707 = 265,155 | vihuela_release_1_3 |
 
 The following table compares the targets with what has been measured on
 release 1.1. Every figure names the run that gave it, and runs/runs.csv lists
@@ -264,8 +271,9 @@ Closed:
   tile and 61 at the top, every released cell and every released net's
   wiring kept, only the tie nets routed, with no DRC, wiring or antenna
   fault, and both levels **SIGNOFF PASS** in whole runs of
-  signoff/vihuela_tile_spares.toml (28 passed) and signoff/vihuela_spares.toml
-  (30 passed), with their frozen tables against release 1.1's DEFs. The
+  signoff/vihuela_tile_spares.toml (29 passed) and signoff/vihuela_spares.toml
+  (31 passed) in the release run (run vihuela_release_1_3), with their frozen
+  tables against release 1.1's DEFs. The
   spare report passes at both levels and is seen failing on bad cases in its
   tests.
 - ECO 2's RTL and top testbench patches: the testbench's `bist_running`
@@ -273,12 +281,23 @@ Closed:
   RTL with a term of the collection left out fail it too (run vihuela_eco2).
 - ECO 2 on the spare base (`make eco2`, run vihuela_eco2): 8 spares
   reconnected, 41 pins and 22 nets changed, no cell added, moved or
-  removed, V4 to Pad held, and the sign-off command's frozen, equivalence,
-  structure and slack checks passing in a partial run. The project's checks
+  removed, V4 to Pad held, and the ECO 2 top **SIGNOFF PASS** in a whole run
+  of signoff/vihuela_eco2.toml (31 passed), its frozen table keeping base_layers,
+  ports, pins, outline and V4 to Pad against the spare base (run
+  vihuela_release_1_3). The project's checks
   pass on the ECO 2 netlists: scan shift through all 210 chains, no unknown
   control output after reset, gated and SLVT shares, the BIST's clean,
   stuck-bit and running cases, flat timing in both modes at SS and FF, the
   power ratios and the power and IR reports of the three workloads.
+- The release run of 1.3: `make signoff` from a fresh clone of commit
+  872528b, in one invocation (run vihuela_release_1_3). Two earlier release
+  runs stopped: one at a start LEF that a fresh checkout had not yet made,
+  and one at the ECO 2 top's `record` item, for which runs/signoff.csv held
+  no row; the ECO 2 top passed its 30 other checks in that run. The
+  hand-off now reads the spare tile's constraints on sign-off's own wires,
+  which it had skipped as another layout, since the tile's run also lists
+  release 1.1's DEF as its frozen start (fixed in commit aa8ffec, with two
+  tests).
 - `make signoff` for release 1.3, `make signoff-1.1` and `make signoff-1.2`
   for the earlier releases, release 1.3's hand-off with the spare-cell
   lists, and chain definitions that list the spare flops apart and fail on
@@ -339,32 +358,26 @@ Closed:
   configurations, the directed tile testbench on the ECO sources, the lock
   and design checks of both grade configurations, a check that the grade's
   constraints are what their generator writes, and a check that every
-  document renders cleanly. A trial of the landing checks on commit d1293f2
-  in a clean clone with an empty HOME passed all 23 steps in 29.6 minutes,
-  with 6 jobs beside a whole sign-off run and the power reports on the same
-  machine. Release 1.3's five steps took 100 s of it, 66 s of them the ECO 2
-  testbench's run. The trial of commit c2181d9 passed 18 steps in
+  document renders cleanly. A trial of the landing checks on commit aa8ffec
+  in a clean clone with an empty HOME passed all 23 steps in 28.8 minutes,
+  with 6 jobs beside a release run and a partial sign-off run on the same
+  machine, and that of d1293f2 in 29.6 minutes beside a whole sign-off run.
+  Release 1.3's five steps took 100 s of the latter, 66 s of them the ECO 2
+  testbench's run; the rest of the rise from about 22 minutes came with the
+  load beside them. The trial of commit c2181d9 passed 18 steps in
   22.3 minutes beside a release run, that of bf3a2a5 17 steps in
   22.7 minutes and that of 5b3bd65 14 steps in 21.6 minutes. The grade
   has no tile placement of its own, so it adds no early check.
 
 Open and weaknesses (figures of release 1.1 from commit 6fffa05, of the
 grade from commit 2495c4f in run vihuela_release_1_2, of release 1.3 from
-the main build in runs vihuela_spares and vihuela_eco2):
+commit 872528b in run vihuela_release_1_3):
 
-- Release 1.3 has had no release run: `make signoff` has not yet run from a
-  clean checkout, so the byte-for-byte rebuild of the spare base and ECO 2
-  in one invocation is not yet shown. The spare stage gave the same DEFs
-  when built again into an empty folder.
-- The ECO 2 top has no whole run with SIGNOFF PASS yet. Its whole run
-  passed every check that it reached (bench, coverage, gatesim, equivalence,
-  rtl, structure, crossings, frozen, placement, routing, grid, macros,
-  parasitics, slack, corners, clocks, electrical, sdc, constrained,
-  exceptions, power and ir among them) but LVS, which failed because the GDS
-  was that of the first edit, without the hold pad: the sub-make that writes
-  it took the database as old. The flow now removes such a stale result, the
-  GDS was made again, and LVS and DRC ran on it as partial runs (LVS passed (7 of 7), and DRC had not finished when these figures were written).
-  The whole run was stopped before DRC, mutants, goals, levels and record.
+- The ECO 2 top's row in runs/signoff.csv, which its `record` item compares
+  with, was written by a partial run of the checks that give the recorded
+  figures (bench, size, placement, routing, power, slack, constrained,
+  exceptions) in the main build, on the layout that the release run made
+  again byte for byte, and not by a whole run.
 - The top's spares are 2.54% of its logic cells, above the 1 to 2% first
   planned, since the 50 um reach took 61 clusters (design review, case P2).
 - Sign-off's `cells_added` counts 252 and 854 cells, the spare counts of 270
