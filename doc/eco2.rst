@@ -78,12 +78,23 @@ base reads +2.4 ps and release 1.1 +0.9 ps. The edited top's extraction
 gives the top's clock tree 8 ps more delay to that register than the spare
 base's, from the same clock wires, with the same wire capacitance on the
 leaf net (9.704 fF against 9.703 fF) but its wires cut into more resistor
-segments. The cause of that difference was not found. ECO 2 therefore also puts a spare ``BUFx2`` in front of that
-register's data pin, from the cluster 20 um north of it, and its data net,
-which moves at both ends, is drawn again from its pins. A second pad, on
-``beat_count[9]`` at +0.4 ps, left that register 4.6 ps of setup and was
-taken out again. The change then takes 8 spares, and 41 pins change nets:
-18 of release cells, and 15 inputs and 8 outputs of spares.
+segments. The difference lies in the database and not in the wires. The
+edited top's database is read from DEF, which carries no layer resistance,
+and none is set in it afterwards, so the flat check's extraction guesses
+every layer's resistance from its size, with the vias 1.6 to 2.4 times as
+resistive as the platform's values that the spare base's database holds.
+With those values set, the edited top's clock reaches the register within
+0.01 ps of the spare base's, and its flat hold at SS reads +2.7 ps with the
+pad described below. Sign-off's own extraction gives both tops the same clock
+delay (run vihuela_eco2_clock_delay). The pad was taken on the first reading
+and stays, since the input paths into ``beat_count`` lie within 0.4 ps of
+zero hold in a flat reading of sign-off's extraction. ECO 2 puts a spare
+``BUFx2`` in front of that register's data pin, from the cluster 20 um north
+of it, and its data net, which moves at both ends, is drawn again from its
+pins. A second pad, on ``beat_count[9]`` at +0.4 ps, left that register
+4.6 ps of setup and was taken out again. The change then takes 8 spares, and
+41 pins change nets: 18 of release cells, and 15 inputs and 8 outputs of
+spares.
 
 Every net that gains or loses a pin was chosen with wires on M1 to M4 only in
 release 1.1, so that the change can be routed with every layer from V4 up
