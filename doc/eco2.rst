@@ -223,6 +223,19 @@ expects the stuck SRAM's bit and ``BIST_FAIL`` while ``BIST_BUSY`` is still 1,
 and it writes ``CLEAR`` during a BIST that follows a failing one. The run is
 expected to fail on release 1.1's RTL.
 
+The reference model has no ECO 2 patch, since nothing that it predicts
+changes. It covers the tile's generators and comparator, with the masks,
+signature, sticky bits and fail log, and the load order and fail-record
+format, and it writes the session vectors that both testbenches read. It has
+no model of the top's registers, and its March C- sequence serves only its
+own tests. The top testbench judges every BIST result by itself. The expected
+``BIST_FAIL_MAP`` and ``BIST_FAIL`` come from the run's stuck-bit arguments,
+which are also those given to the SRAM models, and the read at which each
+stuck bit first fails comes from the March order of the interface
+description, section 10. The vectors only record the stuck bits that their
+expected slices assume, and the testbench checks them against the run's. The
+vectors of ECO 2 are therefore those of ECO 1, file for file.
+
 6 Sign-off
 ==========
 
