@@ -266,4 +266,10 @@ eco2-project-checks: eco2 eco2-sources
 eco2-power-reports: eco2 eco2-sources
 	$(ECO2_CHECKS_MAKE) -j 3 power-reports
 
+# Release 1.3's power by level, unit, class and register group, on the
+# dumps of its power ratios
+.PHONY: eco2-breakdown
+eco2-breakdown: eco2 eco2-sources
+	$(ECO2_CHECKS_MAKE) -j 3 power-breakdown
+
 endif

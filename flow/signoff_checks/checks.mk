@@ -213,6 +213,32 @@ power-ratios: $(foreach workload,$(POWER_WORKLOADS),$(POWER_OUT)/$(workload).jso
 	    --commit $(CHECK_COMMIT) --summary $(POWER_OUT)/summary.txt
 
 # ------------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------------
+
+# Every cell's power and activity on the dumps of the power ratios, summed
+# by level, unit, class and register group.
+BREAKDOWN_OUT   ?= $(CHECKS_OUT)/breakdown
+BREAKDOWN_FILES  = cells.json total.json activity
+
+$(foreach workload,$(POWER_WORKLOADS),$(eval $(BREAKDOWN_OUT)/$(workload).activity: $(POWER_DUMP_$(workload))))
+
+$(BREAKDOWN_OUT)/%.activity: $(CHECK_INPUTS) $(POWER_SDC) flow/signoff_checks/breakdown.tcl flow/signoff_checks/read_flat.tcl
+	@mkdir -p $(@D)
+	@echo "power of every cell in the $* run"
+	@export $(call check_env,TT) POWER_SDC=$(POWER_SDC) POWER_SCOPE=$(POWER_SCOPE) POWER_DUMP=$(POWER_DUMP_$*) \
+	    BREAKDOWN_REPORT=$(basename $@); \
+	$(PNR_RUN) -log $(basename $@).log flow/signoff_checks/breakdown.tcl > /dev/null || \
+	    { grep -E 'ERROR|Error' $(basename $@).log | tail -n 5; exit 1; }
+
+.PHONY: power-breakdown
+power-breakdown: $(foreach workload,$(POWER_WORKLOADS),$(BREAKDOWN_OUT)/$(workload).activity) $(CHECK_SOURCE)
+	@python3 flow/signoff_checks/power_breakdown.py --netlists $(CHECK_NETLISTS) --top $(CHECK_TOP) \
+	    --workloads $(foreach workload,$(POWER_WORKLOADS),$(workload)=$(BREAKDOWN_OUT)/$(workload)) \
+	    $(if $(CHECK_SOURCE),--source $(CHECK_SOURCE)) --commit $(CHECK_COMMIT) \
+	    --summary $(BREAKDOWN_OUT)/summary.txt --json $(BREAKDOWN_OUT)/summary.json
+
+# ------------------------------------------------------------------------
 # Power reports
 # ------------------------------------------------------------------------
 
