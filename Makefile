@@ -23,7 +23,7 @@ TILE_RTL ?= $(RTL_ROOT)/common/clock_gate.sv $(sort $(wildcard $(RTL_ROOT)/tile/
 export FLOW_DIR PLATFORM_DIR DESIGN LEF_FILES DONT_USE_CELLS PLACE_SITE TAP_CELL TAP_DISTANCE
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY THREADS
 export SCAN_PLAIN_FLOP SCAN_FLOP SCAN_ENABLE SCAN_CHAINS SCAN_MAX_LENGTH SCAN_OUT_GATE
-export LIBS_SS LIBS_TT LIBS_FF CLOCK_PORT CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
+export LIBS_SS LIBS_TT LIBS_FF CLOCK_PORT CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFERS RECOVER_POWER SETUP_MARGIN HOLD_MARGIN
 export ROUTING_ADJUSTMENT TOP_LAYER FILL_CELLS
 
 .PHONY: all synth-tile floorplan-tile scan-tile pdn-tile gpl-tile stitch-tile place-tile \
@@ -81,12 +81,13 @@ FLOORPLAN_FILES = $(TILE)/synth.v flow/tile/floorplan.py flow/tile/floorplan.tcl
                   $(FLOW_DIR)/common/libraries.tcl $(SYNTH_SDC)
 
 $(TILE)/floorplan.sig: $(TILE)/synth.v FORCE
-	$(call signature,$(UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(TAP_DISTANCE) $(PIN_LAYERS) $(LEF_FILES),$(FLOORPLAN_FILES))
+	$(call signature,$(UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(TAP_DISTANCE) $(PIN_LAYERS) $(LEF_FILES) $(TILE_DIE),$(FLOORPLAN_FILES))
 
 $(TILE)/floorplan.odb: $(TILE)/floorplan.sig
 	@python3 flow/tile/floorplan.py --netlist $(TILE)/synth.v --lef $(CELL_LEF) \
 	    --utilization $(UTILIZATION) --aspect $(ASPECT) --margin $(CORE_MARGIN) \
-	    --pin-layers $(PIN_LAYERS) --outline-tcl $(TILE)/outline.tcl --pins-tcl $(TILE)/pins.tcl
+	    --pin-layers $(PIN_LAYERS) $(if $(TILE_DIE),--die $(TILE_DIE)) --outline-tcl $(TILE)/outline.tcl \
+	    --pins-tcl $(TILE)/pins.tcl
 	@export NETLIST=$(TILE)/synth.v OUTLINE_TCL=$(TILE)/outline.tcl PINS_TCL=$(TILE)/pins.tcl \
 	    LIB_FILES="$(LIBS_SS)" SDC_FILE=$(SYNTH_SDC); \
 	$(call pnr_stage,flow/tile/floorplan.tcl,-,$@,floorplan)
@@ -167,7 +168,7 @@ early-tile: $(TILE)/place.odb
 # Clock tree, global route, detailed route and fill
 # ------------------------------------------------------------------------
 
-$(eval $(call stage_rule,cts,place,$(CLOCK_PORT) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN),$(REPAIR_CORNERS)))
+$(eval $(call stage_rule,cts,place,$(CLOCK_PORT) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CTS_BUFFERS) $(RECOVER_POWER),$(REPAIR_CORNERS)))
 $(eval $(call stage_rule,global_route,cts,$(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN),$(REPAIR_CORNERS)))
 $(eval $(call stage_rule,route,global_route,$(TOP_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN),$(REPAIR_CORNERS)))
 $(eval $(call stage_rule,final,route,$(FILL_CELLS)))
@@ -261,4 +262,5 @@ FORCE:
 -include flow/grade/grade.mk
 -include flow/spares/spares.mk
 -include flow/eco2/eco2.mk
+-include flow/power/power.mk
 -include flow/handoff/handoff.mk

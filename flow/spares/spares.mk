@@ -6,7 +6,7 @@
 # off and routed with every released wire held, so that ECO 2 and later
 # metal-only changes find gates nearby.
 
-SPARES      = $(BUILD)/spares
+SPARES     ?= $(BUILD)/spares
 SPARES_TILE = $(SPARES)/$(DESIGN)
 SPARES_TOP  = $(SPARES)/$(TOP_DESIGN)
 
@@ -24,9 +24,9 @@ ifeq ($(ECO_SUBMAKE),)
 # They are made by make eco only where they are missing: their sources are
 # newer than the databases in a fresh checkout, and make would otherwise
 # take the release's layouts for out of date.
-SPARES_TILE_START     = $(ECO_TILE)
+SPARES_TILE_START    ?= $(ECO_TILE)
 SPARES_TOP_START      = $(ECO_TOP)
-SPARES_TILE_START_SHA = b0cb24c7b13de09080bc4e306b21135bff6d2a1ec3e41f70894d8a4ddc19aead
+SPARES_TILE_START_SHA ?= b0cb24c7b13de09080bc4e306b21135bff6d2a1ec3e41f70894d8a4ddc19aead
 SPARES_TOP_START_SHA  = $(ECO_TOP_START_SHA)
 
 spares_missing = $(foreach file,$(1),$(if $(wildcard $(file)),,$(file)))

@@ -40,6 +40,8 @@ SYNTH_SDC = constraints/$(DESIGN).func.sdc
 # Floorplan
 # ------------------------------------------------------------------------
 
+# A later implementation inside a released outline gives it as TILE_DIE,
+# width and height in um.
 UTILIZATION  = 0.52
 ASPECT       = 2.0
 CORE_MARGIN  = 1.08
@@ -81,6 +83,11 @@ REPAIR_CORNERS = SS FF
 CLOCK_PORT   = clk
 CTS_MAX_SKEW = 40
 CTS_MAX_SLEW = 40
+
+# Tree buffers and a share of the paths given back for power, both left to
+# the tools when empty
+CTS_BUFFERS   =
+RECOVER_POWER =
 
 # Slack kept in hand on estimated wires, in ps
 SETUP_MARGIN = 20

@@ -50,7 +50,11 @@ puts "cts: [$root getName] at [expr {double($x) / $micron}] [expr {double([$box 
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+set tree_options [list -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)]
+if {[info exists ::env(CTS_BUFFERS)] && $::env(CTS_BUFFERS) ne ""} {
+    lappend tree_options -buf_list $::env(CTS_BUFFERS)
+}
+clock_tree_synthesis {*}$tree_options
 report_cts
 
 # The port budgets follow the tree from here: the constraints are read
@@ -67,6 +71,12 @@ report_clock_skew -digits 1
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Slack beyond the setup margin given back for power, where the plan asks
+if {[info exists ::env(RECOVER_POWER)] && $::env(RECOVER_POWER) ne ""} {
+    repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 
 detailed_placement
 check_placement -verbose

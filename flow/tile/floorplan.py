@@ -105,6 +105,8 @@ def main():
     parser.add_argument("--stim-end", type=float, default=0.66,
                         help="share of the width at which the stimulus pins end")
     parser.add_argument("--pin-layers", nargs=2, default=("M5", "M4"), help="vertical, horizontal")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="a given outline in um, in place of the one that the area gives")
     parser.add_argument("--outline-tcl", required=True)
     parser.add_argument("--pins-tcl", required=True)
     args = parser.parse_args()
@@ -136,8 +138,14 @@ def main():
     if args.site not in sizes:
         sys.exit(f"floorplan: no LEF size for site {args.site}")
     site_width, row_height = sizes[args.site]
-    die_width, die_height = outline(area + growth, args.utilization, args.aspect,
-                                    args.margin, site_width, row_height)
+    if args.die:
+        die_width, die_height = args.die
+        if abs(die_width / site_width - round(die_width / site_width)) > 1e-6 or \
+                abs(die_height / row_height - round(die_height / row_height)) > 1e-6:
+            sys.exit(f"floorplan: a die of {die_width} x {die_height} um is not on the site grid")
+    else:
+        die_width, die_height = outline(area + growth, args.utilization, args.aspect,
+                                        args.margin, site_width, row_height)
     core = (args.margin, args.margin, die_width - args.margin, die_height - args.margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
