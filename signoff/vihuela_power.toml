@@ -1,0 +1,138 @@
+# ------------------------------------------------------------------------
+# vihuela_power.toml    Sign-off of the top level of release 1.4
+# ------------------------------------------------------------------------
+
+include  = ["signoff/vihuela.limits.toml", "signoff/vihuela.power.toml", "$macros"]
+design   = "$design"
+
+# The top's DEF holds some 400,000 instances with its fillers, so every
+# tool of the run gets three times its usual time.
+patience = 3
+
+# The top is the ECO 2 top's routed layout with the tile of release 1.4,
+# which has its own whole run. -D build=... judges a trial layout.
+[vars]
+design      = "designs/vihuela_power.json"
+build       = "build/power/vihuela"
+synth       = "build/eco2/synth/synth.v"
+base        = "build/eco2/vihuela"
+tile_views  = "build/power/spares/vihuela_tile/views"
+tile_gds    = "build/power/spares/vihuela_tile/vihuela_tile.gds"
+tile_report = "build/signoff_tile_power_whole/report.json"
+
+# Power and IR drop are taken over the full-load compare of the workload run.
+# The one-tile and idle reports name another run and its window.
+power_run   = "test=workload,seed=1"
+power_from  = "compare_start_ns"
+power_to    = "compare_end_ns"
+
+# Power of the SRAMs and tiles, with every SRAM reading. The idle report takes
+# signoff/vihuela.macros_idle.toml, and the one-tile report keeps this one,
+# which overstates the seven idle groups.
+macros      = "signoff/vihuela.macros_full.toml"
+
+# The ECO 2 top's layout, and the synthesis of ECO 2's RTL that
+# equivalence compares it with: the power patch changes the tile alone.
+[files]
+synth = "$synth"
+def   = "$build/final.def"
+gds   = "$build/final.gds"
+
+# ------------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------------
+
+# The top's layout is release 1.3's on every layer: only the tile inside
+# it is new.
+[frozen]
+start  = "$base/final.def"
+keep   = ["ports", "netlist", "base_layers", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 0
+
+# ------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------
+
+# The supply bumps are in signoff/vihuela.power.toml.
+[power]
+workload = "$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
+
+# ------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+# The tile's own whole run on the same GDS and RTL, which levels needs
+[[macro]]
+name   = "vihuela_tile"
+lef    = "$tile_views/vihuela_tile.lef"
+gds    = "$tile_gds"
+lib    = { slow = "$tile_views/vihuela_tile_SS.lib", typical = "$tile_views/vihuela_tile_TT.lib", fast = "$tile_views/vihuela_tile_FF.lib" }
+report = "$tile_report"
+
+# ------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vihuela.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vihuela.shift.sdc"]
+
+# ------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.request", "*.acknowledge"]
+reason = "ring node handshake: the request into core_clk and the acknowledge back into ring_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.tile_rst", "u_core_reset.u_sync.u_second"]
+reason = "each ring node sees its target's reset (a tile's rst, or the core reset for node 8) through a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*.hold_write", "*.hold_addr", "*.hold_wdata", "*.read_hold"]
+reason = "access fields and read data are held stable while the request or the acknowledge is up, and are taken only after its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "outside resets, asserted and released through the two-flop synchronizers of reset_sync"
+
+# ------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own scan chains are swapped and stitched in the layout; the tiles' chains arrive stitched in their views"
