@@ -18,6 +18,7 @@ failures=()
 step() {
     local name=$1
     shift
+    local start=$SECONDS
     echo "== $name: $*"
     if "$@" > "$out/$name.log" 2>&1; then
         passed=$((passed + 1))
@@ -27,6 +28,7 @@ step() {
         failures+=("$name")
         tail -n 40 "$out/$name.log"
     fi
+    echo "== $name took $((SECONDS - start)) s"
 }
 
 # Model, floorplan check and flow gates
