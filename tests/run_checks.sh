@@ -71,6 +71,11 @@ step eco2_sources make eco2-sources
 step top_eco2_design signoff run -j "$side_jobs" signoff/vihuela_eco2.toml --only lock,design --out "$out/top_eco2_design"
 step top_eco2_bist signoff run -j "$side_jobs" signoff/vihuela_eco2.toml --only lock,design,bench -D design=designs/vihuela_eco2_bist.json --out "$out/top_eco2_bist"
 
+# Release 1.4: both levels' configurations on the power patch's sources
+step power_sources make power-sources
+step tile_power_design signoff run -j "$side_jobs" signoff/vihuela_tile_power.toml --only lock,design --out "$out/tile_power_design"
+step top_power_design signoff run -j "$side_jobs" signoff/vihuela_power.toml --only lock,design --out "$out/top_power_design"
+
 # Tile through placement, with equivalence and its gates
 step tile_flow make ci-tile
 step tile_gates make ci-gates-tile
