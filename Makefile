@@ -24,7 +24,7 @@ export FLOW_DIR PLATFORM_DIR DESIGN LEF_FILES DONT_USE_CELLS PLACE_SITE TAP_CELL
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY THREADS
 export SCAN_PLAIN_FLOP SCAN_FLOP SCAN_ENABLE SCAN_CHAINS SCAN_MAX_LENGTH SCAN_OUT_GATE
 export LIBS_SS LIBS_TT LIBS_FF CLOCK_PORT CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFERS RECOVER_POWER SETUP_MARGIN HOLD_MARGIN
-export ROUTING_ADJUSTMENT TOP_LAYER FILL_CELLS
+export ROUTING_ADJUSTMENT TOP_LAYER FILL_CELLS HOLD_DELAY_CELLS
 
 .PHONY: all synth-tile floorplan-tile scan-tile pdn-tile gpl-tile stitch-tile place-tile \
         timing-tile check-tile equiv-tile ci-tile early-tile cts-tile groute-tile route-tile \
@@ -81,12 +81,13 @@ FLOORPLAN_FILES = $(TILE)/synth.v flow/tile/floorplan.py flow/tile/floorplan.tcl
                   $(FLOW_DIR)/common/libraries.tcl $(SYNTH_SDC)
 
 $(TILE)/floorplan.sig: $(TILE)/synth.v FORCE
-	$(call signature,$(UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(TAP_DISTANCE) $(PIN_LAYERS) $(LEF_FILES) $(TILE_DIE),$(FLOORPLAN_FILES))
+	$(call signature,$(UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(TAP_DISTANCE) $(PIN_LAYERS) $(LEF_FILES) $(TILE_DIE),$(FLOORPLAN_FILES) $(TILE_PINS_DEF))
 
 $(TILE)/floorplan.odb: $(TILE)/floorplan.sig
 	@python3 flow/tile/floorplan.py --netlist $(TILE)/synth.v --lef $(CELL_LEF) \
 	    --utilization $(UTILIZATION) --aspect $(ASPECT) --margin $(CORE_MARGIN) \
-	    --pin-layers $(PIN_LAYERS) $(if $(TILE_DIE),--die $(TILE_DIE)) --outline-tcl $(TILE)/outline.tcl \
+	    --pin-layers $(PIN_LAYERS) $(if $(TILE_DIE),--die $(TILE_DIE)) $(if $(TILE_PINS_DEF),--pins-from $(TILE_PINS_DEF)) \
+	    --outline-tcl $(TILE)/outline.tcl \
 	    --pins-tcl $(TILE)/pins.tcl
 	@export NETLIST=$(TILE)/synth.v OUTLINE_TCL=$(TILE)/outline.tcl PINS_TCL=$(TILE)/pins.tcl \
 	    LIB_FILES="$(LIBS_SS)" SDC_FILE=$(SYNTH_SDC); \
@@ -168,9 +169,9 @@ early-tile: $(TILE)/place.odb
 # Clock tree, global route, detailed route and fill
 # ------------------------------------------------------------------------
 
-$(eval $(call stage_rule,cts,place,$(CLOCK_PORT) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CTS_BUFFERS) $(RECOVER_POWER),$(REPAIR_CORNERS)))
-$(eval $(call stage_rule,global_route,cts,$(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN),$(REPAIR_CORNERS)))
-$(eval $(call stage_rule,route,global_route,$(TOP_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN),$(REPAIR_CORNERS)))
+$(eval $(call stage_rule,cts,place,$(CLOCK_PORT) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CTS_BUFFERS) $(RECOVER_POWER) $(HOLD_DELAY_CELLS),$(REPAIR_CORNERS)))
+$(eval $(call stage_rule,global_route,cts,$(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_DELAY_CELLS),$(REPAIR_CORNERS)))
+$(eval $(call stage_rule,route,global_route,$(TOP_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_DELAY_CELLS),$(REPAIR_CORNERS)))
 $(eval $(call stage_rule,final,route,$(FILL_CELLS)))
 
 # stage, wires that its reports time, whether it has a clock tree

@@ -33,3 +33,8 @@ read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# delay cells that a later implementation gives back to repair
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+}

@@ -41,7 +41,8 @@ SYNTH_SDC = constraints/$(DESIGN).func.sdc
 # ------------------------------------------------------------------------
 
 # A later implementation inside a released outline gives it as TILE_DIE,
-# width and height in um.
+# width and height in um, and the released DEF whose pins it keeps as
+# TILE_PINS_DEF.
 UTILIZATION  = 0.52
 ASPECT       = 2.0
 CORE_MARGIN  = 1.08
@@ -88,6 +89,9 @@ CTS_MAX_SLEW = 40
 # the tools when empty
 CTS_BUFFERS   =
 RECOVER_POWER =
+
+# Delay cells taken back from the cells kept out, for hold repair
+HOLD_DELAY_CELLS =
 
 # Slack kept in hand on estimated wires, in ps
 SETUP_MARGIN = 20

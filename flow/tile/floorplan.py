@@ -92,6 +92,39 @@ def pin_script(width, stim_share, layers):
     return "\n".join(lines)
 
 
+def released_pins(def_path):
+    """OpenROAD commands that put every signal pin where a released DEF has it."""
+    text = open(def_path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
+    lines = [
+        "# ------------------------------------------------------------------------",
+        "# pins.tcl    Tile pins as released, written by flow/tile/floorplan.py",
+        "# ------------------------------------------------------------------------",
+        "",
+        f"# from {def_path}",
+    ]
+    count = 0
+    for entry in section.split(";"):
+        head = re.match(r"\s*-\s+(\S+)\s+\+ NET", entry)
+        if not head or "+ SPECIAL" in entry:
+            continue
+        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        if not shape or not place or place.group(3) != "N":
+            sys.exit(f"floorplan: pin {head.group(1)} of {def_path} has no shape and placement in N")
+        layer = shape.group(1)
+        x0, y0, x1, y1 = (int(value) for value in shape.groups()[1:])
+        x, y = int(place.group(1)), int(place.group(2))
+        lines.append(f"place_pin -pin_name {{{head.group(1)}}} -layer {layer}"
+                     f" -location {{{(x + (x0 + x1) / 2) / units:.3f} {(y + (y0 + y1) / 2) / units:.3f}}}"
+                     f" -pin_size {{{(x1 - x0) / units:.3f} {(y1 - y0) / units:.3f}}}")
+        count += 1
+    if count == 0:
+        sys.exit(f"floorplan: no signal pin in {def_path}")
+    return "\n".join(lines + [""])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
@@ -107,6 +140,8 @@ def main():
     parser.add_argument("--pin-layers", nargs=2, default=("M5", "M4"), help="vertical, horizontal")
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="a given outline in um, in place of the one that the area gives")
+    parser.add_argument("--pins-from", metavar="DEF",
+                        help="a released DEF whose pins are kept, in place of the pins' edges")
     parser.add_argument("--outline-tcl", required=True)
     parser.add_argument("--pins-tcl", required=True)
     args = parser.parse_args()
@@ -166,7 +201,8 @@ def main():
         ]))
 
     with open(args.pins_tcl, "w") as handle:
-        handle.write(pin_script(die_width, args.stim_end, args.pin_layers))
+        handle.write(released_pins(args.pins_from) if args.pins_from else
+                     pin_script(die_width, args.stim_end, args.pin_layers))
 
     print(f"floorplan: {sum(counts.values())} cells, {flops} flops, {area:.1f} + {growth:.1f} um2,"
           f" die {die_width:.3f} x {die_height:.3f} um, core {core_area:.1f} um2,"
