@@ -247,19 +247,25 @@ handoff: handoff-views
 # Whole sign-off
 # ------------------------------------------------------------------------
 
-# Release 1.3: release 1.0 is built to GDS, ECO 1 is applied, the spares are
-# added to both levels and ECO 2 is made on them. The spare base's levels
-# and the ECO 2 top each get a whole run of the sign-off command (the tile
-# first, since the top's runs read its report), the project's own checks run
-# on the ECO 2 netlists, and release 1.3's views are collected. The first
-# failure stops the target. make signoff-1.1 and make signoff-1.2 sign off
-# the earlier releases as they were signed off.
+# Release 1.4: release 1.0 is built to GDS, ECO 1 is applied, the spares are
+# added to both levels, ECO 2 is made on them, and the tile is built again
+# with the power patch inside the ECO 2 top. Both release 1.4 levels get a
+# whole run of the sign-off command (the tile first, since the top's run
+# reads its report), the project's own checks run on their netlists, and
+# release 1.4's views are collected. The first failure stops the target.
+# make signoff-1.1 to make signoff-1.3 sign off the earlier releases as they
+# were signed off.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_TILE_OUT = $(BUILD)/signoff_tile_whole
 SIGNOFF_TOP_OUT  = $(BUILD)/signoff_top_whole
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 signoff:
+	$(MAKE) --no-print-directory power-signoff
+	$(MAKE) --no-print-directory handoff-1.4
+
+# the spare base and ECO 2, their checks and views
+signoff-1.3:
 	$(MAKE) --no-print-directory spares-signoff
 	$(MAKE) --no-print-directory eco2-signoff
 	$(MAKE) --no-print-directory handoff-1.3

@@ -15,14 +15,15 @@ POWER_SPARE_TILE = $(POWER_SPARES)/$(DESIGN)
 POWER_TOP        = $(POWER)/$(TOP_DESIGN)
 POWER_RTL_PATCH ?= eco/power_rtl.patch
 
-# Release 1.3's outline, the frozen top's budgets and the plan's layout fix
+# Release 1.3's outline and pins, the frozen top's budgets and the plan's
+# layout fix
 POWER_TILE_DIE      = 133.38 66.69
 POWER_TILE_SDC      = $(POWER)/$(DESIGN).func.sdc
 POWER_TILE_SETTINGS = CTS_MAX_SLEW=60
 
 # The spare stage starts from the new tile, whose DEF must be the one
 # that release 1.4 was signed off with.
-POWER_TILE_SHA ?= 13769d2817d36574a1bf6b575b86651a4b570403b2cbff39a04bf2f63025fd46
+POWER_TILE_SHA ?= 6063ad026cafe73fd12f91f4a17e086602185eded1a0c8a9019923329c0bd818
 
 POWER_SIGNOFF_TILE_OUT = $(BUILD)/signoff_tile_power_whole
 POWER_SIGNOFF_TOP_OUT  = $(BUILD)/signoff_top_power_whole
@@ -57,7 +58,8 @@ power-sources: $(POWER_SRC)/applied
 # ------------------------------------------------------------------------
 
 POWER_TILE_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 TILE=$(POWER_TILE) RTL_ROOT=$(POWER_SRC)/rtl \
-                  TILE_DIE="$(POWER_TILE_DIE)" SYNTH_SDC=$(POWER_TILE_SDC) $(POWER_TILE_SETTINGS)
+                  TILE_DIE="$(POWER_TILE_DIE)" TILE_PINS_DEF=$(SPARES_TILE)/final.def SYNTH_SDC=$(POWER_TILE_SDC) \
+                  $(POWER_TILE_SETTINGS)
 
 $(POWER_TILE_SDC): $(SYNTH_SDC) flow/power/tile_budgets.sdc
 	@mkdir -p $(@D)
@@ -67,9 +69,14 @@ $(POWER_TILE_SDC): $(SYNTH_SDC) flow/power/tile_budgets.sdc
 power-tile-layout: power-sources $(POWER_TILE_SDC)
 	@$(POWER_TILE_MAKE) ci-tile route-tile views-tile
 
-# The spare stage's own rules, on the new tile
+# The spare stage's own rules, on the new tile. Release 1.3's grid left
+# cells of the new placement 26.6 um from a cluster, since two clusters by
+# the south edge found their free sites 2 to 4 um north of their points;
+# its first row shifted by a tenth of the pitch keeps every cell within
+# 25 um with the same 18 clusters.
+POWER_SPARES_GRID = --grid 1.08 1.08 132.3 65.61 21.87 21.51 0.1 0
 POWER_SPARES_MAKE = $(MAKE) --no-print-directory SPARES=$(POWER_SPARES) SPARES_TILE_START=$(POWER_TILE) \
-                    SPARES_TILE_START_SHA=$(POWER_TILE_SHA)
+                    SPARES_TILE_START_SHA=$(POWER_TILE_SHA) SPARES_TILE_GRID="$(POWER_SPARES_GRID)"
 
 power-tile: power-tile-layout
 	@test -n "$(POWER_TILE_SHA)" || { echo "POWER_TILE_SHA names no tile DEF"; exit 1; }
@@ -142,5 +149,27 @@ power-signoff: power power-sources
 	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP_DESIGN)_power.toml --out $(POWER_SIGNOFF_TOP_OUT) \
 	    -D tile_report=$(POWER_SIGNOFF_TILE_OUT)/report.json
 	$(MAKE) --no-print-directory power-checks
+
+# ------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------
+
+# Release 1.4's views go beside the earlier releases', by the same rules,
+# with the new tile's chains and spare-cell list and the ECO 2 top's list.
+HANDOFF_1_4 = $(HANDOFF)/release_1_4
+
+.PHONY: handoff-1.4
+handoff-1.4: power $(POWER_SPARE_TILE)/spare_report.txt $(ECO2_TOP)/spare_cells.txt
+	@$(MAKE) --no-print-directory ECO_SUBMAKE=1 HANDOFF=$(HANDOFF_1_4) TOP_BUILD=$(POWER_TOP) \
+	    -o $(POWER_SPARE_TILE)/final.odb -o $(POWER_TOP)/final.odb -o $(POWER_TOP)/final.gds \
+	    TOP_TILE_GDS=$(POWER_SPARE_TILE)/$(DESIGN).gds TILE_VIEWS=$(POWER_SPARE_TILE)/views \
+	    HANDOFF_TILE_SOURCE=$(POWER_SPARE_TILE) HANDOFF_TOP_SOURCE=$(POWER_TOP) \
+	    HANDOFF_TILE_SIGNOFF=$(POWER_SIGNOFF_TILE_OUT) HANDOFF_TOP_SIGNOFF=$(POWER_SIGNOFF_TOP_OUT) \
+	    HANDOFF_TILE_STITCH=$(POWER_TILE)/scan_chains.txt HANDOFF_TOP_STITCH=$(TOP_BUILD)/scan_chains.txt \
+	    HANDOFF_TILE_EXTRA=$(POWER_SPARE_TILE)/spares.txt:$(DESIGN).spares.txt \
+	    HANDOFF_TOP_EXTRA=$(ECO2_TOP)/spare_cells.txt:$(TOP_DESIGN).spares.txt \
+	    handoff-views
+
+handoff: handoff-1.4
 
 endif

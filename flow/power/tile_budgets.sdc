@@ -8,7 +8,9 @@
 # sooner and whose readback and scan inputs held longer than the tile's
 # budgets ask. A tile built to its budgets alone missed the top's setup at
 # SS on the drain data by 46 ps and its hold at FF on the readback by
-# 8.7 ps, so these three budgets are tighter.
+# 8.7 ps, so these budgets are tighter. With the faster drain outputs the
+# top then missed hold at FF on them by 0.3 ps, so they keep 10 ps more.
 set_output_delay {*}$outside -max 220 [get_ports {drain_valid drain_data* drain_last busy reg_rdata*}]
+set_output_delay {*}$outside -min -20 [get_ports {drain_valid drain_data* drain_last busy reg_rdata*}]
 set_input_delay  {*}$outside -min -5  [get_ports frame_rdata*]
 set_input_delay  {*}$outside -min -5  [get_ports {scan_en scan_in*}]
