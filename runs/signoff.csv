@@ -144,6 +144,21 @@ vihuela_tile_eco1,setup_slack_ns,0.193382
 vihuela_tile_eco1,synth_cells,18406
 vihuela_tile_eco1,timed_endpoints,47211
 vihuela_tile_eco1,wire_length_um,169514
+vihuela_tile_power,bench_compare_end_ns,584.5
+vihuela_tile_power,bench_compare_start_ns,72.5
+vihuela_tile_power,bench_stim_latency_cycles,5
+vihuela_tile_power,cell_area_um2,5133.9
+vihuela_tile_power,core_area_um2,8467.63
+vihuela_tile_power,die_area_um2,8895.11
+vihuela_tile_power,excepted_endpoints,0
+vihuela_tile_power,exceptions,2
+vihuela_tile_power,hold_slack_ns,0.005664
+vihuela_tile_power,period_ns,1
+vihuela_tile_power,power_mw,6.68092
+vihuela_tile_power,setup_slack_ns,0.15445
+vihuela_tile_power,synth_cells,19026
+vihuela_tile_power,timed_endpoints,47217
+vihuela_tile_power,wire_length_um,171109
 vihuela_tile_spares,bench_compare_end_ns,584.5
 vihuela_tile_spares,bench_compare_start_ns,72.5
 vihuela_tile_spares,bench_stim_latency_cycles,5
