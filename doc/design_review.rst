@@ -478,3 +478,100 @@ a ``CLEAR``, the clock gates' enables, the ring's read crossing (the read
 data is a copy taken at the read strobe and held through the handshake), the
 gate-level functions against the RTL, the cluster's contents, the tile's
 reach, the tie cells' loads and the gated share with the spares.
+
+The power recovery plan of release 1.4 (Vihuela-DFT release 1.4: power
+recovery, sections 1 to 5) was read against the requirements and the
+specification, with release 1.3's breakdown and timing, by an engineer with
+no part in it. The cases of the following table came out of the reading,
+which ran while the first trial tiles were built, and the plan was changed
+as each fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The error register's per-byte gates (W1) take three levels of logic
+       after the readback XOR, and in flat timing at SS the readback has
+       156 ps on its worst bit, arriving 584 ps after the tile's mean
+       through the top's port buffers and delay cells. With the gate's
+       earlier clock and longer setup the enables miss by up to 126 ps,
+       which the tile's own budget of 450 ps does not show.
+     - High
+     - W1 dropped; the error register stays as released.
+     - Trials A to D (run vihuela_power_trials)
+   * - Q2
+     - The savings leave out W1's own enables on nets that pulse in every
+       cycle (at least 0.8 mW) and the new gates' clock pins (0.3 mW), and
+       W6 can save at most 1.47 mW, so the estimate of 7.0 mW is 4.7 to
+       6.1 mW and the 10% target is not shown.
+     - High
+     - Each fix measured on the routed tile with the breakdown; the target
+       is missed and stands in the pending list with the best figure.
+     - Run vihuela_power_trials; signoff/pending
+   * - Q3
+     - The new tree cannot match release 1.3's register arrival at SS and
+       FF at once, and "within a few ps" is not a check. The frozen top's
+       margins across the tile boundary are 9.7 to 15.1 ps of hold at FF.
+     - Medium
+     - Each trial's register latency compared with release 1.3's at SS and
+       FF, and the frozen top's own reports read on the trial tile's views;
+       the trials whose tree came 13 ps or more later were dropped.
+     - Run vihuela_power_trials, top setup and hold columns
+   * - Q4
+     - The plan's settings did not exist, the delay cells are barred from
+       every stage, and a change of the tile's scripts could change
+       release 1.3.
+     - Medium
+     - Settings added as empty variables (TILE_DIE, CTS_BUFFERS,
+       RECOVER_POWER) and set only in the release 1.4 stage; release 1.0's
+       tile rebuilt with the changed scripts gives its DEF byte for byte.
+       The delay cells are given back to repair only in a trial
+       (HOLD_DELAY_CELLS), which was not kept.
+     - ``make power``; the rebuilt tile's DEF checksum (70ccda204c0c)
+   * - Q5
+     - In the one-tile run the readback toggles in all eight tiles, so
+       logic on it in the seven idle tiles raises the one-tile power.
+     - Low
+     - Measured in every trial. With the frozen top's readback budget the
+       one-tile power rose to 17.93 mW against 17.72 mW in the layout of
+       ``make power``, and it stands in the pending list.
+     - Run vihuela_power_trials; signoff/pending
+   * - Q6
+     - The spares' reach had 0.3 um in hand on release 1.3's placement and
+       is not certain on a new one.
+     - Low
+     - The spare report's reach check runs on the new tile. Release 1.3's
+       grid left cells 26.6 um away, and with its first row shifted by a
+       tenth of the pitch the same 18 clusters reach every cell within
+       24.4 um.
+     - Spare report of ``make power``
+   * - Q7
+     - A chip team needs to know that every tile mask changes, that the
+       chains are stitched again so release 1.3's scan patterns no longer
+       apply, that the tile's views change, and whether the function is
+       proved equal.
+     - Low
+     - Stated in the power recovery description, section 7; no
+       equivalence proof between the two tiles was run.
+     - Power recovery description, section 7
+   * - Q8
+     - The cost of W5 named a comparison that the patch does not have, and
+       the specification's gate table says a register group's gate opens
+       while the group loads.
+     - Low
+     - W5's row corrected (42 flops, an OR of five terms); the
+       specification's gate table gives the release 1.4 gates.
+     - Specification, section 4.2
+
+The reading also found the patched RTL's registers equal to release 1.3's
+at every edge (a lockstep simulation of both tiles for 240,000 cycles with
+random resets, clears, mask writes, fails and back-pressure), the stimulus
+latency and compare alignment untouched, the chains and the gated share
+unchanged, and both power ratios within their limits on the plan's
+figures.

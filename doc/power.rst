@@ -160,7 +160,8 @@ W1   32 clock gates and their enables a tile (about 130 cells); the
 W2   A 32-bit comparison and one gate
 W3   An AND-OR over 32 bits in the sticky gate's enable
 W4   A 64-bit OR of the signature and of the folded error in its enable
-W5   One gate and a comparison of 37 bits
+W5   One gate over the 42 flops, whose enable ORs five terms that the
+     log already forms
 W6   More tree levels and more insertion delay, which the top's clock
      plan must see unchanged at the tiles' registers (section 5)
 W7   None in area; delay cells are slower to place at legal sites
@@ -201,3 +202,57 @@ ECO 2 top DEF.
 
 Each fix is judged on the placed and globally routed tile with the breakdown
 before the routed tile is signed off.
+
+6 Trials and result
+===================
+
+The tile routes in about a minute, so every fix was judged on the routed
+tile with the breakdown (run vihuela_power_trials). The plan changed as
+follows.
+
+- W1 was dropped. Its enables take the readback XOR, whose outputs pulse
+  about once a cycle, and they cost more than the gated flops saved.
+- W6 is a slew of 60 ps at SS. At 75 ps the flops drew more and the tree
+  came up to 25 ps later, and a tree of smaller buffers came 45 ps later.
+- W7 gave hold repair 4,558 delay cells in the tile, whose port timing then
+  missed the frozen top's setup by 56.3 ps, so it was not kept.
+- A power recovery of all paths gave 0.09 mW for 105 ps of setup and was
+  not kept.
+- The new tile missed the frozen top's setup at SS by 46.1 ps on the drain
+  outputs and its hold at FF by 8.7 ps on the readback, because release
+  1.3's tile had been faster and had held longer there than its budgets
+  ask. The implementation therefore takes tighter budgets on those ports
+  (flow/power/tile_budgets.sdc), while sign-off keeps the tile's own.
+
+The result is listed in the following table, in mW of standard cells at
+TT.
+
+===============================  =========  ======  ====
+Layout                           Full load  One     Idle
+===============================  =========  ======  ====
+Release 1.3                      69.12      17.72   1.62
+W2 to W6 (trial E)               65.37      17.14   1.62
+W2 to W6 in the frozen top (M)   67.23      18.34   1.62
+===============================  =========  ======  ====
+
+The target of 62.21 mW is missed by all three kinds of fix tried, the
+clock gating of still registers, the clock tree and power sizing, so it
+stands in the pending list with the best figure. In trial E, 93% of the tiles'
+power (50.5 of 54.2 mW) is in the decompressor, frame writer, delay line
+and comparator, whose registers change their data in every cycle at full
+load, with their logic, clock tree and port buffers. The five-cycle
+latency, the compare rate and full scan fix the number of those
+registers. Inside the frozen top the readback needs its hold delay again,
+which toggles in every workload, so the one-tile power rises above
+release 1.3's.
+
+7 Integration
+=============
+
+Release 1.4's tile is a new layout: every mask of the tile changes, its
+scan chains are stitched again, so release 1.3's scan patterns do not
+apply to it, and its timing views change. The top's layout and masks are
+release 1.3's apart from the tiles inside it. The function at the ports
+is release 1.3's cycle for cycle, which the locked testbenches show on the
+patched RTL. No proof of equivalence between release 1.3's and 1.4's tile
+netlists was run.

@@ -246,6 +246,10 @@ Tile root, at the ``clk`` pin  ``select`` is 1, or a register request has arrive
                                has not finished (interface description, section 2.3), or ``busy``
                                is 1, or ``rst`` is 1
 Register groups                The group loads, or the reset of its domain is asserted
+Release 1.4's error mask,      The group loads a value other than the one that it holds (the
+sticky bits, signature and     mask differs, a new byte fails, the signature or the folded error
+fail-log pointers              is not zero, or the log takes a clear, fail, beat or last beat),
+                               or ``rst`` is 1
 ``expect_ram``                 The SRAM has an access in the cycle (load write, compare read or BIST)
 ``stimulus_broadcast`` branch  The group is enabled for the compare
 =============================  =====================================================================

@@ -73,3 +73,7 @@ vihuela_eco2_top,7a7a049,top,eco2 partial signoff,13.3,0.0,3.6,0,,4467.0,36964
 vihuela_release_1_3_tile_spares,872528b,tile,spares signoff,193.4,0.0,3.7,0,0,5091.3,25351
 vihuela_release_1_3_top_spares,872528b,top,spares signoff,49.3,0.0,3.6,0,0,4467.0,36964
 vihuela_release_1_3_top_eco2,872528b,top,eco2 signoff,13.3,0.0,3.6,0,0,4467.0,36964
+vihuela_power_breakdown,326f63c,block,release 1.3 breakdown,,,,,,,
+vihuela_power_trials_e,e8208aa,tile,route,141.2,0.0,4.9,0,0,5201.5,27894
+vihuela_power_trials_m,e8208aa,tile,route,117.1,0.0,5.2,0,0,5113.4,26833
+vihuela_power_trials_p,a441efb,tile,route,128.7,0.0,5.8,0,0,5137.0,27269
