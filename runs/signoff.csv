@@ -79,6 +79,26 @@ vihuela_eco2,setup_slack_ns,0.013295
 vihuela_eco2,synth_cells,16748
 vihuela_eco2,timed_endpoints,43715
 vihuela_eco2,wire_length_um,907678
+vihuela_power,bench_compare_bits_per_cycle,2048
+vihuela_power,bench_compare_end_ns,9203.5
+vihuela_power,bench_compare_start_ns,8947.5
+vihuela_power,bench_idle_end_ns,3372
+vihuela_power,bench_idle_start_ns,372
+vihuela_power,bench_load_cycles,4096
+vihuela_power,bench_records_sent,65792
+vihuela_power,cell_area_um2,4466.99
+vihuela_power,core_area_um2,190426
+vihuela_power,die_area_um2,191038
+vihuela_power,excepted_endpoints,764
+vihuela_power,exceptions,13
+vihuela_power,hold_slack_ns,0.003634
+vihuela_power,max_delays_ns,1
+vihuela_power,period_ns,1
+vihuela_power,power_mw,130.66
+vihuela_power,setup_slack_ns,0.009623
+vihuela_power,synth_cells,16748
+vihuela_power,timed_endpoints,43715
+vihuela_power,wire_length_um,907678
 vihuela_spares,bench_compare_bits_per_cycle,2048
 vihuela_spares,bench_compare_end_ns,9203.5
 vihuela_spares,bench_compare_start_ns,8947.5

@@ -42,28 +42,10 @@ gds   = "$build/final.gds"
 # Frozen layout
 # ------------------------------------------------------------------------
 
-# The top's layout is release 1.3's on every layer: only the tile inside
-# it is new.
-[frozen]
-start  = "$base/final.def"
-keep   = ["ports", "netlist", "base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 0
+# No [frozen] table and no goals: the top's DEF is the ECO 2 top's byte for
+# byte, which make checks by its checksum when it copies the database
+# (flow/power/power.mk), and the command stops a frozen check whose start
+# is the final layout itself.
 
 # ------------------------------------------------------------------------
 # Power

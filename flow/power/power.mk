@@ -66,7 +66,9 @@ $(POWER_TILE_SDC): $(SYNTH_SDC) flow/power/tile_budgets.sdc
 	@cat $^ > $@
 
 # The tile's own rules decide from their signatures what to build again.
-power-tile-layout: power-sources $(POWER_TILE_SDC)
+# The pins come from release 1.3's tile, which is made first where it is
+# missing.
+power-tile-layout: power-sources $(POWER_TILE_SDC) $(SPARES_TILE)/final.def
 	@$(POWER_TILE_MAKE) ci-tile route-tile views-tile
 
 # The spare stage's own rules, on the new tile. Release 1.3's grid left
