@@ -18,6 +18,79 @@ metal-only changes.
 
 ![Routed top level, tiles along the south edge and SRAMs above them](runs/vihuela_routed.png)
 
+## Release 1.4: power recovery
+
+Release 1.4 is release 1.3, the 1.0 GHz part with ECO 1, the spares and
+ECO 2, with its tile implemented again for power. Its function, ports,
+pins, pin order, outlines, targets and locked limits are release 1.3's, and
+the 1,100 MHz grade keeps release 1.2's databases. The plan is the power
+recovery description (Vihuela-DFT release 1.4: power recovery), reviewed
+in design review cases Q1 to Q8. The target of at least 10% less
+standard-cell power at full load at TT (at most 62.21 mW against 69.12 mW
+in the power-ratio report of run vihuela_release_1_3) is missed, and the
+one-tile power is 1.2% above release 1.3's. Both stand in signoff/pending.
+The tile ends SIGNOFF PASS and the top SIGNOFF OPEN, on four DRC markers
+inside the new tile, so release 1.4 is not signed off, and it has no
+release run yet.
+
+Release 1.3's power was first broken down by level, unit, class and
+register group on the power ratios' own dumps (`make eco2-breakdown`, run
+vihuela_power_breakdown). The tiles take 57.98 of the 69.12 mW. The
+following table gives the classes at full load in mW, the eight tiles
+summed, for release 1.3, the best trial and release 1.4's layout (run
+vihuela_power_trials, trials E and P, the latter by `make
+power-breakdown-1.4`).
+
+| Class | Release 1.3 | Trial E | Release 1.4 |
+|---|---|---|---|
+| Tiles: clock-tree buffers | 10.41 | 8.67 | 8.26 |
+| Tiles: clock gates | 1.05 | 0.89 | 0.85 |
+| Tiles: flops | 28.27 | 26.76 | 26.75 |
+| Tiles: combinational logic | 11.38 | 11.33 | 11.31 |
+| Tiles: repair buffers | 1.39 | 1.45 | 1.37 |
+| Tiles: hold buffers | 1.08 | 0.77 | 2.03 |
+| Tiles: port buffers | 4.40 | 4.37 | 4.40 |
+| Tiles, total | 57.98 | 54.24 | 54.97 |
+| Top, total | 11.14 | 11.13 | 11.14 |
+| Block, full load | 69.12 | 65.37 | 66.10 |
+| Block, one tile | 17.72 | 17.14 | 17.93 |
+| Block, idle | 1.62 | 1.62 | 1.62 |
+
+The tiles' units at full load are listed in the following table, in mW, the
+eight tiles summed (runs vihuela_power_breakdown and vihuela_power_trials).
+
+| Unit | Release 1.3 | Release 1.4 |
+|---|---|---|
+| decompressor | 13.25 | 12.79 |
+| frame_writer | 14.55 | 13.95 |
+| delay_line | 11.26 | 11.07 |
+| readback_comparator | 13.40 | 13.45 |
+| mask_table | 0.73 | 0.48 |
+| signature_register | 1.14 | 0.69 |
+| sticky_fail | 0.76 | 0.27 |
+| fail_log | 2.44 | 2.00 |
+| tile_registers | 0.44 | 0.21 |
+| root clock gate | 0.02 | 0.05 |
+
+The power patch (eco/power_rtl.patch, applied after ECO 1's and ECO 2's)
+clocks the error mask, the sticky bits, the signature and the fail log's
+pointers and selects only when their value would change. Every register
+holds release 1.3's value at every edge, and the locked tile and top
+testbenches pass on the patched RTL. `make power` builds the tile again
+from that RTL inside release 1.3's outline, with release 1.3's pins placed
+where its DEF has them, a 60 ps clock-tree slew and tighter budgets on the
+ports where the frozen top needs release 1.3's timing
+(flow/power/tile_budgets.sdc). It places release 1.3's 18 spare clusters on
+it (reach 24.4 um) and puts it into the ECO 2 top's routed database, whose
+layout it keeps on every layer. Gating the error register was dropped,
+since its enables on the readback XOR cost more than it saved (trials A to
+D). Inside the frozen top the readback needs its hold delay again, which
+toggles in every workload, so release 1.4 saves 3.02 mW (4.4%) at full
+load, its tiles' hold buffers take 2.03 mW against 0.77 mW in trial E, and
+its one-tile power is 0.21 mW above release 1.3's. The routed tile of
+release 1.4 is drawn in runs/vihuela_tile_power_routed.png (`make
+picture-routed-tile` on build/power/spares/vihuela_tile).
+
 ## Release 1.3: spare cells and ECO 2
 
 Release 1.3 is release 1.1, the 1.0 GHz part, with spare cells added to the
@@ -163,7 +236,35 @@ still run, by `make signoff-1.0`.
 
 ## Targets and results
 
-The following table gives the targets for release 1.3 beside release 1.1's.
+The following table gives the targets for release 1.4 beside release 1.3's.
+Release 1.4's figures come from the main build, on the layout of commit
+a441efb with the configurations of commit f602c3c: the
+whole runs and project checks of run vihuela_power_signoff, the power of
+run vihuela_power_trials (trial P, by `make power-breakdown-1.4` and `make
+power-project-checks`) and the breakdown of run vihuela_power_breakdown.
+Release 1.4 has no release run yet.
+
+| Target | Required | Release 1.3 | Release 1.4 | Run |
+|---|---|---|---|---|
+| Full-load standard-cell power at TT | at most 62.21 mW (10% below release 1.3) | 69.12 mW | **66.10 mW (missed, pending)** | vihuela_power_trials |
+| One-tile and idle standard-cell power | not above release 1.3's | 17.72 mW; 1.62 mW | **17.93 mW (missed, pending)**; 1.62 mW | vihuela_power_trials |
+| Idle and one-tile ratios | at most 15% and 25% | 2.3%; 22.0% | 2.5%; 22.6% | vihuela_power_signoff |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | **SIGNOFF PASS** (28 passed) | vihuela_power_signoff |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (31 passed) | **SIGNOFF OPEN** (29 passed, DRC pending: 4 markers of rule V0.M1.AUX.3 in the new tile) | vihuela_power_signoff |
+| Frozen against release 1.3 | ports, pins, pin order, outline | -- | tile: kept (frozen table); top: DEF byte for byte (make's checksum) | vihuela_power_signoff |
+| Core clock, setup at SS | 1.0 GHz | tile +193.4 ps; top +13.3 ps; flat +29.8 ps | tile +154.5 ps; top +9.6 ps; flat +29.0 ps | vihuela_power_signoff |
+| Hold at SS and FF | not negative | tile +3.7 ps; top +3.6 ps; flat +1.0 ps | tile +5.7 ps; top +3.6 ps; flat +0.8 ps | vihuela_power_signoff |
+| Stimulus to frame write; compare rate; load | 5 cycles; 2,048 bits; 4,096 cycles | 5; 2,048; 4,096 | 5; 2,048; 4,096 | vihuela_power_signoff |
+| Scan shift through every chain | every chain | 24 of 24; 210 of 210 | 24 of 24; 210 of 210 | vihuela_power_signoff |
+| No unknown control output after reset | none | none | none | vihuela_power_signoff |
+| Flops behind clock gates, SLVT share | at least 92%; at most 35% | 99.8% and 97.4%; 0% | 99.8% and 97.4%; 0% | vihuela_power_signoff |
+| March BIST on the final netlist | clean, stuck-bit and running cases | pass | pass | vihuela_power_signoff |
+| Spares: clusters, cells, reach | release 1.3's | tile 18, 270, 24.7 um; top 61, 915, 49.1 um | tile 18, 270, 24.4 um; top as release 1.3 | vihuela_power_signoff |
+| IR drop at full load, worst rail | tile 0.6%, top 1.8% | tile 0.316%; top 0.971% | tile 0.362%; top 0.968% | vihuela_power_signoff |
+| Tile clock-pin slew at TT | at most 60 ps | 27.1 ps | 40.5 ps | vihuela_power_signoff |
+| Tile instances | -- | 26,431 | 26,459 | vihuela_power_signoff |
+
+The table after it gives the targets for release 1.3 beside release 1.1's.
 Run vihuela_release_1_3 is the release run of commit 872528b: its whole runs,
 project checks and hand-off give the sign-off, check and power figures.
 Run vihuela_spares is the record of the spare base (plan, cost and reach,
@@ -262,6 +363,37 @@ in the main build, with the same figures.
 ## Status
 
 Closed:
+
+- Release 1.4's measurement: the power breakdown by level, unit, class and
+  register group on the power ratios' dumps, with its tests
+  (tests/test_power_breakdown.py, three of them on bad inputs), and release
+  1.3's figures (run vihuela_power_breakdown).
+- Release 1.4's plan (Vihuela-DFT release 1.4: power recovery), read by an
+  engineer with no part in it (design review, cases Q1 to Q8), and changed
+  as the cases and the trials found (sections 6 and 7 of the plan).
+- The power patch with the locked tile and top testbenches passing on it,
+  and `make power` (the tile inside release 1.3's outline with its pins,
+  its spare clusters, the ECO 2 top with the new tile), whose tile DEF make
+  checks by its checksum; fifteen trials of the fixes, each judged on the
+  routed tile with the breakdown (run vihuela_power_trials).
+- Release 1.4's tile **SIGNOFF PASS** (28 passed) in a whole run of
+  signoff/vihuela_tile_power.toml with its frozen table against release
+  1.3's tile DEF, and the project's checks on release 1.4's netlists (run
+  vihuela_power_signoff). `make signoff` now signs off release 1.4, `make
+  signoff-1.3` release 1.3, and `make handoff-1.4` collects release 1.4's
+  views with both levels' spare-cell lists.
+- The landing checks start the top's function run, whose mutant check
+  took 780 of the 1,367 s of a serial trial, in the background and run
+  every other step beside it with half the jobs, with no step dropped
+  (commit 0db7037). Two trials of the change on commit a3ad95e in a clean
+  clone with an empty HOME passed 23 of 23 steps in 12.0 and 12.7 minutes,
+  with other jobs using up to 9 cores, against 22.8 minutes for the serial
+  steps in the same conditions. They now also run the lock and design
+  checks of release 1.4's two configurations.
+- ECO 2's description says why the model carries no ECO 2 patch, and the
+  8 ps by which the ECO 2 top's flat extraction read its clock tree slower
+  than the spare base's is traced to the ECO 2 database, which has no
+  layer resistances (run vihuela_eco2_clock_delay).
 
 - Release 1.3's plan (Vihuela-DFT ECO 2, and the specification, sections
   5.4 and 7), read by an engineer with no part in it (design review, cases
@@ -371,7 +503,45 @@ Closed:
 
 Open and weaknesses (figures of release 1.1 from commit 6fffa05, of the
 grade from commit 2495c4f in run vihuela_release_1_2, of release 1.3 from
-commit 872528b in run vihuela_release_1_3):
+commit 872528b in run vihuela_release_1_3, of release 1.4 from commit
+e8208aa in runs vihuela_power_breakdown and vihuela_power_trials):
+
+- Release 1.4's power target is missed: 66.10 mW at full load against at
+  most 62.21 mW, and 65.37 mW in the best trial, whose tile misses the
+  frozen top's setup at SS by 46.1 ps and its hold at FF by 8.7 ps. Clock
+  gating of the still registers, the tile's clock tree and power sizing
+  were tried (run vihuela_power_trials). 93% of the tiles' power is in
+  registers whose data change in every cycle at full load, with their
+  logic, tree and port buffers. The one-tile power, 17.93 mW, is above
+  release 1.3's 17.72 mW, since the readback's hold delay toggles in all
+  eight tiles. Both stand in signoff/pending.
+- Release 1.4 keeps the ECO 2 top's routed database, so the new tile is
+  built to the timing that the frozen top was closed on (tighter budgets on
+  the drain outputs and the readback and scan inputs), and the top's own
+  11.14 mW is not recovered. A new implementation of the top, with ECO 2
+  in its RTL and its spares placed again, is the next step that could reach
+  the target.
+- Release 1.4 gives up 38.9 ps of setup at SS in the tile's sign-off
+  (+154.5 ps against +193.4 ps) and 3.7 ps at the top (+9.6 ps against
+  +13.3 ps) for the power recovered.
+- Release 1.4 is not signed off: its top ends SIGNOFF OPEN on four DRC
+  markers of the kit's rule V0.M1.AUX.3 inside the new tile, at pin B of
+  the OR2x2 `_22018_`, where the router crossed the pin's M1 bar with a
+  short M1 wire between two VIA12 (run vihuela_power_signoff). The tile's
+  own run passed because its DRC drew 36 of its 98 windows and not that
+  one. A scripted ECO on the routed tile that reroutes such a pin access,
+  checked by the deck on every window, is the next step. The power and IR
+  reports of the three workloads, the hand-off of release 1.4 and its
+  release run were not run.
+- Release 1.3's flat timing and power on the ECO 2 top rest on layer
+  resistances that the router's extraction guessed, since the ECO 2
+  database was read from DEF without them. With the spare base's values
+  flat hold at SS reads +2.7 ps, against the recorded +1.0 ps (run
+  vihuela_eco2_clock_delay). Release 1.4 keeps that database, so its
+  measurements are made the same way.
+- The trials ran with their settings on the make command line, from the
+  scripts of commits e8208aa to a441efb, and only trial P is what `make
+  power` builds.
 
 - The ECO 2 top's row in runs/signoff.csv, which its `record` item compares
   with, was written by a partial run of the checks that give the recorded
@@ -458,12 +628,13 @@ patched sources (through the coverage check, which runs an extra bench),
 the grade's constraints against their
 generator and the lock and design checks of both grade levels, the lock and
 design checks of both spare-base levels and of the ECO 2 top with the ECO 2
-testbench's BIST run on the patched sources, the tile's
-flow through placement with its
-equivalence check and its gates, the tile's routing and views, the top's
-placement on them, the floorplan rules of both levels, and the early
-sign-off of both levels. The last line gives the count of passed and failed
-steps.
+testbench's BIST run on the patched sources, the lock and design checks of
+both release 1.4 levels on the power patch's sources, the tile's flow
+through placement with its equivalence check and its gates, the tile's
+routing and views, the top's placement on them, the floorplan rules of
+both levels, and the early sign-off of both levels. The top's function
+checks run in the background beside all the other steps. Each step prints
+its time, and the last line gives the count of passed and failed steps.
 
 The main make targets are listed in the following table.
 
@@ -481,25 +652,30 @@ The main make targets are listed in the following table.
 | `make spares` | Release 1.3's spare base: spare clusters on release 1.1's routed tile and top, with the tile's GDS and views and the top's GDS and views on them, in build/spares, and the spare report (`make spares-report`) |
 | `make eco2` | ECO 2 on the spare base's routed top: the patched top's synthesis, the pin plan on the spares, the routes with every other wire held, GDS and views, in build/eco2 |
 | `make spares-signoff`, `make eco2-signoff` | The whole sign-off of both spare-base levels, and of the ECO 2 top with the project's checks on its netlists (`make eco2-checks`) |
-| `make handoff` | The hand-off views of release 1.1 in build/handoff, of the grade in build/handoff/grade_1100mhz (`make grade-handoff`) and of release 1.3 with each level's spare-cell list in build/handoff/release_1_3 (`make handoff-1.3`), with their checks and a checksum manifest |
-| `make signoff` | Release 1.3: release 1.0 built, ECO 1, `make spares-signoff`, `make eco2-signoff`, then `make handoff-1.3` |
+| `make handoff` | The hand-off views of release 1.1 in build/handoff, of the grade in build/handoff/grade_1100mhz (`make grade-handoff`), of release 1.3 with each level's spare-cell list in build/handoff/release_1_3 (`make handoff-1.3`) and of release 1.4 in build/handoff/release_1_4 (`make handoff-1.4`), with their checks and a checksum manifest |
+| `make eco2-breakdown`, `make power-breakdown-1.4` | Power by level, unit, class and register group on the power ratios' dumps, of release 1.3 and of release 1.4's layout |
+| `make power` | Release 1.4's layout: the power patch's sources, the tile built again inside release 1.3's outline, its spare clusters, and the ECO 2 top with the new tile's GDS and views, in build/power |
+| `make power-signoff`, `make power-checks` | The whole sign-off of both release 1.4 levels, and the project's checks on their netlists |
+| `make signoff` | Release 1.4: release 1.0 built, ECO 1, the spare base and ECO 2 built, then `make power-signoff` and `make handoff-1.4` |
+| `make signoff-1.3` | Release 1.3: `make spares-signoff`, `make eco2-signoff`, then `make handoff-1.3` |
 | `make signoff-1.1`, `make signoff-1.2` | Release 1.1 (`make eco-signoff` and its views), and release 1.2 (release 1.1, `make grade-signoff` and the views of both), as they were signed off |
 | `make signoff-1.0` | The whole sign-off of the release 1.0 levels with their checks |
 | `make netlist-checks`, `make flat-timing`, `make power-ratios` | The project's own checks on the newest netlists of both levels (the netlist checks include `make bist-netlist`) |
 | `make power-reports` | Sign-off's power and IR over the idle, one-tile and full-load windows of both levels, with one table per level and a picture of the top's drop |
 | `make ci-gates-tile`, `make ci-gates-top` | The flow's own gates on constraints, endpoints, macros and supplies |
-| `make` | Every result: both levels, the grade and release 1.3 to their hand-off views, and the routed pictures |
+| `make` | Every result: both levels, the grade and releases 1.3 and 1.4 to their hand-off views, and the routed pictures |
 
 Sign-off is the installed command `signoff`, configured in signoff/ for each
 level (`signoff run signoff/vihuela_tile_eco1.toml`, then `signoff run
 signoff/vihuela_eco1.toml`, which reads the tile's report, the same for
 release 1.0 without `_eco1`, for the grade with `_1100mhz` and for release
-1.3's spare base with `_spares`, and signoff/vihuela_eco2.toml for the ECO 2
-top, which reads the spare tile's report). The
-configurations ending in `_directed` add the directed tile testbench for
-`--only` runs of the function checks. The locked limits are
-in signoff/*.limits.toml, and open items in signoff/pending, which holds
-no row. A top built before the tile is routed can take a stand-in of the tile
+1.3's spare base with `_spares`, signoff/vihuela_eco2.toml for the ECO 2
+top, which reads the spare tile's report, and release 1.4's with `_power`).
+The configurations ending in `_directed` add the directed tile testbench for
+`--only` runs of the function checks. The locked limits are in
+signoff/*.limits.toml, and open items in signoff/pending: release 1.4's top
+DRC markers under the command's key, and the two power targets under keys
+of the project's own. A top built before the tile is routed can take a stand-in of the tile
 with `make place-top TOP_TILE_SOURCE=standin`.
 
 ## Tools
