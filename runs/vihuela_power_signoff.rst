@@ -61,9 +61,13 @@ rule on V0 under M1 fails where the wire crosses it. The tile's own run drew
 VIA12 with a short M1 wire occurs about 5,000 to 10,000 times in each tile,
 release 1.3's included, and breaks the rule only where it crosses a cell's
 V0, which trial L's tile also did once. The marker stands in
-signoff/pending. The fix, a scripted ECO on the routed tile that reroutes
-such a pin's access and is checked by the deck on every window, is not yet
-made.
+signoff/pending. A first ECO on the routed tile moved ``_22018_`` by one to
+three sites east, or left it where it was, and routed its three nets
+(``_06002_``, ``_12296_``, ``net1492``) again with every other wire held.
+Each time the detailed router left two opens, on ``_06002_`` at the pin of
+``hold8256`` and on ``net1492``, so it was not kept. The fix, a scripted
+ECO that draws such a pin's access again and is checked by the deck on
+every window, is not yet made.
 
 3 Figures
 =========

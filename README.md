@@ -529,8 +529,10 @@ e8208aa in runs vihuela_power_breakdown and vihuela_power_trials):
   the OR2x2 `_22018_`, where the router crossed the pin's M1 bar with a
   short M1 wire between two VIA12 (run vihuela_power_signoff). The tile's
   own run passed because its DRC drew 36 of its 98 windows and not that
-  one. A scripted ECO on the routed tile that reroutes such a pin access,
-  checked by the deck on every window, is the next step. The power and IR
+  one. A first ECO that moved the cell a few sites, or routed its nets
+  again in place, left two opens each time and was not kept. A scripted
+  ECO on the routed tile that draws such a pin access again, checked by
+  the deck on every window, is the next step. The power and IR
   reports of the three workloads, the hand-off of release 1.4 and its
   release run were not run.
 - Release 1.3's flat timing and power on the ECO 2 top rest on layer
