@@ -96,9 +96,22 @@ stuck-bit and running cases, flat timing (func SS setup +29.0 ps and hold
 +0.8 ps, FF hold +3.4 ps, SRAM clock lead at most 14.9 ps at FF against
 101 ps) and the power ratios (idle 2.5%, one tile 22.6%).
 
+The power and IR reports of the three workloads (``make
+power-power-reports``) passed, with the worst drops listed in the following
+table, in % of 0.7 V.
+
+=========================  =============  =============
+Report                     VDD            VSS
+=========================  =============  =============
+Tile, full load            0.361          0.362
+Top, full load             0.733          0.968
+Top, one tile              0.730          0.763
+Top, idle                  0.528          0.530
+Hierarchy at 1.25 times    1.368          1.663
+=========================  =============  =============
+
 4 Not checked
 =============
 
-The power and IR reports of the three workloads (``make
-power-power-reports``) and the hand-off of release 1.4 were not run, and no
-release run of release 1.4 was made.
+The hand-off of release 1.4 was not run, and no release run of release 1.4
+was made.

@@ -261,6 +261,7 @@ Release 1.4 has no release run yet.
 | March BIST on the final netlist | clean, stuck-bit and running cases | pass | pass | vihuela_power_signoff |
 | Spares: clusters, cells, reach | release 1.3's | tile 18, 270, 24.7 um; top 61, 915, 49.1 um | tile 18, 270, 24.4 um; top as release 1.3 | vihuela_power_signoff |
 | IR drop at full load, worst rail | tile 0.6%, top 1.8% | tile 0.316%; top 0.971% | tile 0.362%; top 0.968% | vihuela_power_signoff |
+| IR drop of the hierarchy at 1.25 times full load | at most 3% per rail | 1.29%; 1.61% | 1.37%; 1.66% | vihuela_power_signoff |
 | Tile clock-pin slew at TT | at most 60 ps | 27.1 ps | 40.5 ps | vihuela_power_signoff |
 | Tile instances | -- | 26,431 | 26,459 | vihuela_power_signoff |
 
@@ -532,9 +533,8 @@ e8208aa in runs vihuela_power_breakdown and vihuela_power_trials):
   one. A first ECO that moved the cell a few sites, or routed its nets
   again in place, left two opens each time and was not kept. A scripted
   ECO on the routed tile that draws such a pin access again, checked by
-  the deck on every window, is the next step. The power and IR
-  reports of the three workloads, the hand-off of release 1.4 and its
-  release run were not run.
+  the deck on every window, is the next step. The hand-off of release 1.4
+  and its release run were not run.
 - Release 1.3's flat timing and power on the ECO 2 top rest on layer
   resistances that the router's extraction guessed, since the ECO 2
   database was read from DEF without them. With the spare base's values
