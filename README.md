@@ -382,7 +382,10 @@ Closed:
   1.3's tile DEF, and the project's checks on release 1.4's netlists (run
   vihuela_power_signoff). `make signoff` now signs off release 1.4, `make
   signoff-1.3` release 1.3, and `make handoff-1.4` collects release 1.4's
-  views with both levels' spare-cell lists.
+  views with both levels' spare-cell lists. In the main build the
+  hand-off's constraints read without a message in plain OpenSTA, which
+  gives the top +7.9 ps of setup at SS on the router's extraction and
+  +10.7 ps on sign-off's, and the tile +128.8 and +154.5 ps.
 - The landing checks start the top's function run, whose mutant check
   took 780 of the 1,367 s of a serial trial, in the background and run
   every other step beside it with half the jobs, with no step dropped
@@ -533,8 +536,8 @@ e8208aa in runs vihuela_power_breakdown and vihuela_power_trials):
   one. A first ECO that moved the cell a few sites, or routed its nets
   again in place, left two opens each time and was not kept. A scripted
   ECO on the routed tile that draws such a pin access again, checked by
-  the deck on every window, is the next step. The hand-off of release 1.4
-  and its release run were not run.
+  the deck on every window, is the next step. Release 1.4 has no release
+  run yet.
 - Release 1.3's flat timing and power on the ECO 2 top rest on layer
   resistances that the router's extraction guessed, since the ECO 2
   database was read from DEF without them. With the spare base's values
