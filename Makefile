@@ -24,7 +24,7 @@ export FLOW_DIR PLATFORM_DIR DESIGN LEF_FILES DONT_USE_CELLS PLACE_SITE TAP_CELL
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY THREADS
 export SCAN_PLAIN_FLOP SCAN_FLOP SCAN_ENABLE SCAN_CHAINS SCAN_MAX_LENGTH SCAN_OUT_GATE
 export LIBS_SS LIBS_TT LIBS_FF CLOCK_PORT CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUFFERS RECOVER_POWER SETUP_MARGIN HOLD_MARGIN
-export ROUTING_ADJUSTMENT TOP_LAYER FILL_CELLS HOLD_DELAY_CELLS
+export ROUTING_ADJUSTMENT TOP_LAYER FILL_CELLS HOLD_DELAY_CELLS VIA_IN_PIN_LAYER
 
 .PHONY: all synth-tile floorplan-tile scan-tile pdn-tile gpl-tile stitch-tile place-tile \
         timing-tile check-tile equiv-tile ci-tile early-tile cts-tile groute-tile route-tile \
@@ -171,7 +171,7 @@ early-tile: $(TILE)/place.odb
 
 $(eval $(call stage_rule,cts,place,$(CLOCK_PORT) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CTS_BUFFERS) $(RECOVER_POWER) $(HOLD_DELAY_CELLS),$(REPAIR_CORNERS)))
 $(eval $(call stage_rule,global_route,cts,$(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_DELAY_CELLS),$(REPAIR_CORNERS)))
-$(eval $(call stage_rule,route,global_route,$(TOP_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_DELAY_CELLS),$(REPAIR_CORNERS)))
+$(eval $(call stage_rule,route,global_route,$(TOP_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_DELAY_CELLS) $(VIA_IN_PIN_LAYER),$(REPAIR_CORNERS)))
 $(eval $(call stage_rule,final,route,$(FILL_CELLS)))
 
 # stage, wires that its reports time, whether it has a clock tree

@@ -93,6 +93,9 @@ RECOVER_POWER =
 # Delay cells taken back from the cells kept out, for hold repair
 HOLD_DELAY_CELLS =
 
+# Routing layer whose pins may hold vias, none when empty
+VIA_IN_PIN_LAYER =
+
 # Slack kept in hand on estimated wires, in ps
 SETUP_MARGIN = 20
 HOLD_MARGIN  = 5
