@@ -16,14 +16,16 @@ POWER_TOP        = $(POWER)/$(TOP_DESIGN)
 POWER_RTL_PATCH ?= eco/power_rtl.patch
 
 # Release 1.3's outline and pins, the frozen top's budgets and the plan's
-# layout fix
+# layout fix. The router also puts its vias inside the M1 pins: beside a pin
+# it joined them with a short M1 wire, which broke the kit's rule
+# V0.M1.AUX.3 where the wire crossed a cell's V0 (run vihuela_power_signoff).
 POWER_TILE_DIE      = 133.38 66.69
 POWER_TILE_SDC      = $(POWER)/$(DESIGN).func.sdc
-POWER_TILE_SETTINGS = CTS_MAX_SLEW=60
+POWER_TILE_SETTINGS = CTS_MAX_SLEW=60 VIA_IN_PIN_LAYER=M1
 
 # The spare stage starts from the new tile, whose DEF must be the one
 # that release 1.4 was signed off with.
-POWER_TILE_SHA ?= 6063ad026cafe73fd12f91f4a17e086602185eded1a0c8a9019923329c0bd818
+POWER_TILE_SHA ?= a5cc5b58dba8e9a7ef73eb02360b01329a8a0273bf084ef0f9f8aa69fef2c4b8
 
 POWER_SIGNOFF_TILE_OUT = $(BUILD)/signoff_tile_power_whole
 POWER_SIGNOFF_TOP_OUT  = $(BUILD)/signoff_top_power_whole
