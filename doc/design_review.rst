@@ -539,7 +539,7 @@ as each fix says.
        logic on it in the seven idle tiles raises the one-tile power.
      - Low
      - Measured in every trial. With the frozen top's readback budget the
-       one-tile power rose to 17.93 mW against 17.72 mW in the layout of
+       one-tile power rose to 17.95 mW against 17.72 mW in the layout of
        ``make power``, and it stands in the pending list.
      - Run vihuela_power_trials; signoff/pending
    * - Q6
@@ -549,7 +549,7 @@ as each fix says.
      - The spare report's reach check runs on the new tile. Release 1.3's
        grid left cells 26.6 um away, and with its first row shifted by a
        tenth of the pitch the same 18 clusters reach every cell within
-       24.4 um.
+       24.7 um.
      - Spare report of ``make power``
    * - Q7
      - A chip team needs to know that every tile mask changes, that the

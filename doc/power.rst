@@ -223,6 +223,12 @@ follows.
   1.3's tile had been faster and had held longer there than its budgets
   ask. The implementation therefore takes tighter budgets on those ports
   (flow/power/tile_budgets.sdc), while sign-off keeps the tile's own.
+- The tile's pin placer moved 1,039 pins, so the implementation keeps
+  release 1.3's pins where its DEF has them, and the spare grid's first row
+  is shifted by a tenth of its pitch to keep the reach within 25 um.
+- The router joined vias beside M1 pins to them with short M1 wires, one of
+  which broke the kit's rule on V0 under M1, so it now puts its vias inside
+  the M1 pins.
 
 The result is listed in the following table, in mW of standard cells at
 TT.
@@ -232,7 +238,7 @@ Layout                           Full load  One     Idle
 ===============================  =========  ======  ====
 Release 1.3                      69.12      17.72   1.62
 W2 to W6 (trial E)               65.37      17.14   1.62
-W2 to W6 in the frozen top (M)   67.23      18.34   1.62
+W2 to W6 in the frozen top (V)   66.11      17.95   1.62
 ===============================  =========  ======  ====
 
 The target of 62.21 mW is missed by all three kinds of fix tried, the
@@ -242,9 +248,9 @@ power (50.5 of 54.2 mW) is in the decompressor, frame writer, delay line
 and comparator, whose registers change their data in every cycle at full
 load, with their logic, clock tree and port buffers. The five-cycle
 latency, the compare rate and full scan fix the number of those
-registers. Inside the frozen top the readback needs its hold delay again,
-which toggles in every workload, so the one-tile power rises above
-release 1.3's.
+registers. Inside the frozen top the readback needs its
+hold delay again, which toggles in every workload, so the one-tile power
+rises 0.23 mW above release 1.3's, and it stands in the pending list too.
 
 7 Integration
 =============

@@ -94,8 +94,8 @@ vihuela_power,exceptions,13
 vihuela_power,hold_slack_ns,0.003634
 vihuela_power,max_delays_ns,1
 vihuela_power,period_ns,1
-vihuela_power,power_mw,130.66
-vihuela_power,setup_slack_ns,0.009623
+vihuela_power,power_mw,130.676
+vihuela_power,setup_slack_ns,0.012277
 vihuela_power,synth_cells,16748
 vihuela_power,timed_endpoints,43715
 vihuela_power,wire_length_um,907678
@@ -167,18 +167,18 @@ vihuela_tile_eco1,wire_length_um,169514
 vihuela_tile_power,bench_compare_end_ns,584.5
 vihuela_tile_power,bench_compare_start_ns,72.5
 vihuela_tile_power,bench_stim_latency_cycles,5
-vihuela_tile_power,cell_area_um2,5133.9
+vihuela_tile_power,cell_area_um2,5134.07
 vihuela_tile_power,core_area_um2,8467.63
 vihuela_tile_power,die_area_um2,8895.11
 vihuela_tile_power,excepted_endpoints,0
 vihuela_tile_power,exceptions,2
-vihuela_tile_power,hold_slack_ns,0.005664
+vihuela_tile_power,hold_slack_ns,0.005836
 vihuela_tile_power,period_ns,1
-vihuela_tile_power,power_mw,6.68092
-vihuela_tile_power,setup_slack_ns,0.15445
+vihuela_tile_power,power_mw,6.68283
+vihuela_tile_power,setup_slack_ns,0.156386
 vihuela_tile_power,synth_cells,19026
 vihuela_tile_power,timed_endpoints,47217
-vihuela_tile_power,wire_length_um,171109
+vihuela_tile_power,wire_length_um,171207
 vihuela_tile_spares,bench_compare_end_ns,584.5
 vihuela_tile_spares,bench_compare_start_ns,72.5
 vihuela_tile_spares,bench_stim_latency_cycles,5

@@ -39,6 +39,7 @@ N      As D                                        60 ps       M and delay cells
 P      As D                                        60 ps       M, release 1.3's pins, drain
                                                                outputs held 10 ps longer
 Q      As D                                        60 ps       P, readback held 8 ps
+V      As D                                        60 ps       P, vias inside the M1 pins
 =====  ==========================================  ==========  =============================
 
 2 Results
@@ -68,16 +69,17 @@ L          69.91  19.84  1.62  +107.4   +5.1    +9.0        +5.3
 M          67.23  18.34  1.62  +117.1   +5.2    +9.0        +5.3
 N          --     --     --    +119.5   +8.2    -56.3       +2.5
 P          66.10  17.93  1.62  +128.7   +5.8    +9.0        +2.6
+V          66.11  17.95  1.62  +146.0   +6.3    +9.0        +3.8
 =========  =====  =====  ====  =======  ======  ==========  ==========
 
 Trial E, the best of the power patch with the tree slew alone, is 5.4%
-below release 1.3 at full load. Trial P, the layout of ``make power``,
+below release 1.3 at full load. Trial V, the layout of ``make power``,
 meets the frozen top and is 4.4% below release 1.3, and its one-tile power
-is 0.21 mW (1.2%) above release 1.3's. The 10% target (62.21 mW) is
+is 0.23 mW (1.3%) above release 1.3's. The 10% target (62.21 mW) is
 missed. Trial Q ended with a wiring fault in the tile's final stage and was
-not judged. Trial P's full-load figures are those of ``make
-power-breakdown-1.4`` and its power ratios those of ``make
-power-project-checks`` (2.5% and 22.6%).
+not judged. Trials P and V's figures are those of ``make
+power-breakdown-1.4`` and their power ratios those of ``make
+power-project-checks`` (2.5% and 22.6% for P, 2.5% and 22.7% for V).
 
 3 Findings
 ==========
@@ -138,11 +140,21 @@ repair (N), hold repair placed 4,558 of them in the tile, which moved its
 tree and its port timing again, and the top missed setup at SS by 56.3 ps
 on the new tile's views. N was not measured for power.
 
+**Vias in the pins.** P's top failed sign-off's DRC on a rule of the kit
+that the router does not know (run vihuela_power_signoff): beside an M1
+pin the router had put two VIA12 on the M2 tracks above and below it and
+joined them with a short M1 wire across the pin, 5,365 times in P's tile
+and 10,444 times in release 1.3's, and one of them crossed a cell's V0. In
+trial V the router may put its vias inside the M1 pins (VIA_IN_PIN_LAYER),
+and the tile holds no such wire. V's tile reads +146.0 ps of setup against
+P's +128.7 ps, and its power is P's within 0.02 mW.
+
 4 Not checked
 =============
 
 The trials' flat timing, scan shift, four-state simulation and sign-off
-were not run on trials A to N. Trial P is the layout of ``make power``, and
-its checks and whole runs are recorded in the README. The trials'
+were not run on trials A to N. Trials P and V are layouts of ``make
+power``, P before the vias in the pins, and their checks and whole runs
+are in run vihuela_power_signoff. The trials'
 power comes from the flow's extraction of each trial tile with the ECO 2 top
 as release 1.3's measurement did.

@@ -28,32 +28,34 @@ recovery description (Vihuela-DFT release 1.4: power recovery), reviewed
 in design review cases Q1 to Q8. The target of at least 10% less
 standard-cell power at full load at TT (at most 62.21 mW against 69.12 mW
 in the power-ratio report of run vihuela_release_1_3) is missed, and the
-one-tile power is 1.2% above release 1.3's. Both stand in signoff/pending.
-The tile ends SIGNOFF PASS and the top SIGNOFF OPEN, on four DRC markers
-inside the new tile, so release 1.4 is not signed off, and it has no
-release run yet.
+one-tile power is 1.3% above release 1.3's. Both stand in signoff/pending.
+The tile ends SIGNOFF PASS. The top's last whole run failed only on the
+pending row of four DRC markers that the router's vias had left in the
+previous tile, and that the new tile no longer has. The row is removed,
+but no whole run of the top without it was made, so release 1.4 is not yet
+signed off, and it has no release run yet.
 
 Release 1.3's power was first broken down by level, unit, class and
 register group on the power ratios' own dumps (`make eco2-breakdown`, run
 vihuela_power_breakdown). The tiles take 57.98 of the 69.12 mW. The
 following table gives the classes at full load in mW, the eight tiles
 summed, for release 1.3, the best trial and release 1.4's layout (run
-vihuela_power_trials, trials E and P, the latter by `make
+vihuela_power_trials, trials E and V, the latter by `make
 power-breakdown-1.4`).
 
 | Class | Release 1.3 | Trial E | Release 1.4 |
 |---|---|---|---|
-| Tiles: clock-tree buffers | 10.41 | 8.67 | 8.26 |
+| Tiles: clock-tree buffers | 10.41 | 8.67 | 8.25 |
 | Tiles: clock gates | 1.05 | 0.89 | 0.85 |
 | Tiles: flops | 28.27 | 26.76 | 26.75 |
-| Tiles: combinational logic | 11.38 | 11.33 | 11.31 |
+| Tiles: combinational logic | 11.38 | 11.33 | 11.32 |
 | Tiles: repair buffers | 1.39 | 1.45 | 1.37 |
 | Tiles: hold buffers | 1.08 | 0.77 | 2.03 |
 | Tiles: port buffers | 4.40 | 4.37 | 4.40 |
 | Tiles, total | 57.98 | 54.24 | 54.97 |
 | Top, total | 11.14 | 11.13 | 11.14 |
-| Block, full load | 69.12 | 65.37 | 66.10 |
-| Block, one tile | 17.72 | 17.14 | 17.93 |
+| Block, full load | 69.12 | 65.37 | 66.11 |
+| Block, one tile | 17.72 | 17.14 | 17.95 |
 | Block, idle | 1.62 | 1.62 | 1.62 |
 
 The tiles' units at full load are listed in the following table, in mW, the
@@ -61,12 +63,12 @@ eight tiles summed (runs vihuela_power_breakdown and vihuela_power_trials).
 
 | Unit | Release 1.3 | Release 1.4 |
 |---|---|---|
-| decompressor | 13.25 | 12.79 |
-| frame_writer | 14.55 | 13.95 |
-| delay_line | 11.26 | 11.07 |
-| readback_comparator | 13.40 | 13.45 |
+| decompressor | 13.25 | 12.78 |
+| frame_writer | 14.55 | 13.94 |
+| delay_line | 11.26 | 11.08 |
+| readback_comparator | 13.40 | 13.47 |
 | mask_table | 0.73 | 0.48 |
-| signature_register | 1.14 | 0.69 |
+| signature_register | 1.14 | 0.70 |
 | sticky_fail | 0.76 | 0.27 |
 | fail_log | 2.44 | 2.00 |
 | tile_registers | 0.44 | 0.21 |
@@ -80,14 +82,14 @@ testbenches pass on the patched RTL. `make power` builds the tile again
 from that RTL inside release 1.3's outline, with release 1.3's pins placed
 where its DEF has them, a 60 ps clock-tree slew and tighter budgets on the
 ports where the frozen top needs release 1.3's timing
-(flow/power/tile_budgets.sdc). It places release 1.3's 18 spare clusters on
-it (reach 24.4 um) and puts it into the ECO 2 top's routed database, whose
+(flow/power/tile_budgets.sdc), with its vias inside the M1 pins. It places
+release 1.3's 18 spare clusters on it (reach 24.7 um) and puts it into the ECO 2 top's routed database, whose
 layout it keeps on every layer. Gating the error register was dropped,
 since its enables on the readback XOR cost more than it saved (trials A to
 D). Inside the frozen top the readback needs its hold delay again, which
-toggles in every workload, so release 1.4 saves 3.02 mW (4.4%) at full
+toggles in every workload, so release 1.4 saves 3.01 mW (4.4%) at full
 load, its tiles' hold buffers take 2.03 mW against 0.77 mW in trial E, and
-its one-tile power is 0.21 mW above release 1.3's. The routed tile of
+its one-tile power is 0.23 mW above release 1.3's. The routed tile of
 release 1.4 is drawn in runs/vihuela_tile_power_routed.png (`make
 picture-routed-tile` on build/power/spares/vihuela_tile).
 
@@ -240,30 +242,30 @@ The following table gives the targets for release 1.4 beside release 1.3's.
 Release 1.4's figures come from the main build, on the layout of commit
 a441efb with the configurations of commit f602c3c: the
 whole runs and project checks of run vihuela_power_signoff, the power of
-run vihuela_power_trials (trial P, by `make power-breakdown-1.4` and `make
+run vihuela_power_trials (trial V, by `make power-breakdown-1.4` and `make
 power-project-checks`) and the breakdown of run vihuela_power_breakdown.
 Release 1.4 has no release run yet.
 
 | Target | Required | Release 1.3 | Release 1.4 | Run |
 |---|---|---|---|---|
-| Full-load standard-cell power at TT | at most 62.21 mW (10% below release 1.3) | 69.12 mW | **66.10 mW (missed, pending)** | vihuela_power_trials |
-| One-tile and idle standard-cell power | not above release 1.3's | 17.72 mW; 1.62 mW | **17.93 mW (missed, pending)**; 1.62 mW | vihuela_power_trials |
-| Idle and one-tile ratios | at most 15% and 25% | 2.3%; 22.0% | 2.5%; 22.6% | vihuela_power_signoff |
+| Full-load standard-cell power at TT | at most 62.21 mW (10% below release 1.3) | 69.12 mW | **66.11 mW (missed, pending)** | vihuela_power_trials |
+| One-tile and idle standard-cell power | not above release 1.3's | 17.72 mW; 1.62 mW | **17.95 mW (missed, pending)**; 1.62 mW | vihuela_power_trials |
+| Idle and one-tile ratios | at most 15% and 25% | 2.3%; 22.0% | 2.5%; 22.7% | vihuela_power_signoff |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | **SIGNOFF PASS** (28 passed) | vihuela_power_signoff |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (31 passed) | **SIGNOFF OPEN** (29 passed, DRC pending: 4 markers of rule V0.M1.AUX.3 in the new tile) | vihuela_power_signoff |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (31 passed) | SIGNOFF FAIL on the stale pending row of trial P's DRC markers alone (28 passed, no marker left in the windows drawn); row removed, no run since | vihuela_power_signoff |
 | Frozen against release 1.3 | ports, pins, pin order, outline | -- | tile: kept (frozen table); top: DEF byte for byte (make's checksum) | vihuela_power_signoff |
-| Core clock, setup at SS | 1.0 GHz | tile +193.4 ps; top +13.3 ps; flat +29.8 ps | tile +154.5 ps; top +9.6 ps; flat +29.0 ps | vihuela_power_signoff |
-| Hold at SS and FF | not negative | tile +3.7 ps; top +3.6 ps; flat +1.0 ps | tile +5.7 ps; top +3.6 ps; flat +0.8 ps | vihuela_power_signoff |
+| Core clock, setup at SS | 1.0 GHz | tile +193.4 ps; top +13.3 ps; flat +29.8 ps | tile +156.4 ps; top +12.3 ps; flat +29.3 ps | vihuela_power_signoff |
+| Hold at SS and FF | not negative | tile +3.7 ps; top +3.6 ps; flat +1.0 ps | tile +5.8 ps; top +3.6 ps; flat +1.3 ps | vihuela_power_signoff |
 | Stimulus to frame write; compare rate; load | 5 cycles; 2,048 bits; 4,096 cycles | 5; 2,048; 4,096 | 5; 2,048; 4,096 | vihuela_power_signoff |
 | Scan shift through every chain | every chain | 24 of 24; 210 of 210 | 24 of 24; 210 of 210 | vihuela_power_signoff |
 | No unknown control output after reset | none | none | none | vihuela_power_signoff |
 | Flops behind clock gates, SLVT share | at least 92%; at most 35% | 99.8% and 97.4%; 0% | 99.8% and 97.4%; 0% | vihuela_power_signoff |
 | March BIST on the final netlist | clean, stuck-bit and running cases | pass | pass | vihuela_power_signoff |
-| Spares: clusters, cells, reach | release 1.3's | tile 18, 270, 24.7 um; top 61, 915, 49.1 um | tile 18, 270, 24.4 um; top as release 1.3 | vihuela_power_signoff |
+| Spares: clusters, cells, reach | release 1.3's | tile 18, 270, 24.7 um; top 61, 915, 49.1 um | tile 18, 270, 24.7 um; top as release 1.3 | vihuela_power_signoff |
 | IR drop at full load, worst rail | tile 0.6%, top 1.8% | tile 0.316%; top 0.971% | tile 0.362%; top 0.968% | vihuela_power_signoff |
 | IR drop of the hierarchy at 1.25 times full load | at most 3% per rail | 1.29%; 1.61% | 1.37%; 1.66% | vihuela_power_signoff |
-| Tile clock-pin slew at TT | at most 60 ps | 27.1 ps | 40.5 ps | vihuela_power_signoff |
-| Tile instances | -- | 26,431 | 26,459 | vihuela_power_signoff |
+| Tile clock-pin slew at TT | at most 60 ps | 27.1 ps | 40.6 ps | vihuela_power_signoff |
+| Tile instances | -- | 26,431 | 26,461 | vihuela_power_signoff |
 
 The table after it gives the targets for release 1.3 beside release 1.1's.
 Run vihuela_release_1_3 is the release run of commit 872528b: its whole runs,
@@ -510,13 +512,13 @@ grade from commit 2495c4f in run vihuela_release_1_2, of release 1.3 from
 commit 872528b in run vihuela_release_1_3, of release 1.4 from commit
 e8208aa in runs vihuela_power_breakdown and vihuela_power_trials):
 
-- Release 1.4's power target is missed: 66.10 mW at full load against at
+- Release 1.4's power target is missed: 66.11 mW at full load against at
   most 62.21 mW, and 65.37 mW in the best trial, whose tile misses the
   frozen top's setup at SS by 46.1 ps and its hold at FF by 8.7 ps. Clock
   gating of the still registers, the tile's clock tree and power sizing
   were tried (run vihuela_power_trials). 93% of the tiles' power is in
   registers whose data change in every cycle at full load, with their
-  logic, tree and port buffers. The one-tile power, 17.93 mW, is above
+  logic, tree and port buffers. The one-tile power, 17.95 mW, is above
   release 1.3's 17.72 mW, since the readback's hold delay toggles in all
   eight tiles. Both stand in signoff/pending.
 - Release 1.4 keeps the ECO 2 top's routed database, so the new tile is
@@ -525,19 +527,19 @@ e8208aa in runs vihuela_power_breakdown and vihuela_power_trials):
   11.14 mW is not recovered. A new implementation of the top, with ECO 2
   in its RTL and its spares placed again, is the next step that could reach
   the target.
-- Release 1.4 gives up 38.9 ps of setup at SS in the tile's sign-off
-  (+154.5 ps against +193.4 ps) and 3.7 ps at the top (+9.6 ps against
+- Release 1.4 gives up 37.0 ps of setup at SS in the tile's sign-off
+  (+156.4 ps against +193.4 ps) and 1.0 ps at the top (+12.3 ps against
   +13.3 ps) for the power recovered.
-- Release 1.4 is not signed off: its top ends SIGNOFF OPEN on four DRC
-  markers of the kit's rule V0.M1.AUX.3 inside the new tile, at pin B of
-  the OR2x2 `_22018_`, where the router crossed the pin's M1 bar with a
-  short M1 wire between two VIA12 (run vihuela_power_signoff). The tile's
-  own run passed because its DRC drew 36 of its 98 windows and not that
-  one. A first ECO that moved the cell a few sites, or routed its nets
-  again in place, left two opens each time and was not kept. A scripted
-  ECO on the routed tile that draws such a pin access again, checked by
-  the deck on every window, is the next step. Release 1.4 has no release
-  run yet.
+- Release 1.4 is not signed off. The previous layout (trial P) left four
+  DRC markers of the kit's rule V0.M1.AUX.3 inside the tile, where the
+  router crossed a pin's M1 bar with a short M1 wire between two VIA12
+  over the cell's V0. The tile's own run passed because its DRC drew 36 of
+  its 98 windows and not that one, and a first ECO that moved the cell or
+  routed its nets again left two opens. The router now puts its vias inside
+  the M1 pins, and the new tile's top run found no marker, failing only on
+  the pending row of the old ones, which is removed. No whole run of the
+  top has been made since, and release 1.4 has no release run yet
+  (run vihuela_power_signoff).
 - Release 1.3's flat timing and power on the ECO 2 top rest on layer
   resistances that the router's extraction guessed, since the ECO 2
   database was read from DEF without them. With the spare base's values
@@ -545,7 +547,8 @@ e8208aa in runs vihuela_power_breakdown and vihuela_power_trials):
   vihuela_eco2_clock_delay). Release 1.4 keeps that database, so its
   measurements are made the same way.
 - The trials ran with their settings on the make command line, from the
-  scripts of commits e8208aa to a441efb, and only trial P is what `make
+  scripts of commits e8208aa to a441efb and of the vias in the pins, and
+  only trial V is what `make
   power` builds.
 
 - The ECO 2 top's row in runs/signoff.csv, which its `record` item compares
