@@ -124,5 +124,8 @@ Hierarchy at 1.25 times    1.369          1.663
 4 Not checked
 =============
 
-``make handoff-1.4`` ran in the main build on P's layout and passed its
-checks. No release run of release 1.4 was made.
+``make handoff-1.4`` ran in the main build on V's layout and passed its
+checks: every constraint file reads without a message in plain OpenSTA,
+which gives the top +7.88 ps of setup at SS on the router's extraction and
++13.31 ps on sign-off's, and the tile +146.08 and +156.39 ps. No release
+run of release 1.4 was made.

@@ -387,14 +387,16 @@ Closed:
   views with both levels' spare-cell lists. In the main build the
   hand-off's constraints read without a message in plain OpenSTA, which
   gives the top +7.9 ps of setup at SS on the router's extraction and
-  +10.7 ps on sign-off's, and the tile +128.8 and +154.5 ps.
+  +13.3 ps on sign-off's, and the tile +146.1 and +156.4 ps.
 - The landing checks start the top's function run, whose mutant check
   took 780 of the 1,367 s of a serial trial, in the background and run
   every other step beside it with half the jobs, with no step dropped
   (commit 0db7037). Two trials of the change on commit a3ad95e in a clean
   clone with an empty HOME passed 23 of 23 steps in 12.0 and 12.7 minutes,
   with other jobs using up to 9 cores, against 22.8 minutes for the serial
-  steps in the same conditions. They now also run the lock and design
+  steps in the same conditions. A trial of commit c1a4a90, with the lock
+  and design checks of release 1.4's configurations, passed 26 of 26 steps
+  in 15.3 minutes beside a sign-off DRC run and the hand-off. They now also run the lock and design
   checks of release 1.4's two configurations.
 - ECO 2's description says why the model carries no ECO 2 patch, and the
   8 ps by which the ECO 2 top's flat extraction read its clock tree slower
