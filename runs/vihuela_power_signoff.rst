@@ -55,8 +55,13 @@ V's tile passed, and its top::
 
 V's top failed only on the pending row of P's markers, under which no
 marker was left in the 388 windows drawn, and the row was then removed. A
-whole run of the top with the row removed was not made in the main build,
-so V's top is not yet shown SIGNOFF PASS.
+run of the DRC check alone (``--only drc``, its own out folder) then
+passed::
+
+    PASS  drc          3 of 3 items passed, 1728 s
+
+No whole run of V's top has passed in one piece, so V's top is not yet
+shown SIGNOFF PASS.
 
 2 Diagnosis
 ===========

@@ -31,9 +31,10 @@ in the power-ratio report of run vihuela_release_1_3) is missed, and the
 one-tile power is 1.3% above release 1.3's. Both stand in signoff/pending.
 The tile ends SIGNOFF PASS. The top's last whole run failed only on the
 pending row of four DRC markers that the router's vias had left in the
-previous tile, and that the new tile no longer has. The row is removed,
-but no whole run of the top without it was made, so release 1.4 is not yet
-signed off, and it has no release run yet.
+previous tile, and that the new tile no longer has. With the row removed,
+a run of the DRC check alone passed, but no whole run of the top has
+passed in one piece, so release 1.4 is not yet signed off, and it has no
+release run yet.
 
 Release 1.3's power was first broken down by level, unit, class and
 register group on the power ratios' own dumps (`make eco2-breakdown`, run
@@ -252,7 +253,7 @@ Release 1.4 has no release run yet.
 | One-tile and idle standard-cell power | not above release 1.3's | 17.72 mW; 1.62 mW | **17.95 mW (missed, pending)**; 1.62 mW | vihuela_power_trials |
 | Idle and one-tile ratios | at most 15% and 25% | 2.3%; 22.0% | 2.5%; 22.7% | vihuela_power_signoff |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | **SIGNOFF PASS** (28 passed) | vihuela_power_signoff |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (31 passed) | SIGNOFF FAIL on the stale pending row of trial P's DRC markers alone (28 passed, no marker left in the windows drawn); row removed, no run since | vihuela_power_signoff |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (31 passed) | Whole run: SIGNOFF FAIL on the stale pending row of trial P's DRC markers alone (28 passed); with the row removed, `--only drc` PASS (3 of 3) | vihuela_power_signoff |
 | Frozen against release 1.3 | ports, pins, pin order, outline | -- | tile: kept (frozen table); top: DEF byte for byte (make's checksum) | vihuela_power_signoff |
 | Core clock, setup at SS | 1.0 GHz | tile +193.4 ps; top +13.3 ps; flat +29.8 ps | tile +156.4 ps; top +12.3 ps; flat +29.3 ps | vihuela_power_signoff |
 | Hold at SS and FF | not negative | tile +3.7 ps; top +3.6 ps; flat +1.0 ps | tile +5.8 ps; top +3.6 ps; flat +1.3 ps | vihuela_power_signoff |
@@ -539,9 +540,10 @@ e8208aa in runs vihuela_power_breakdown and vihuela_power_trials):
   its 98 windows and not that one, and a first ECO that moved the cell or
   routed its nets again left two opens. The router now puts its vias inside
   the M1 pins, and the new tile's top run found no marker, failing only on
-  the pending row of the old ones, which is removed. No whole run of the
-  top has been made since, and release 1.4 has no release run yet
-  (run vihuela_power_signoff).
+  the pending row of the old ones, which is removed. A run of the DRC
+  check alone then passed, but no whole run of the top has passed in one
+  piece, and release 1.4 has no release run yet (run
+  vihuela_power_signoff).
 - Release 1.3's flat timing and power on the ECO 2 top rest on layer
   resistances that the router's extraction guessed, since the ECO 2
   database was read from DEF without them. With the spare base's values
