@@ -622,7 +622,7 @@ on them with metal alone (Vihuela-DFT ECO 2). The ports, pins, outlines,
 clock trees, scan chains and supply bumps are release 1.1's. From release
 1.3 ``BIST_FAIL`` and ``BIST_FAIL_MAP`` report a failing SRAM while the BIST
 runs, and a ``CLEAR`` during a BIST keeps them (interface description,
-section 10), so software can stop a BIST early or read the map at any time.
+section 10), so software can read the map at any time.
 
 The tile holds 18 clusters of 15 spare cells and the top 61 (run
 vihuela_spares). Every spare is named ``spare_*``, every input is tied low

@@ -116,19 +116,25 @@ cycle within a session, since the frame addresses of one session are distinct
 
 A request is presented for one cycle with ``reg_req`` at 1. A request in cycle
 *c* is sampled at edge *c* + 1. A write takes effect at edge *c* + 2. For a read,
-``reg_rdata`` holds the register's value in cycle *c* + 2 and keeps it until
-the next read replaces it. The requester leaves at least two idle cycles
-between requests. A request sampled while ``rst`` is 1 is ignored. The port
-works whether the tile is selected or not.
+``reg_rdata`` holds, from cycle *c* + 2 until the next read replaces it, the
+value that the register holds in cycle *c* + 1, just after the sample edge. The
+requester leaves at least two idle cycles between requests. A request sampled
+while ``rst`` is 1 is ignored. The port works whether the tile is selected or
+not.
 
 2.4 Fail drain
 --------------
 
 Each fail-log entry leaves the tile as a record of five beats on
 ``drain_data``, with ``drain_last`` on the fifth. ``drain_valid`` and the beat
-stay unchanged until the beat is taken. Records leave in the order in which
-their fails were logged. The record format is given in section 7.2, with the
-group field at 0, since the tile does not know its group.
+stay unchanged until the beat is taken, except that a ``CLEAR`` withdraws a
+record whose first beat has not been taken (section 3). Records leave in the
+order in which their fails were logged. With no record out, an entry's first
+beat is offered in the cycle after the edge that logs it, which is cycle *t* +
+9 + ``READ_LATENCY`` for a word presented in cycle *t*. Otherwise the next
+record's first beat is offered from the edge that takes the previous record's
+last beat, or from the edge after it for an entry logged at that edge. The record format is given in section 7.2, with the group field at
+0, since the tile does not know its group.
 
 2.5 Busy
 --------
@@ -158,7 +164,7 @@ Address     Name                 Access  Reset    Fields
 ==========  ===================  ======  =======  ==============================================
 0x00        ``CONTROL``          RW      0x0000   [1:0] ``SOURCE``, [3:2] ``READ_LATENCY`` minus 1
 0x01        ``COMMAND``          W       --       [0] ``CLEAR``; reads 0
-0x02        ``STATUS``           R       0x0000   [0] ``FAIL``, [1] ``BUSY``, [7:2] ``LOG_COUNT``, [8] ``OVERFLOWED``
+0x02        ``STATUS``           R       0x0000   [0] ``FAIL``, [1] ``BUSY``, [7:2] ``LOG_COUNT``, [8] ``OVERFLOWED``, 1 while ``OVERFLOW_COUNT`` is not 0
 0x03        ``OVERFLOW_COUNT``   R       0x0000   Fails that found the log full, saturating at 0xFFFF
 0x04-0x07   ``SEED0``-``SEED3``  RW      0x0000   Ring generator seed, bits 15:0 in ``SEED0``
 0x08-0x0B   ``SIGNATURE0``-3     R       0x0000   Signature register, bits 15:0 in ``SIGNATURE0``
@@ -173,8 +179,10 @@ Address     Name                 Access  Reset    Fields
 zero, and 3 acts as 0. ``READ_LATENCY`` is the field plus 1. ``CLEAR`` sets the
 signature, sticky bits, overflow count and compare count to 0 and empties the
 fail log. A record whose first beat has already been taken is finished first,
-and its entry is then removed. ``LOG_COUNT`` counts the entries held,
-including one being drained. Addresses 0x0F and 0x20 to 0x3F read as 0.
+and its entry is then removed. A compare that finishes at the edge of a
+``CLEAR`` is cleared with the rest, its count, signature, sticky bits and entry
+included. ``LOG_COUNT`` counts the entries held, including one being drained.
+Addresses 0x0F and 0x20 to 0x3F read as 0.
 
 A write to ``CONTROL``, ``SEED`` or a mask while the tile is busy takes effect
 at its edge, so the slice at which it applies is free, except for a lower
@@ -193,7 +201,7 @@ word is sampled at the first edge *t* + 7 + *L* at which ``READ_LATENCY`` held
 in the cycle before is *L*, so every word is compared exactly once. Release 1.0
 took a lower value at once and could skip a compare (Vihuela-DFT ECO 1,
 section 1). Reads
-are allowed at any time and return the value at their sample edge.
+are allowed at any time (section 2.3).
 
 4 Tile function
 ===============
@@ -244,8 +252,9 @@ For every compared slice, failing or not:
 
 ``FAIL`` is the OR of the sticky bits. A failing slice is written to the fail
 log if the log holds fewer than ``FAIL_LOG_DEPTH`` entries, and otherwise
-counts up ``OVERFLOW_COUNT``. An entry holds the frame address, slice index,
-frame type and *E*.
+counts up ``OVERFLOW_COUNT``. A fail at the edge at which the oldest entry's
+last beat is taken still finds the log full and counts in ``OVERFLOW_COUNT``.
+An entry holds the frame address, slice index, frame type and *E*.
 
 5 Top ports
 ===========
@@ -305,9 +314,10 @@ The top is in one of four phases, which ``STATUS.PHASE`` shows: idle, load,
 compare and drain. Commands over the ring (section 9) start a load, a compare
 or the BIST. A load fills the eight SRAMs with the expected slices of the next
 session. A compare writes, reads back and checks 256 frames in every enabled
-group, and the drain that follows ends when every record of the session has
-left on the output stream. The phase then returns to idle and
-``SESSION_DONE`` is set.
+group, and a drain follows. The drain ends, with ``PHASE`` at 0 and
+``SESSION_DONE`` set, within 20 core cycles of the later of the edge that takes
+the compare's last input beat and the edge that takes the last record's last
+beat on ``m_axis``.
 
 6.2 Load
 --------
@@ -315,7 +325,8 @@ left on the output stream. The phase then returns to idle and
 A load takes exactly 4,096 beats of the input stream. Beat *n* (0 to 4,095)
 carries half of the expected slice *s* = (*n* div 2) mod 256 of group *g* = *n*
 div 512, bits 127 to 0 when *n* is even and bits 255 to 128 when it is odd.
-``s_axis_tready`` is 1 in every cycle of a load, so a load with
+``s_axis_tready`` is 1 from the cycle after the edge that performs ``LOAD``
+until the edge that takes the load's last beat, so a load with
 ``s_axis_tvalid`` held at 1 takes 4,096 cycles. Once the pair of a slice is in,
 the slice is written to address *s* of SRAM *g*. The load ends with the
 4,096th beat and sets ``LOADED``.
@@ -325,20 +336,21 @@ the slice is written to address *s* of SRAM *g*. The load ends with the
 
 A compare takes exactly 128 beats, which carry the 256 words of the session:
 word 2\ *m* is ``s_axis_tdata[63:0]`` of beat *m* and word 2\ *m* + 1 is bits 127 to
-64. The input takes at most one beat every two cycles and issues one word in
-every cycle that it holds one, so with ``s_axis_tvalid`` held at 1 the array
-receives a word in every cycle. A cycle in which the input holds no word is a
-bubble: no strobe, no SRAM read and no generator step are issued for it, and
-the session's result does not change.
+64. ``s_axis_tready`` is 1 from the cycle after the edge that performs
+``COMPARE``. The input takes at most one beat every two cycles and issues one
+word in every cycle that it holds one, so with ``s_axis_tvalid`` held at 1 the
+array receives a word in every cycle. A cycle in which the input holds no word
+is a bubble: no strobe, no SRAM read and no generator step are issued for it,
+and the session's result does not change.
 
 ``TILE_ENABLE`` and ``FRAME_BASE`` are sampled when the compare starts. Word
 *k* goes to every enabled tile with slice index *k* and frame address
 ``FRAME_BASE`` + *k* (modulo 65,536), with ``stim_first`` on word 0, and
-group *g*'s SRAM is read at address *k* for it. The delay from the beat's
-acceptance to the word's ``fabric_we`` is fixed and the same for every group
-and session. Tiles and SRAMs of groups that are not enabled get no word and no
-read, and their frame strobes stay 0. Their clocks stay gated off but for
-register accesses.
+group *g*'s SRAM is read at address *k* for it. Word 2\ *m* of the beat taken
+at edge *e* is on ``fabric_we`` in cycle *e* + 8, and word 2\ *m* + 1 in cycle
+*e* + 9, for every group and session. Tiles and SRAMs of groups that are not
+enabled get no word and no read, and their frame strobes stay 0. Their clocks
+stay gated off but for register accesses.
 
 6.4 Stream rules
 ----------------
@@ -346,8 +358,9 @@ register accesses.
 ``s_axis_tuser`` marks beat 0 of a load or of a compare, and ``s_axis_tlast``
 beat 4,095 of a load or beat 127 of a compare. A beat whose ``tuser`` or
 ``tlast`` differs from this sets ``PROTOCOL_ERROR``, and is still used by its
-position. ``s_axis_tready`` is 0 in the idle and drain phases, during the BIST
-and in reset.
+position. ``PROTOCOL_ERROR`` is set at the second edge after the edge that
+takes the beat. ``s_axis_tready`` is 0 in the idle and drain phases, during the
+BIST and in reset.
 
 7 Fail records
 ==============
@@ -357,10 +370,13 @@ and in reset.
 
 The fail collector takes records from the tiles' fail drains round-robin. After
 a record from group *g* it looks at groups *g* + 1, *g* + 2 and so on, wrapping
-at 8, takes the next group that has a record, and sends its five beats before
-it takes another. Records of one group leave in compare order. The order between
-groups follows this rule, and the testbenches check only the order within a
-group. Records are sent during the compare and drain phases, and
+at 8, takes the next group that has a record, and sends that record's five
+beats with no other beat between them. The collector holds beats of at most one
+record of each group, so it takes a group's next record only after that
+group's previous record has left on ``m_axis``. Records of one group leave in
+compare order. A group takes part once its record's first beat has reached the
+collector, which the ports do not show, so the order between groups is free at
+the ports. Records are sent during the compare and drain phases, and
 ``m_axis_tvalid`` with its beat stays unchanged until ``m_axis_tready`` takes
 it.
 
@@ -392,6 +408,7 @@ Beat  Bits        Content
 The ring carries frames of two beats, a header and a data beat, on
 ``ring_in_data`` with ``ring_in_valid`` at 1 in both cycles. The first valid beat
 after a reset is a header, and headers and data beats alternate from then on.
+A data beat may follow its header after cycles with ``ring_in_valid`` at 0.
 The beats pass nine nodes in the order 0 to 8, each adding one ``ring_clk``
 cycle, so a beat sampled at ``ring_in`` at edge *e* is on ``ring_out`` in cycle
 *e* + 8. Nodes 0 to 7 serve tiles 0 to 7, and node 8 the top's control
@@ -407,10 +424,11 @@ Bits    Field       Meaning
 0       --          Passed unchanged
 ======  ==========  =================================================================
 
-The data beat carries the write data of a write. The addressed node replaces it
-with the read data in a poll answered ``DONE``, and with 0 in any other poll.
-Read and write requests leave it unchanged. The status codes are listed in the
-following table.
+The ``ADDR`` field of a poll is ignored. The data beat carries the write data
+of a write. The addressed node replaces it with the read data in a poll that
+answers ``DONE`` for a read, and with 0 in any other poll. Read and write
+requests leave it unchanged. The status codes are listed in the following
+table.
 
 ====  ===============  ==================================================================
 Code  Name             Meaning
@@ -432,7 +450,8 @@ one access at a time:
 * A read or write while the node is idle and its target is not in reset is
   ``ACCEPTED``. The node carries it into ``core_clk`` through a
   request-acknowledge handshake and performs it there.
-* A read or write while the target is in reset is ``DROPPED`` at once.
+* A read or write while the target is in reset is ``DROPPED`` at once, also
+  while the node holds an access or a result, which it keeps.
 * A read or write while the node holds an access or an uncollected result is
   ``BUSY``. The master retries it.
 * A poll is ``BUSY`` while the access is in flight, and answers ``DONE`` or
@@ -440,8 +459,8 @@ one access at a time:
   A poll to an idle node is ``NO_RESULT``.
 
 Every access is a request followed by polls until one answers ``DONE`` or
-``DROPPED``. An accepted access ends within 8 ``ring_clk`` cycles unless a
-reset intervenes. Back-to-back requests to one node therefore see ``BUSY``
+``DROPPED``. An accepted access ends within 8 ``ring_clk`` cycles of its data
+beat unless a reset intervenes. Back-to-back requests to one node therefore see ``BUSY``
 until the first has been polled.
 
 The target of nodes 0 to 7 is the tile, which counts as in reset from the
@@ -455,7 +474,8 @@ reached it. An access is never performed twice, and an access answered
 9 Top control registers
 =======================
 
-Node 8 serves the registers in the following table, all in ``core_clk``.
+Node 8 serves the registers in the following table, all in ``core_clk``,
+through a register port timed as in section 2.3.
 
 =======  ===================  ======  =======  =======================================================
 Address  Name                 Access  Reset    Fields
@@ -467,7 +487,7 @@ Address  Name                 Access  Reset    Fields
 0x02     ``TILE_ENABLE``      RW      0x00FF   [7:0] groups taking part in the next compare
 0x03     ``FRAME_BASE``       RW      0x0000   Frame address of word 0 of the next compare
 0x04     ``BIST_FAIL_MAP``    R       0x0000   [7:0] SRAMs that failed a BIST since ``CLEAR``
-0x05     ``RECORD_COUNT``     R       0x0000   Records sent since the last ``CLEAR``, saturating
+0x05     ``RECORD_COUNT``     R       0x0000   Records whose last beat has been taken since the last ``CLEAR``, counted at the edge after the take, saturating
 =======  ===================  ======  =======  =======================================================
 
 ``PHASE`` is 0 idle, 1 load, 2 compare and 3 drain. ``LOAD``, ``COMPARE`` and
@@ -476,10 +496,13 @@ Address  Name                 Access  Reset    Fields
 with one that is not accepted, does nothing but set ``COMMAND_ERROR``.
 ``CLEAR`` clears ``BIST_DONE``, ``BIST_FAIL``, ``SESSION_DONE``,
 ``COMMAND_ERROR``, ``PROTOCOL_ERROR``, ``BIST_FAIL_MAP`` and ``RECORD_COUNT``,
-and can come with a command. A BIST clears ``LOADED``, since it overwrites the
-SRAMs. Writes to ``TILE_ENABLE`` and ``FRAME_BASE`` during a compare apply to
-the next one. A tile's ``select`` is 1 while its group is enabled in the
-compare and drain phases.
+and can come with a command. ``BIST_DONE`` and ``SESSION_DONE`` stay set until
+a ``CLEAR``. A load leaves ``LOADED`` as it is until its last beat sets it, and
+a compare leaves it set, so one load can serve several compares. A BIST clears
+``LOADED``, since it overwrites the SRAMs. Writes to ``TILE_ENABLE`` and
+``FRAME_BASE`` during a compare apply to the next one. A tile's ``select`` is 1
+while its group is enabled in the compare and drain phases. Addresses 0x06 to
+0x3F read as 0 and ignore writes.
 
 10 March BIST
 =============
@@ -487,7 +510,8 @@ compare and drain phases.
 The BIST runs March C- on all eight SRAMs in parallel, with all-zero and
 all-one words: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0),
 up(r0), where up counts addresses 0 to 255 and down 255 to 0. It takes one SRAM
-access a cycle, 2,560 accesses in all, and sets ``BIST_DONE`` when it ends. A
+access a cycle, 2,560 accesses in all, and sets ``BIST_DONE`` and clears
+``BIST_BUSY`` at the 2,568th edge after the edge that performs its command. A
 checker beside each SRAM compares every read with its expected word and
 registers the result. A registered mismatch sets the SRAM's bit in
 ``BIST_FAIL_MAP`` and ``BIST_FAIL`` at the second ``core_clk`` edge after it,
@@ -592,21 +616,22 @@ them to 0, matches the stitched netlists there. In ``func`` ``scan_mode`` and
 The following table gives the outcome wherever two requests can meet on one
 address or resource.
 
-===============================================  ==============================================================
-Case                                             Outcome
-===============================================  ==============================================================
-Ring write to a tile register during compare     Takes effect at its edge; the slice at which it applies is free
-Lower ``READ_LATENCY`` with a word in flight     Dropped; ``CONTROL`` reads back the value held (section 3)
-Ring read of a tile register during compare      Returns the value at its sample edge
-Command during load, compare, drain or BIST      Not accepted; sets ``COMMAND_ERROR``
-``CLEAR`` during a BIST                          ``BIST_FAIL`` and ``BIST_FAIL_MAP`` kept; at the end the order is free
-``TILE_ENABLE`` or ``FRAME_BASE`` in a compare   Applies to the next compare
-Drain during compare                             Records leave as they are logged; the compare never waits
-Output back-pressure                             The fail logs fill, then ``OVERFLOW_COUNT`` counts
-Tile ``CLEAR`` during a drain                    The record in progress finishes, the rest are removed
-Two groups fail on one frame and slice           Two records, told apart by their group field
-Frame read and write in one cycle                Never to one frame within a session
-Two requests to one ring node                    The second is ``BUSY`` until the first is polled
-Core reset during a ring access                  ``DROPPED``, never performed twice
-Ring reset during a ring access                  Performed at most once, result lost
-===============================================  ==============================================================
+================================================================  ==============================================================
+Case                                                              Outcome
+================================================================  ==============================================================
+Ring write to a tile register during compare                      Takes effect at its edge; the slice at which it applies is free
+Lower ``READ_LATENCY`` with a word in flight                      Dropped; ``CONTROL`` reads back the value held (section 3)
+Ring read of a tile register during compare                       Returns the value of section 2.3
+Command during load, compare, drain or BIST                       Not accepted; sets ``COMMAND_ERROR``
+Command or ``CLEAR`` at the edge that ends a load, drain or BIST  The command is refused and sets ``COMMAND_ERROR``. A ``CLEAR`` leaves the ``SESSION_DONE`` or ``BIST_DONE`` that the edge sets
+``CLEAR`` during a BIST                                           ``BIST_FAIL`` and ``BIST_FAIL_MAP`` kept; at the end the order is free
+``TILE_ENABLE`` or ``FRAME_BASE`` in a compare                    Applies to the next compare
+Drain during compare                                              Records leave as they are logged; the compare never waits
+Output back-pressure                                              The fail logs fill, then ``OVERFLOW_COUNT`` counts
+Tile ``CLEAR`` during a drain                                     The record in progress finishes, the rest are removed
+Two groups fail on one frame and slice                            Two records, told apart by their group field
+Frame read and write in one cycle                                 Never to one frame within a session
+Two requests to one ring node                                     The second is ``BUSY`` until the first is polled
+Core reset during a ring access                                   ``DROPPED``, never performed twice
+Ring reset during a ring access                                   Performed at most once, result lost
+================================================================  ==============================================================
