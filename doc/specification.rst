@@ -36,8 +36,8 @@ Load     4,096 beats of 128 bits     Beat pairs form 256-bit expected slices,   
                                      each written to the SRAM of its group
 Compare  128 beats of two words      Every enabled tile writes, reads back and    256 cycles without gaps
                                      checks one frame slice for each word
-Drain    Closed                      The remaining fail records leave on the      Until every log is empty
-                                     output stream
+Drain    Closed                      The remaining fail records leave on the      Until the last record has
+                                     output stream                                left on the output stream
 =======  ==========================  ===========================================  ======================
 
 In the compare phase each 64-bit word is broadcast to the enabled tiles with
@@ -225,8 +225,8 @@ balanced to 5 ps. A tile's registers lie some 265 ps (SS) below its clock pin,
 so RVT buffers between the mux and the register tree delay the top's registers
 until their mean meets the tiles' registers at FF. The port budgets then count
 from the registers that take the fabric bits, whether the block is timed with
-its tiles as views or flat. The credit flops that drive each tile's
-``drain_ready`` sit beside the tile (run vihuela_top_hold_closure).
+its tiles as views or flat. Each tile's ``drain_ready`` comes straight
+from one flop of its group's queue in the collector.
 
 The only crossings between ``core_clk`` and ``ring_clk`` are in the ring nodes
 and the reset synchronizers. A node carries an access with a request and an
