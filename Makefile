@@ -33,7 +33,7 @@ export ROUTING_ADJUSTMENT TOP_LAYER FILL_CELLS HOLD_DELAY_CELLS VIA_IN_PIN_LAYER
 
 # every result: the tile's checked placement, both levels to GDS with their
 # hand-off views, and the pictures of both routed levels
-all: ci-tile handoff picture-routed-tile picture-routed-top
+all: ci-tile handoff picture-routed-tile picture-routed-top repair-picture
 
 # ------------------------------------------------------------------------
 # Content signatures
@@ -264,4 +264,5 @@ FORCE:
 -include flow/spares/spares.mk
 -include flow/eco2/eco2.mk
 -include flow/power/power.mk
+-include flow/repair/repair.mk
 -include flow/handoff/handoff.mk

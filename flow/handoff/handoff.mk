@@ -247,20 +247,25 @@ handoff: handoff-views
 # Whole sign-off
 # ------------------------------------------------------------------------
 
-# Release 1.4: release 1.0 is built to GDS, ECO 1 is applied, the spares are
-# added to both levels, ECO 2 is made on them, and the tile is built again
-# with the power patch inside the ECO 2 top. Both release 1.4 levels get a
-# whole run of the sign-off command (the tile first, since the top's run
-# reads its report), the project's own checks run on their netlists, and
-# release 1.4's views are collected. The first failure stops the target.
-# make signoff-1.1 to make signoff-1.3 sign off the earlier releases as they
-# were signed off.
+# Release 1.5: release 1.0 is built to GDS, ECO 1 is applied, the spares are
+# added to both levels, ECO 2 is made on them, the tile is built again with
+# the power patch, and the top is built again with the repair patch on it.
+# Both release 1.5 levels get a whole run of the sign-off command (the tile
+# first, since the top's run reads its report), the project's own checks
+# run on their netlists, and release 1.5's views are collected. The first
+# failure stops the target. make signoff-1.1 to make signoff-1.4 sign off
+# the earlier releases as they were signed off.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_TILE_OUT = $(BUILD)/signoff_tile_whole
 SIGNOFF_TOP_OUT  = $(BUILD)/signoff_top_whole
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
 signoff:
+	$(MAKE) --no-print-directory repair-signoff
+	$(MAKE) --no-print-directory handoff-1.5
+
+# release 1.4's tile under the ECO 2 top, their checks and views
+signoff-1.4:
 	$(MAKE) --no-print-directory power-signoff
 	$(MAKE) --no-print-directory handoff-1.4
 
@@ -345,6 +350,5 @@ handoff-1.3: spares eco2 $(SPARES_TILE_DIR)/spare_report.txt $(ECO2_TOP_DIR)/spa
 	    HANDOFF_TOP_EXTRA=$(ECO2_TOP_DIR)/spare_cells.txt:$(TOP_DESIGN).spares.txt \
 	    handoff-views
 
-handoff: handoff-1.3
 
 endif

@@ -174,6 +174,5 @@ handoff-1.4: power $(POWER_SPARE_TILE)/spare_report.txt $(ECO2_TOP)/spare_cells.
 	    HANDOFF_TOP_EXTRA=$(ECO2_TOP)/spare_cells.txt:$(TOP_DESIGN).spares.txt \
 	    handoff-views
 
-handoff: handoff-1.4
 
 endif

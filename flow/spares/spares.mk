@@ -25,9 +25,13 @@ ifeq ($(ECO_SUBMAKE),)
 # newer than the databases in a fresh checkout, and make would otherwise
 # take the release's layouts for out of date.
 SPARES_TILE_START    ?= $(ECO_TILE)
-SPARES_TOP_START      = $(ECO_TOP)
+SPARES_TOP_START      ?= $(ECO_TOP)
 SPARES_TILE_START_SHA ?= b0cb24c7b13de09080bc4e306b21135bff6d2a1ec3e41f70894d8a4ddc19aead
-SPARES_TOP_START_SHA  = $(ECO_TOP_START_SHA)
+SPARES_TOP_START_SHA  ?= $(ECO_TOP_START_SHA)
+
+# the tile under the top's start layout, and under its spare layout
+SPARES_TOP_START_TILE ?= $(SPARES_TILE_START)
+SPARES_TOP_TILE       ?= $(SPARES_TILE)
 
 spares_missing = $(foreach file,$(1),$(if $(wildcard $(file)),,$(file)))
 
@@ -67,8 +71,8 @@ SPARES_TILE_CHECK = --reach 25 --share 0.01 0.02
 SPARES_TOP_CHECK  = --reach 50 --share 0.01 0.03 \
                     --near 'u_sequencer\.bist_fail|u_checker\.failed'
 
-SPARES_TOP_START_LEFS = $(filter-out $(TOP_TILE_LEF),$(TOP_LEFS)) $(SPARES_TILE_START)/views/$(DESIGN).lef
-SPARES_TOP_LEFS       = $(filter-out $(TOP_TILE_LEF),$(TOP_LEFS)) $(SPARES_TILE)/views/$(DESIGN).lef
+SPARES_TOP_START_LEFS = $(filter-out $(TOP_TILE_LEF),$(TOP_LEFS)) $(SPARES_TOP_START_TILE)/views/$(DESIGN).lef
+SPARES_TOP_LEFS       = $(filter-out $(TOP_TILE_LEF),$(TOP_LEFS)) $(SPARES_TOP_TILE)/views/$(DESIGN).lef
 
 SPARES_FLOW = flow/spares/plan.py flow/spares/def_layout.py flow/spares/spare_set.py
 
@@ -181,10 +185,13 @@ spares-tile: $(SPARES_TILE_RESULTS) $(SPARES_TILE)/nets.txt
 
 # The top's spares are placed on its layout of release 1.1, routed and
 # filled on the spare tile's LEF, and its GDS merges the spare tile's.
-SPARES_TOP_ENV = TOP_BUILD=$(SPARES_TOP) TILE_LEF=$(SPARES_TILE)/views/$(DESIGN).lef \
-                 TILE_LIB=$(SPARES_TILE)/views/$(DESIGN)_@CORNER@.lib
+SPARES_TOP_ENV = TOP_BUILD=$(SPARES_TOP) TILE_LEF=$(SPARES_TOP_TILE)/views/$(DESIGN).lef \
+                 TILE_LIB=$(SPARES_TOP_TILE)/views/$(DESIGN)_@CORNER@.lib
 
-$(SPARES_TOP)/final.odb: $(SPARES_TOP)/route.odb flow/top/final.tcl $(SPARES_TILE_VIEWS)
+SPARES_TOP_TILE_VIEWS = $(SPARES_TOP_TILE)/views/$(DESIGN).lef $(SPARES_TOP_TILE)/views/$(DESIGN).spef \
+                        $(foreach corner,SS TT FF,$(SPARES_TOP_TILE)/views/$(DESIGN)_$(corner).lib)
+
+$(SPARES_TOP)/final.odb: $(SPARES_TOP)/route.odb flow/top/final.tcl $(SPARES_TOP_TILE_VIEWS)
 	@echo "final -> $@"
 	@rm -f $(SPARES_TOP_RESULTS) $(SPARES_TOP)/views/$(TOP_DESIGN).lef $(SPARES_TOP)/views/$(TOP_DESIGN)_SS.spef
 	@$(TOP_STAGE_ENV) $(SPARES_TOP_ENV) STAGE_IN=$< STAGE_OUT=$@ \
@@ -192,13 +199,13 @@ $(SPARES_TOP)/final.odb: $(SPARES_TOP)/route.odb flow/top/final.tcl $(SPARES_TIL
 	    { grep -E 'ERROR|Error' $(SPARES_TOP)/final.log | tail -n 5; exit 1; }
 
 SPARES_TOP_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 -o $(SPARES_TOP)/final.odb TOP_BUILD=$(SPARES_TOP) \
-                  TILE_VIEWS=$(SPARES_TILE)/views TOP_TILE_GDS=$(SPARES_TILE)/$(DESIGN).gds
+                  TILE_VIEWS=$(SPARES_TOP_TILE)/views TOP_TILE_GDS=$(SPARES_TOP_TILE)/$(DESIGN).gds
 
 SPARES_TOP_RESULTS = $(SPARES_TOP)/final.gds $(foreach corner,SS TT FF,$(SPARES_TOP)/final_$(corner).rpt) \
                      $(foreach corner,SS TT FF,$(SPARES_TOP)/views/$(TOP_DESIGN)_$(corner).lib) \
                      $(SPARES_TOP)/views/$(TOP_DESIGN).v
 
-$(SPARES_TOP_RESULTS): $(SPARES_TOP)/final.odb $(SPARES_TILE)/$(DESIGN).gds $(SPARES_TILE_VIEWS) FORCE
+$(SPARES_TOP_RESULTS): $(SPARES_TOP)/final.odb $(SPARES_TOP_TILE)/$(DESIGN).gds $(SPARES_TOP_TILE_VIEWS) FORCE
 	@if [ -e $@ ] && [ $@ -ot $(SPARES_TOP)/final.odb ]; then rm -f $@; fi
 	@$(SPARES_TOP_MAKE) $@
 
