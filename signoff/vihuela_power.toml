@@ -102,7 +102,7 @@ reason = "each ring node sees its target's reset (a tile's rst, or the core rese
 [[crossing]]
 scheme = "qualified"
 from   = ["*.hold_write", "*.hold_addr", "*.hold_wdata", "*.read_hold"]
-reason = "access fields and read data are held stable while the request or the acknowledge is up, and are taken only after its synchronizer"
+reason = "the ring side holds the access fields from before it raises the request until the result is collected, and the core side loads them at the start of an access, after the request's synchronizer, or in the target's reset, when reg_req is held at 0. In this release the core side also loads the read data at every edge of the target's reset, so a read cut by a core reset can be answered DONE with the reset value, a fault that release 1.5 mends"
 
 [[crossing]]
 scheme = "reset"
