@@ -17,7 +17,7 @@ REPAIR_BENCH_PATCH = eco/repair_top_bench.patch
 REPAIR_SIGNOFF_TOP_OUT = $(BUILD)/signoff_top_repair_whole
 
 .PHONY: repair-sources repair-top repair repair-picture repair-checks repair-project-checks repair-power-reports \
-        repair-signoff
+        repair-breakdown repair-signoff
 
 ifeq ($(ECO_SUBMAKE),)
 
@@ -62,12 +62,13 @@ repair-sources: $(REPAIR_SRC)/applied
 REPAIR_TOP_RTL = $$(sort $$(wildcard $(REPAIR_SRC)/rtl/common/*.sv)) $$(sort $$(wildcard $(REPAIR_SRC)/rtl/top/*_pkg.sv)) \
                  $$(filter-out %_pkg.sv,$$(sort $$(wildcard $(REPAIR_SRC)/rtl/top/*.sv)))
 
-# The ECO stage on the routed top takes its last hold misses. Its hold
-# margin of 12 ps left +6.0 ps at FF on the router's extraction for 1,557
-# cells, where 8 ps left +2.0 ps and 20 ps took 3,869 (run vihuela_repair).
+# The ECO stage on the routed top takes its last hold misses, with the
+# fabric inputs timed harder for flat timing's sake (flow/repair/
+# top_eco.tcl). A hold margin of 8 ps there keeps the top under 4,000 hold
+# cells (run vihuela_repair).
 REPAIR_ECO              = flow/repair/top_eco.tcl
 REPAIR_ECO_SETUP_MARGIN = 15
-REPAIR_ECO_HOLD_MARGIN  = 12
+REPAIR_ECO_HOLD_MARGIN  = 8
 
 REPAIR_TOP_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 TOP_BUILD=$(REPAIR_TOP) TOP_RTL='$(REPAIR_TOP_RTL)' \
                   TILE_VIEWS=$(POWER_SPARE_TILE)/views TOP_TILE_GDS=$(POWER_SPARE_TILE)/$(DESIGN).gds \
@@ -81,10 +82,14 @@ repair-top-%: power-tile $(REPAIR_SRC)/rtl_applied FORCE
 $(REPAIR_TOP)/final.odb: power-tile $(REPAIR_SRC)/rtl_applied FORCE
 	@$(REPAIR_TOP_MAKE) $@
 
+# hold cells by endpoint group
+$(REPAIR_TOP)/hold_cells_final.rpt: $(REPAIR_TOP)/final.odb
+	@$(REPAIR_TOP_MAKE) $@
+
 # The spare stage's own rules on the new top, with release 1.4's tile under
 # both layouts. The new top's DEF must be the one that release 1.5 was
 # signed off with.
-REPAIR_TOP_SHA ?= b6f5cad2ea31624b6cfba88c3e5f156ef4e273c9f4e7234b87661da5489a43e4
+REPAIR_TOP_SHA ?= f264b59061f81df9c72566cffaae904fdd96d518d8088693a74ae1f5395b3979
 
 # The new top puts the stream input's flops against the north edge, and
 # repair buffers at the east end of the band above tile 7, where release
@@ -102,7 +107,7 @@ REPAIR_SPARES_MAKE = $(MAKE) --no-print-directory SPARES=$(REPAIR_SPARES) SPARES
                      SPARES_TOP_START=$(REPAIR_TOP) SPARES_TOP_START_SHA=$(REPAIR_TOP_SHA) \
                      SPARES_TOP_START_TILE=$(POWER_SPARE_TILE) SPARES_TOP_TILE=$(POWER_SPARE_TILE)
 
-repair-top: $(REPAIR_TOP)/final.odb
+repair-top: $(REPAIR_TOP)/final.odb $(REPAIR_TOP)/hold_cells_final.rpt
 	@test -n "$(REPAIR_TOP_SHA)" || { echo "REPAIR_TOP_SHA names no top DEF"; exit 1; }
 	@$(REPAIR_SPARES_MAKE) spares-top $(REPAIR_SPARE_TOP)/spare_report.txt
 
@@ -110,6 +115,7 @@ repair: power-tile repair-top
 
 # the routed top with its spares, every layer but the supply nets
 repair-picture: repair
+	@if [ $(REPAIR_SPARE_TOP)/final.png -ot $(REPAIR_SPARE_TOP)/final.odb ]; then rm -f $(REPAIR_SPARE_TOP)/final.png; fi
 	@$(MAKE) --no-print-directory ECO_SUBMAKE=1 TOP_BUILD=$(REPAIR_SPARE_TOP) -o $(REPAIR_SPARE_TOP)/final.odb \
 	    TILE_VIEWS=$(POWER_SPARE_TILE)/views $(REPAIR_SPARE_TOP)/final.png
 
@@ -136,6 +142,10 @@ repair-project-checks: repair repair-sources
 
 repair-power-reports: repair repair-sources
 	$(REPAIR_CHECKS_MAKE) -j 3 power-reports
+
+# release 1.5's power by level, unit, class and register group
+repair-breakdown: repair repair-sources
+	$(REPAIR_CHECKS_MAKE) -j 3 power-breakdown
 
 # ------------------------------------------------------------------------
 # Sign-off
