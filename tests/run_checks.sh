@@ -34,8 +34,8 @@ step() {
 # Function of the top, in the background
 # Its mutant check takes more than half of the landing, the last minutes
 # of it on one or two cores, so it starts first with all of CHECK_JOBS and
-# every other step runs in turn beside it with half as many. Its lines are
-# printed once the other steps have ended.
+# the other steps run beside it with half as many. Its lines are printed
+# once the other steps have ended.
 (
     step top_function signoff run -j "$jobs" signoff/vihuela.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
 ) > "$out/background.log" 2>&1 &
@@ -71,10 +71,24 @@ step eco2_sources make eco2-sources
 step top_eco2_design signoff run -j "$side_jobs" signoff/vihuela_eco2.toml --only lock,design --out "$out/top_eco2_design"
 step top_eco2_bist signoff run -j "$side_jobs" signoff/vihuela_eco2.toml --only lock,design,bench -D design=designs/vihuela_eco2_bist.json --out "$out/top_eco2_bist"
 
-# Release 1.4: both levels' configurations on the power patch's sources
+# Release 1.4: the top's configuration on the power patch's sources
 step power_sources make power-sources
-step tile_power_design signoff run -j "$side_jobs" signoff/vihuela_tile_power.toml --only lock,design --out "$out/tile_power_design"
 step top_power_design signoff run -j "$side_jobs" signoff/vihuela_power.toml --only lock,design --out "$out/top_power_design"
+
+# Function of the delivered release, in a second background branch
+# It starts only after the power sources step, because its sources step
+# would otherwise patch the same folders at the same time. The tile's
+# directed runs take the ECO 1 directed configuration with release 1.4's
+# tile design, since these checks read only the design, the extra bench
+# and the locked limits from it.
+release_sources=repair-sources release_config=signoff/vihuela_repair.toml
+(
+    step top_release_sources make "$release_sources"
+    step top_release_function signoff run -j "$side_jobs" "$release_config" --only lock,design,bench,coverage --out "$out/top_release_function"
+    step tile_power_function signoff run -j "$side_jobs" signoff/vihuela_tile_power.toml --only lock,design,bench,coverage,mutants --out "$out/tile_power_function"
+    step tile_power_directed signoff run -j "$side_jobs" signoff/vihuela_tile_eco1_directed.toml -D design=designs/vihuela_tile_power.json --only lock,design,bench,coverage --out "$out/tile_power_directed"
+) > "$out/release.log" 2>&1 &
+release_branch=$!
 
 # Tile through placement, with equivalence and its gates
 step tile_flow make ci-tile
@@ -88,11 +102,14 @@ step top_place make place-top
 step floorplan make check-tile
 step top_early signoff run -j "$side_jobs" signoff/vihuela.toml --early build/vihuela/placed.def --out "$out/top_early"
 
-# Summary of both branches
+# Summary of all branches
 if ! wait "$background"; then
     echo fail > "$out/background.result"
 fi
-cat "$out/background.log"
+if ! wait "$release_branch"; then
+    echo fail > "$out/release.result"
+fi
+cat "$out/background.log" "$out/release.log"
 
 passed=0
 failed=0
