@@ -366,10 +366,11 @@ are given in section 9.
 The block has 210 scan chains on ``scan_in[209:0]`` and ``scan_out[209:0]``.
 Every flop is a scan flop except the reset and crossing synchronizers, and no
 chain mixes ``core_clk`` and ``ring_clk`` flops. Each scan flop inverts, so a
-chain of odd length returns its input inverted. The chains are listed in the
+chain of odd length returns its input inverted. The chains of release 1.5 are listed in the
 following table, from the chain definitions of section 7.1, which match the
-chain lists of the scan stitch of each level (runs vihuela_checks_netlist and
-vihuela_top_scan).
+chain lists of the scan stitch of each level (runs vihuela_checks_netlist,
+vihuela_top_scan and vihuela_repair). The top's chains of releases 1.0 to
+1.4 held 265 flops on bits 192 to 206 and 253 on bit 207, inverted.
 
 =============================  ======  ==========  =====  ========
 Scan bits                      Chains  Clock       Flops  Polarity
@@ -377,8 +378,8 @@ Scan bits                      Chains  Clock       Flops  Polarity
 24\ *g* to 24\ *g* + 22        8 x 23  core_clk    386    Upright
 (tile *g*)
 24\ *g* + 23 (tile *g*)        8 x 1   core_clk    373    Inverted
-192 to 206 (top)               15      core_clk    265    Inverted
-207 (top)                      1       core_clk    253    Inverted
+192 to 206 (top)               15      core_clk    266    Upright
+207 (top)                      1       core_clk    262    Upright
 208 (top)                      1       ring_clk    284    Upright
 209 (top)                      1       ring_clk    283    Inverted
 =============================  ======  ==========  =====  ========
@@ -634,3 +635,22 @@ top's list marks the 8 spares that ECO 2 uses (run vihuela_eco2). A later
 metal-only change takes its cells from these lists, and a change that uses a
 spare flop must also stitch it into a chain of its clock domain.
 
+
+13 Release 1.5
+==============
+
+Release 1.5 is release 1.4's tile under a top implemented again from its
+RTL with two repairs (interface description, sections 7.1, 8.1 and 8.2).
+A ring read cut by a core reset is answered ``DROPPED`` or ``DONE`` with
+the register's value, and a tile ``CLEAR`` during a drain lets out only the
+record in progress. Software written for earlier releases needs no change.
+
+The top's ports, pins, pin order, outline, macro places and supply bumps
+are those of every earlier release. Its sign-off run's frozen table checks
+the ports, pins, pin order and outline against release 1.1's top (run
+vihuela_repair). Every other part of the
+top's layout is new: its netlist, SPEF, timing views, scan chains (section
+7) and spare cells. The top holds 62 clusters of 15 spares, one more than
+release 1.3's, and ``make handoff-1.5`` collects release 1.5's views in
+build/handoff/release_1_5 by the rules of section 2, with both levels'
+spare-cell lists. The tile's views are release 1.4's.
