@@ -99,6 +99,26 @@ vihuela_power,setup_slack_ns,0.012277
 vihuela_power,synth_cells,16748
 vihuela_power,timed_endpoints,43715
 vihuela_power,wire_length_um,907678
+vihuela_repair,bench_compare_bits_per_cycle,2048
+vihuela_repair,bench_compare_end_ns,9203.5
+vihuela_repair,bench_compare_start_ns,8947.5
+vihuela_repair,bench_idle_end_ns,3372
+vihuela_repair,bench_idle_start_ns,372
+vihuela_repair,bench_load_cycles,4096
+vihuela_repair,bench_records_sent,65792
+vihuela_repair,cell_area_um2,4481.59
+vihuela_repair,core_area_um2,190426
+vihuela_repair,die_area_um2,191038
+vihuela_repair,excepted_endpoints,764
+vihuela_repair,exceptions,13
+vihuela_repair,hold_slack_ns,0.005265
+vihuela_repair,max_delays_ns,1
+vihuela_repair,period_ns,1
+vihuela_repair,power_mw,131.094
+vihuela_repair,setup_slack_ns,0.03675
+vihuela_repair,synth_cells,16770
+vihuela_repair,timed_endpoints,43835
+vihuela_repair,wire_length_um,921166
 vihuela_spares,bench_compare_bits_per_cycle,2048
 vihuela_spares,bench_compare_end_ns,9203.5
 vihuela_spares,bench_compare_start_ns,8947.5
