@@ -77,3 +77,8 @@ vihuela_power_breakdown,326f63c,block,release 1.3 breakdown,,,,,,,
 vihuela_power_trials_e,e8208aa,tile,route,141.2,0.0,4.9,0,0,5201.5,27894
 vihuela_power_trials_m,e8208aa,tile,route,117.1,0.0,5.2,0,0,5113.4,26833
 vihuela_power_trials_p,a441efb,tile,route,128.7,0.0,5.8,0,0,5137.0,27269
+vihuela_repair_b,360cd40,top,route,31.0,0.0,-1.0,,,4713.3,51054
+vihuela_repair_e,360cd40,top,eco,30.5,0.0,6.0,,,4829.0,52611
+vihuela_repair_g,3b58723,top,eco,30.3,0.0,8.1,,,4871.7,53010
+vihuela_repair_tile_signoff,c4540c5,tile,power signoff,156.4,0.0,5.8,0,0,5134.1,
+vihuela_repair_top_signoff,c4540c5,top,repair signoff,36.8,0.0,5.3,0,0,4481.6,

@@ -16,7 +16,55 @@ of the SRAMs. The top level `vihuela` holds eight copies of the hardened tile
 speed grade at 1,100 MHz. From release 1.3 both levels carry spare cells for
 metal-only changes.
 
-![Routed top level, tiles along the south edge and SRAMs above them](runs/vihuela_routed.png)
+![Routed top level of release 1.5, tiles along the south edge and SRAMs above them](runs/vihuela_repair_routed.png)
+
+## Release 1.5: top repairs
+
+Release 1.5 is release 1.4 with two faults of the top's RTL mended and the
+top implemented again. Its tile, ports, pins, pin order, outlines, targets
+and locked limits are release 1.4's.
+
+- A ring read cut by a core reset is answered `DROPPED`, or `DONE` with the
+  value that the register held. Earlier releases reloaded a node's read
+  data at every edge of the target's reset, so such a read could be
+  answered `DONE` with the reset value (interface description, sections
+  8.1 and 8.2).
+- The fail collector holds beats of at most one record of each group, so a
+  tile `CLEAR` during a drain lets out only the record in progress
+  (sections 7.1 and 14). Earlier releases could take the first beat of a
+  group's next record while the previous one waited for the output, and
+  that record then left as well.
+
+The repairs are eco/repair_rtl.patch, applied after ECO 1's, ECO 2's and
+the power patch, and the top testbench's runs `read_reset` and
+`clear_drain` are eco/repair_top_bench.patch, applied after the locked
+bench patches. Both runs fail on the RTL before the repair and pass after
+it. `make repair` builds the top again by the top's own rules from release
+1.0's floorplan, outline, macro places, pins, grid and scan plan, on the
+repaired RTL and release 1.4's tile, with an ECO stage for hold on the
+routed database and 62 spare clusters placed again (run vihuela_repair).
+The collector's `drain_ready` now comes from one flop per group, since an
+AND after the credit flops left the first layout 78 ps short of setup.
+
+Both levels end **SIGNOFF PASS** in whole runs in the main build, the tile
+(release 1.4's, 29 passed) and the new top (30 passed, its frozen table
+keeping release 1.1's ports, pins, pin order and outline), and the
+project's checks pass on the new netlists (run vihuela_repair). Flat
+timing first read -0.6 ps of hold at FF on fabric read bits, so the ECO
+stage times those inputs 10 ps harder. The top's setup at SS is +36.8 ps
+and its hold +5.3 ps, against release 1.4's +12.3 and +3.6 ps. Its cells
+take 11.58 mW at full load against the ECO 2 top's 11.14 mW, so the power
+target of release 1.4 stays missed (66.57 mW of cells at full load).
+Release 1.5 has no release run yet.
+
+ECO 2's metal change (flow/eco2, `make eco2`) and release 1.4's copy of the
+ECO 2 top (`make power-top`) are no longer part of `make`, `make signoff`
+or the landing checks, since release 1.5 carries ECO 2 in its RTL. They
+stay in the tree for `make signoff-1.3` and `make signoff-1.4`. `make
+power` at commit bb2d260 last ran them in the main build, where it made the
+ECO 2 top again with its release checksum, and their whole sign-off runs
+are runs vihuela_release_1_3 (commit 872528b) and vihuela_power_signoff. ECO 2's patches of the RTL and the top testbench
+stay in the build, since every later patch applies after them.
 
 ## Release 1.4: power recovery
 
@@ -239,6 +287,39 @@ still run, by `make signoff-1.0`.
 
 ## Targets and results
 
+The following table gives the targets for release 1.5 beside release
+1.4's. Release 1.5's figures come from the main build, on the layout of
+commit 3b58723 (top DEF f264b59061f8 before the spares) with the
+configurations of commit c4540c5: the whole runs, project checks and
+breakdown of run vihuela_repair. Release 1.4's figures are those of run
+vihuela_power_signoff and its trial V (run vihuela_power_trials).
+Release 1.5 has no release run yet.
+
+| Target | Required | Release 1.4 | Release 1.5 | Run |
+|---|---|---|---|---|
+| Ring read cut by a core reset | `DROPPED`, or `DONE` with the register's value | `DONE` with 0 for resets 27 to 46 ns after the node's take | run `read_reset` passes at every node and offset; fails on release 1.4's RTL | vihuela_repair |
+| Tile `CLEAR` during a drain | the record in progress finishes, the rest are removed | two records leave after 2, 3 or 4 beats | run `clear_drain` passes for 0 to 6 beats; fails on release 1.4's RTL | vihuela_repair |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | **SIGNOFF PASS** (29 passed, release 1.4's tile) | vihuela_repair |
+| Top sign-off | SIGNOFF PASS | no whole run passed in one piece | **SIGNOFF PASS** (30 passed) | vihuela_repair |
+| Frozen against earlier releases | ports, pins, pin order, outline | tile: frozen table; top: DEF byte for byte | top: frozen table against release 1.1's top, 4 of 4 | vihuela_repair |
+| Core clock, setup at SS | 1.0 GHz | tile +156.4 ps; top +12.3 ps; flat +29.3 ps | tile +156.4 ps; top +36.8 ps; flat +34.4 ps | vihuela_repair |
+| Hold at SS and FF | not negative | tile +5.8 ps; top +3.6 ps; flat +1.3 ps (SS), +3.4 ps (FF) | tile +5.8 ps; top +5.3 ps; flat +7.5 ps (SS), +3.0 ps (FF) | vihuela_repair |
+| Stimulus to frame write; compare rate; load | 5 cycles; 2,048 bits; 4,096 cycles | 5; 2,048; 4,096 | 5; 2,048; 4,096 | vihuela_repair |
+| Line and branch coverage, top | at least 90% | -- | 100% and 99.7% | vihuela_repair |
+| Mutants caught, top (all and control) | 26 of 30, 14 of 20 | -- | 30 of 30, 20 of 20 | vihuela_repair |
+| Scan shift through every chain | every chain | 24 of 24; 210 of 210 | 24 of 24; 210 of 210 | vihuela_repair |
+| No unknown control output after reset | none | none | none | vihuela_repair |
+| Flops behind clock gates, SLVT share | at least 92%; at most 35% | 99.8% and 97.4%; 0% | 99.8% and 97.4%; 0% | vihuela_repair |
+| March BIST on the final netlist | clean, stuck-bit and running cases | pass | pass | vihuela_repair |
+| Spares: clusters, cells, reach | 25 um tile, 50 um top, top share at most 3% | tile 18, 270, 24.7 um; top 61, 915, 49.1 um | tile as release 1.4; top 62, 930 (2.56%), 47.6 um | vihuela_repair |
+| Full-load standard-cell power at TT | at most 62.21 mW (release 1.4's target) | 66.11 mW (missed) | **66.57 mW (missed, pending)** | vihuela_repair |
+| One-tile and idle standard-cell power | not above release 1.3's 17.72 mW | 17.95 mW; 1.62 mW | **18.50 mW (missed, pending)**; 1.71 mW | vihuela_repair |
+| Idle and one-tile ratios | at most 15% and 25% | 2.5%; 22.7% | 2.6%; 23.0% | vihuela_repair |
+| IR drop at full load, worst rail | tile 0.6%, top 1.8% | tile 0.362%; top 0.968% | tile 0.362%; top 0.968% | vihuela_repair |
+| IR drop of the hierarchy at 1.25 times full load | at most 3% per rail | 1.37%; 1.66% | 1.37%; 1.66% | vihuela_repair |
+| Hold cells at the top | fewer than 4,000 | 3,478 | 3,691 | vihuela_repair |
+| Instances | about 200,000 | 8 x 26,461 + 53,707 = 265,395 | 8 x 26,461 + 53,940 = 265,628 | vihuela_repair |
+
 The following table gives the targets for release 1.4 beside release 1.3's.
 Release 1.4's figures come from the main build, on the layout of commit
 a441efb with the configurations of commit f602c3c: the
@@ -368,6 +449,31 @@ in the main build, with the same figures.
 
 Closed:
 
+- Release 1.5's repairs of the top's RTL (eco/repair_rtl.patch): a ring
+  read cut by a core reset ends `DROPPED` or `DONE` with the register's
+  value, and the collector holds beats of at most one record of each group.
+  The top testbench's runs `read_reset` and `clear_drain`
+  (eco/repair_top_bench.patch) fail on the RTL before the repair and pass
+  after it. The crossing waiver of the read data gives, in each top
+  configuration, a reason true of its own RTL (run vihuela_repair).
+- Release 1.5's top implemented again (`make repair`), with its ECO stage
+  and 62 spare clusters, both levels **SIGNOFF PASS** in whole runs, the
+  project's checks on the new netlists, the power breakdown and the
+  hand-off views, whose constraints read without a message in plain
+  OpenSTA (run vihuela_repair). `make signoff`
+  signs off release 1.5, and `make signoff-1.4` release 1.4.
+- The landing checks run the bench check and coverage on the delivered
+  release's sources: release 1.5's top with lock, design, bench and
+  coverage, and release 1.4's tile with bench, coverage, mutants and the
+  directed runs (Use section). A trial of commit e4a31ba in a clean clone
+  with an empty HOME passed 29 of 29 steps in 16.3 minutes with CHECK_JOBS
+  at 6, beside the end of a whole sign-off run. The top's function run
+  took 869 s of it and the release branch 355 s. Its lock check has nothing
+  to compare against in a clone. A copy of the power sources with one term
+  dropped from the fail log's control gate failed all three new steps, the
+  top's then on release 1.4's configuration.
+- The interface description states the outcomes and figures that a reader
+  had to guess (sections 2.3, 2.4, 3, 4.3, 6, 7.1, 8, 9, 10 and 14).
 - Release 1.4's measurement: the power breakdown by level, unit, class and
   register group on the power ratios' dumps, with its tests
   (tests/test_power_breakdown.py, three of them on bad inputs), and release
@@ -513,8 +619,26 @@ Closed:
 Open and weaknesses (figures of release 1.1 from commit 6fffa05, of the
 grade from commit 2495c4f in run vihuela_release_1_2, of release 1.3 from
 commit 872528b in run vihuela_release_1_3, of release 1.4 from commit
-e8208aa in runs vihuela_power_breakdown and vihuela_power_trials):
+e8208aa in runs vihuela_power_breakdown and vihuela_power_trials, of
+release 1.5 from commits 3b58723 and c4540c5 in run vihuela_repair):
 
+- Release 1.5's top, built again with ECO 2 in its RTL, takes 11.58 mW at
+  full load against the ECO 2 top's 11.14 mW, so the power target stays
+  missed (66.57 mW of cells, 18.50 mW for one tile). The breakdown gives
+  the new top's classes, but the ECO 2 top's classes were not broken down
+  on this build, so the cause of the rise is not known.
+- The new top needs its fabric inputs' hold timed 10 ps harder in its ECO
+  stage, since flat timing reads those paths 6.6 ps worse at FF than the
+  router does on the tile's views. Flat hold at FF is +3.0 ps.
+- `read_reset` takes every core reset at one phase against the core clock,
+  and every read returns 0xA5A5, so a fault that returned a stale earlier
+  read would pass it. `clear_drain` runs group 2 alone, and decides the
+  record under way after 0 or 5 beats by `m_axis_tvalid`, since the ports
+  do not show the collector's take. Some of its checks were never seen to
+  fail (run vihuela_repair).
+- The landing checks run no mutant check on the delivered top's sources,
+  which signoff/pending lists. Its whole sign-off run caught 30 of 30 and
+  20 of 20.
 - Release 1.4's power target is missed: 66.11 mW at full load against at
   most 62.21 mW, and 65.37 mW in the best trial, whose tile misses the
   frozen top's setup at SS by 46.1 ps and its hold at FF by 8.7 ps. Clock
@@ -526,10 +650,8 @@ e8208aa in runs vihuela_power_breakdown and vihuela_power_trials):
   eight tiles. Both stand in signoff/pending.
 - Release 1.4 keeps the ECO 2 top's routed database, so the new tile is
   built to the timing that the frozen top was closed on (tighter budgets on
-  the drain outputs and the readback and scan inputs), and the top's own
-  11.14 mW is not recovered. A new implementation of the top, with ECO 2
-  in its RTL and its spares placed again, is the next step that could reach
-  the target.
+  the drain outputs and the readback and scan inputs). Release 1.5 keeps
+  that tile under its new top.
 - Release 1.4 gives up 37.0 ps of setup at SS in the tile's sign-off
   (+156.4 ps against +193.4 ps) and 1.0 ps at the top (+12.3 ps against
   +13.3 ps) for the power recovered.
@@ -641,12 +763,27 @@ the grade's constraints against their
 generator and the lock and design checks of both grade levels, the lock and
 design checks of both spare-base levels and of the ECO 2 top with the ECO 2
 testbench's BIST run on the patched sources, the lock and design checks of
-both release 1.4 levels on the power patch's sources, the tile's flow
+release 1.4's top on the power patch's sources, the tile's flow
 through placement with its equivalence check and its gates, the tile's
 routing and views, the top's placement on them, the floorplan rules of
 both levels, and the early sign-off of both levels. The top's function
-checks run in the background beside all the other steps. Each step prints
-its time, and the last line gives the count of passed and failed steps.
+checks on release 1.0's sources run in the background beside all the other
+steps. The release that `make signoff` delivers is checked in a second
+background branch, which starts once the power patch's sources exist. The
+following table gives its steps.
+
+| Step | Configuration | Sources | Checks |
+|---|---|---|---|
+| top_release_function | signoff/vihuela_repair.toml | release 1.5's repair sources | lock, design, bench, coverage |
+| tile_power_function | signoff/vihuela_tile_power.toml | release 1.4's power sources | lock, design, bench, coverage, mutants |
+| tile_power_directed | signoff/vihuela_tile_eco1_directed.toml with designs/vihuela_tile_power.json | release 1.4's power sources | lock, design, bench, coverage with the directed testbench |
+
+The mutant check of the delivered top is not run at landing, and
+signoff/pending lists it. Alone at 4 jobs it took 1,076 s on release 1.4's
+top sources, and beside release 1.0's top mutant check it would take the
+landing well past 20 minutes. The top's whole sign-off run judges it. Each
+step prints its time, and the last line gives the count of passed and
+failed steps.
 
 The main make targets are listed in the following table.
 
@@ -664,30 +801,35 @@ The main make targets are listed in the following table.
 | `make spares` | Release 1.3's spare base: spare clusters on release 1.1's routed tile and top, with the tile's GDS and views and the top's GDS and views on them, in build/spares, and the spare report (`make spares-report`) |
 | `make eco2` | ECO 2 on the spare base's routed top: the patched top's synthesis, the pin plan on the spares, the routes with every other wire held, GDS and views, in build/eco2 |
 | `make spares-signoff`, `make eco2-signoff` | The whole sign-off of both spare-base levels, and of the ECO 2 top with the project's checks on its netlists (`make eco2-checks`) |
-| `make handoff` | The hand-off views of release 1.1 in build/handoff, of the grade in build/handoff/grade_1100mhz (`make grade-handoff`), of release 1.3 with each level's spare-cell list in build/handoff/release_1_3 (`make handoff-1.3`) and of release 1.4 in build/handoff/release_1_4 (`make handoff-1.4`), with their checks and a checksum manifest |
+| `make handoff` | The hand-off views of release 1.1 in build/handoff, of the grade in build/handoff/grade_1100mhz (`make grade-handoff`), of release 1.5 with each level's spare-cell list in build/handoff/release_1_5 (`make handoff-1.5`), with their checks and a checksum manifest; `make handoff-1.3` and `make handoff-1.4` collect releases 1.3 and 1.4 in build/handoff/release_1_3 and release_1_4 |
 | `make eco2-breakdown`, `make power-breakdown-1.4` | Power by level, unit, class and register group on the power ratios' dumps, of release 1.3 and of release 1.4's layout |
 | `make power` | Release 1.4's layout: the power patch's sources, the tile built again inside release 1.3's outline, its spare clusters, and the ECO 2 top with the new tile's GDS and views, in build/power |
 | `make power-signoff`, `make power-checks` | The whole sign-off of both release 1.4 levels, and the project's checks on their netlists |
-| `make signoff` | Release 1.4: release 1.0 built, ECO 1, the spare base and ECO 2 built, then `make power-signoff` and `make handoff-1.4` |
+| `make repair` | Release 1.5's layout: the repair's sources, release 1.4's tile, and the top implemented again on them with its ECO stage and spare clusters, in build/repair |
+| `make repair-signoff`, `make repair-checks` | The whole sign-off of both release 1.5 levels, and the project's checks on their netlists; `make repair-breakdown` gives its power breakdown and `make repair-picture` its routed picture |
+| `make signoff` | Release 1.5: release 1.0 built, ECO 1, the spare tile and release 1.4's tile built, then `make repair-signoff` and `make handoff-1.5` |
+| `make signoff-1.4` | Release 1.4: `make power-signoff`, then `make handoff-1.4` |
 | `make signoff-1.3` | Release 1.3: `make spares-signoff`, `make eco2-signoff`, then `make handoff-1.3` |
 | `make signoff-1.1`, `make signoff-1.2` | Release 1.1 (`make eco-signoff` and its views), and release 1.2 (release 1.1, `make grade-signoff` and the views of both), as they were signed off |
 | `make signoff-1.0` | The whole sign-off of the release 1.0 levels with their checks |
 | `make netlist-checks`, `make flat-timing`, `make power-ratios` | The project's own checks on the newest netlists of both levels (the netlist checks include `make bist-netlist`) |
 | `make power-reports` | Sign-off's power and IR over the idle, one-tile and full-load windows of both levels, with one table per level and a picture of the top's drop |
 | `make ci-gates-tile`, `make ci-gates-top` | The flow's own gates on constraints, endpoints, macros and supplies |
-| `make` | Every result: both levels, the grade and releases 1.3 and 1.4 to their hand-off views, and the routed pictures |
+| `make` | Every result: both levels, the grade and release 1.5 to their hand-off views, and the routed pictures |
 
 Sign-off is the installed command `signoff`, configured in signoff/ for each
 level (`signoff run signoff/vihuela_tile_eco1.toml`, then `signoff run
 signoff/vihuela_eco1.toml`, which reads the tile's report, the same for
 release 1.0 without `_eco1`, for the grade with `_1100mhz` and for release
 1.3's spare base with `_spares`, signoff/vihuela_eco2.toml for the ECO 2
-top, which reads the spare tile's report, and release 1.4's with `_power`).
+top, which reads the spare tile's report, release 1.4's with `_power`, and
+signoff/vihuela_repair.toml for release 1.5's top, which reads release 1.4's
+tile report).
 The configurations ending in `_directed` add the directed tile testbench for
 `--only` runs of the function checks. The locked limits are in
-signoff/*.limits.toml, and open items in signoff/pending: release 1.4's top
-DRC markers under the command's key, and the two power targets under keys
-of the project's own. A top built before the tile is routed can take a stand-in of the tile
+signoff/*.limits.toml, and open items in signoff/pending under keys of the
+project's own: the two power targets and the delivered top's mutant check
+at landing. A top built before the tile is routed can take a stand-in of the tile
 with `make place-top TOP_TILE_SOURCE=standin`.
 
 ## Tools
@@ -706,7 +848,7 @@ step each one runs.
 | rtl/ | SystemVerilog of the tile (rtl/tile), the top (rtl/top) and the cell wrappers (rtl/common) |
 | model/ | Python reference model and the generators of the testbench vectors |
 | tb/ | Testbenches of both levels and the SRAM's behavioural model |
-| eco/ | ECO 1 patches of the RTL, the model and the testbenches, and ECO 2's patches of the RTL and the top testbench |
+| eco/ | ECO 1 patches of the RTL, the model and the testbenches, ECO 2's patches of the RTL and the top testbench, the power patch, and release 1.5's repair patches of the top's RTL and testbench |
 | tests/ | Project tests, with their inputs in tests/cases, and the directed tile testbench in tests/benches |
 | constraints/ | SDC of each level and mode |
 | flow/ | Floorplan, scan, power grid, placement, clock tree, routing, spare, ECO and hand-off scripts |
