@@ -60,11 +60,13 @@ Release 1.5 has no release run yet.
 ECO 2's metal change (flow/eco2, `make eco2`) and release 1.4's copy of the
 ECO 2 top (`make power-top`) are no longer part of `make`, `make signoff`
 or the landing checks, since release 1.5 carries ECO 2 in its RTL. They
-stay in the tree for `make signoff-1.3` and `make signoff-1.4`. `make
-power` at commit bb2d260 last ran them in the main build, where it made the
-ECO 2 top again with its release checksum, and their whole sign-off runs
-are runs vihuela_release_1_3 (commit 872528b) and vihuela_power_signoff. ECO 2's patches of the RTL and the top testbench
-stay in the build, since every later patch applies after them.
+stay in the tree and run at commit bb2d260, where `make power` made the
+ECO 2 top again in the main build with its release checksum. Their whole
+sign-off runs are runs vihuela_release_1_3 (commit 872528b) and
+vihuela_power_signoff. `make signoff-1.3` and `make signoff-1.4` keep their
+targets, but were not run at later commits. ECO 2's patches of the RTL and
+the top testbench stay in the build, since every later patch applies after
+them.
 
 ## Release 1.4: power recovery
 
