@@ -82,3 +82,5 @@ vihuela_repair_e,360cd40,top,eco,30.5,0.0,6.0,,,4829.0,52611
 vihuela_repair_g,3b58723,top,eco,30.3,0.0,8.1,,,4871.7,53010
 vihuela_repair_tile_signoff,c4540c5,tile,power signoff,156.4,0.0,5.8,0,0,5134.1,
 vihuela_repair_top_signoff,c4540c5,top,repair signoff,36.8,0.0,5.3,0,0,4481.6,
+vihuela_release_1_5_tile,c4540c5,tile,power signoff,156.4,0.0,5.8,0,0,5134.1,
+vihuela_release_1_5_top,c4540c5,top,repair signoff,36.8,0.0,5.3,0,0,4481.6,

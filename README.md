@@ -55,7 +55,11 @@ stage times those inputs 10 ps harder. The top's setup at SS is +36.8 ps
 and its hold +5.3 ps, against release 1.4's +12.3 and +3.6 ps. Its cells
 take 11.58 mW at full load against the ECO 2 top's 11.14 mW, so the power
 target of release 1.4 stays missed (66.57 mW of cells at full load).
-Release 1.5 has no release run yet.
+Release 1.5 is commit c4540c5. Its release run, `make signoff` in a fresh
+clone with an empty build folder, made every DEF again with the main
+build's checksum and ended with both whole runs at SIGNOFF PASS (the top's
+31 passed, its record item included), the project's checks and the
+hand-off, in 135 minutes (run vihuela_release_1_5).
 
 ECO 2's metal change (flow/eco2, `make eco2`) and release 1.4's copy of the
 ECO 2 top (`make power-top`) are no longer part of `make`, `make signoff`
@@ -294,8 +298,9 @@ The following table gives the targets for release 1.5 beside release
 commit 3b58723 (top DEF f264b59061f8 before the spares) with the
 configurations of commit c4540c5: the whole runs, project checks and
 breakdown of run vihuela_repair. Release 1.4's figures are those of run
-vihuela_power_signoff and its trial V (run vihuela_power_trials).
-Release 1.5 has no release run yet.
+vihuela_power_signoff and its trial V (run vihuela_power_trials). The
+release run of commit c4540c5 (run vihuela_release_1_5) repeated the
+whole runs, checks and hand-off with the same figures and DEFs.
 
 | Target | Required | Release 1.4 | Release 1.5 | Run |
 |---|---|---|---|---|
@@ -303,6 +308,7 @@ Release 1.5 has no release run yet.
 | Tile `CLEAR` during a drain | the record in progress finishes, the rest are removed | two records leave after 2, 3 or 4 beats | run `clear_drain` passes for 0 to 6 beats; fails on release 1.4's RTL | vihuela_repair |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | **SIGNOFF PASS** (29 passed, release 1.4's tile) | vihuela_repair |
 | Top sign-off | SIGNOFF PASS | no whole run passed in one piece | **SIGNOFF PASS** (30 passed) | vihuela_repair |
+| Release run from a clean checkout | `make signoff` passes | not run | **passed** (commit c4540c5, 135 minutes) | vihuela_release_1_5 |
 | Frozen against earlier releases | ports, pins, pin order, outline | tile: frozen table; top: DEF byte for byte | top: frozen table against release 1.1's top, 4 of 4 | vihuela_repair |
 | Core clock, setup at SS | 1.0 GHz | tile +156.4 ps; top +12.3 ps; flat +29.3 ps | tile +156.4 ps; top +36.8 ps; flat +34.4 ps | vihuela_repair |
 | Hold at SS and FF | not negative | tile +5.8 ps; top +3.6 ps; flat +1.3 ps (SS), +3.4 ps (FF) | tile +5.8 ps; top +5.3 ps; flat +7.5 ps (SS), +3.0 ps (FF) | vihuela_repair |
