@@ -469,7 +469,9 @@ Closed:
   project's checks on the new netlists, the power breakdown and the
   hand-off views, whose constraints read without a message in plain
   OpenSTA (run vihuela_repair). `make signoff`
-  signs off release 1.5, and `make signoff-1.4` release 1.4.
+  signs off release 1.5, and `make signoff-1.4` release 1.4. The release
+  run of commit c4540c5 repeated it all from a fresh clone (run
+  vihuela_release_1_5).
 - The landing checks run the bench check and coverage on the delivered
   release's sources: release 1.5's top with lock, design, bench and
   coverage, and release 1.4's tile with bench, coverage, mutants and the
